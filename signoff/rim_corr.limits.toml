@@ -1,0 +1,30 @@
+# Correlator partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# twice the planned 23,000 cells
+cells = 46000
+
+[limits]
+# 1% of the 3% static drop is this level's share
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 4.0
+fakeram_256x64 = 2.5
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
