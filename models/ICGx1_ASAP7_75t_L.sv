@@ -1,0 +1,20 @@
+// Behavioural model of the kit's clock gate for linting and simulation outside the sign-off, which brings its own
+// model of every kit cell. The enable is latched while the clock is low.
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
