@@ -39,7 +39,7 @@ package rim_pkg;
   localparam logic [1:0] COMMAND_REPLICA = 2'd2;
 
   // scan chains, fixed after the first synthesis
-  localparam int CORR_SCAN_CHAINS = 10;
+  localparam int CORR_SCAN_CHAINS = 12;
   localparam int TOP_CORE_SCAN_CHAINS = 10;
   localparam int TOP_PCLK_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_IN = CORR_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_PCLK_SCAN_CHAINS;

@@ -1,0 +1,61 @@
+# Correlator partition, as built by the make flow
+include = "signoff/rim_corr.limits.toml"
+design = "designs/rim_corr.json"
+
+[vars]
+build = "build/rim_corr"
+
+[files]
+synth = "$build/synth/rim_corr.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rim_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rim_corr_shift.sdc"]
+
+# Port budgets
+# Every port meets a port register inside, and each crossing to the spine centre closes in one
+# cycle: the partition keeps 170 ps of it, the top's wire the other 771 ps.
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.771]
+output_ns = [0.0, 0.771]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+# SRAMs
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports only; flops become scan flops and are stitched during layout"
