@@ -1,0 +1,153 @@
+# Hinsdale-RIM: synthesis and layout of the correlator partition (tools in tools/)
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# ASAP7 at the slow corner (SS, 0.63 V, 100 C)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS := $(foreach vt,LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# The SRAMs' views are in ns and pF, so they come after the cells, which set ps and fF.
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SETRC := $(PLATFORM_DIR)/setRC.tcl
+
+# Cells
+# Flops are the plain rising-edge DFFHQN, which have scan twins, in LVT; SLVT serves logic only.
+# The kit's smallest cells (xp) crowd the pins, and the flow places scan flops itself.
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+TIE_LOW := TIELOx1_ASAP7_75t_L L
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFF*_SL ICG*_SL
+
+# Correlator partition
+CORR_BUILD ?= build/rim_corr
+CORR_RTL ?= rtl/rim_pkg.sv rtl/rim_clock_gate.sv rtl/rim_sram_256x128.sv rtl/rim_sram_256x64.sv \
+  $(filter-out rtl/rim_corr.sv,$(wildcard rtl/rim_corr_*.sv)) rtl/rim_corr.sv
+CORR_SDC := constraints/rim_corr_func.sdc
+CORR_CONSTRAINTS := constraints/rim_corr_func.sdc constraints/rim_corr_shift.sdc constraints/rim_corr_ports.sdc
+CORR_LAYERS := M2-M6
+CORR_UTILIZATION := 0.50
+CORR_LOGS := $(CORR_BUILD)/logs
+
+export DESIGN := rim_corr
+export BLOCK_BUILD := $(CORR_BUILD)
+export RTL_FILES := $(CORR_RTL)
+export SDC := $(CORR_SDC)
+export SYNTH_DIR := $(CORR_BUILD)/synth
+export NETLIST := $(SYNTH_DIR)/rim_corr.v
+export SYNTH_LIBS := $(CELL_LIBS) $(SRAM_LIBS)
+export LIBS := $(CELL_LIBS) $(SRAM_LIBS)
+export TECH_LEF SC_LEFS MACRO_LEFS TRACKS SETRC TAP_CELL TIE_HIGH TIE_LOW CLOCK_GATE_CELL DONT_USE_CELLS
+export ROUTING_LAYERS := $(CORR_LAYERS)
+export UTILIZATION := $(CORR_UTILIZATION)
+export CLOCKS := clk_core
+export HELD := scan_en=0
+export DROPPED := scan_out
+
+# A step reruns only when the content of its inputs changes. Its stamp holds a hash of them and
+# of the settings, and is rewritten only when that hash moves.
+SETTINGS := $(DESIGN) $(RTL_FILES) $(SDC) $(LIBS) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS) \
+  $(TAP_CELL) $(TIE_HIGH) $(TIE_LOW) $(CLOCK_GATE_CELL) $(ROUTING_LAYERS) $(UTILIZATION) \
+  $(SYNTH_EFFORT) $(SLVT_PRICE) $(THREADS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE all ci ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
+  check-floorplan-fault-corr image-corr signoff-early-corr clean-corr
+
+all: ci-corr
+ci: ci-corr
+ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
+
+# Synthesis
+synth-corr: $(NETLIST)
+
+$(SYNTH_DIR).stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(CORR_CONSTRAINTS) tools/synth.tcl)
+
+$(NETLIST): $(SYNTH_DIR).stamp
+	@mkdir -p $(CORR_LOGS)
+	$(SYNTH_RUN) > $(CORR_LOGS)/synth.log 2>&1 || { tail -20 $(CORR_LOGS)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
+
+# Layout stages, each from the database of the one before
+STAGES := 1_floorplan 2_grid 3_pins 4_scan_swap 5_global_place 6_scan_stitch 7_place
+SCRIPT_1_floorplan := floorplan
+SCRIPT_2_grid := grid
+SCRIPT_3_pins := pins
+SCRIPT_4_scan_swap := scan_swap
+SCRIPT_5_global_place := place
+SCRIPT_6_scan_stitch := scan_stitch
+SCRIPT_7_place := place_repair
+INPUT_1_floorplan := $(NETLIST)
+INPUT_2_grid := $(CORR_BUILD)/1_floorplan.odb
+INPUT_3_pins := $(CORR_BUILD)/2_grid.odb
+INPUT_4_scan_swap := $(CORR_BUILD)/3_pins.odb
+INPUT_5_global_place := $(CORR_BUILD)/4_scan_swap.odb
+INPUT_6_scan_stitch := $(CORR_BUILD)/5_global_place.odb
+INPUT_7_place := $(CORR_BUILD)/6_scan_stitch.odb
+
+define layout_stage
+$(CORR_BUILD)/$(1).stamp: $(INPUT_$(1)) FORCE
+	$$(call stamp,$(INPUT_$(1)) $(CORR_CONSTRAINTS) flow/lib/flow.tcl flow/rim_corr/$(SCRIPT_$(1)).tcl)
+
+$(CORR_BUILD)/$(1).odb: $(CORR_BUILD)/$(1).stamp
+	@mkdir -p $(CORR_LOGS)
+	$(PNR_RUN) flow/rim_corr/$(SCRIPT_$(1)).tcl > $(CORR_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(CORR_LOGS)/$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan-corr: $(CORR_BUILD)/3_pins.odb
+place-corr: $(CORR_BUILD)/7_place.odb
+	@head -4 $(CORR_BUILD)/7_place.timing.rpt
+
+# Checks of the placed partition
+check-floorplan-corr: $(CORR_BUILD)/7_place.odb
+	CHECK_DEF=$(CORR_BUILD)/7_place.def $(PNR_RUN) scripts/check_floorplan.tcl > $(CORR_LOGS)/check_floorplan.log 2>&1 \
+	  || { cat $(CORR_LOGS)/check_floorplan.log | grep -v "^\[INFO"; exit 1; }
+	@grep "^floorplan" $(CORR_LOGS)/check_floorplan.log
+
+# The check must reject a copy with the bank mirrored
+check-floorplan-fault-corr: $(CORR_BUILD)/7_place.odb
+	python3 scripts/damage_def.py $(CORR_BUILD)/7_place.def $(CORR_BUILD)/damaged.def fakeram_256x128 FN
+	if CHECK_DEF=$(CORR_BUILD)/damaged.def $(PNR_RUN) scripts/check_floorplan.tcl > $(CORR_LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "the floorplan check passed a mirrored bank"; exit 1; fi
+	@grep "^floorplan" $(CORR_LOGS)/check_floorplan_fault.log
+
+# Equivalence of the placed netlist with the RTL, scan held off
+equiv-corr: $(CORR_BUILD)/7_place.odb
+	$(EQUIV_RUN) $(CORR_BUILD)/equiv $(CORR_BUILD)/7_place.v $(SYNTH_DIR) > $(CORR_LOGS)/equiv.log 2>&1 \
+	  || { tail -5 $(CORR_LOGS)/equiv.log; exit 1; }
+	@tail -1 $(CORR_LOGS)/equiv.log
+
+# Picture of the placed partition
+image-corr: $(CORR_BUILD)/7_place.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/rim_corr/image.tcl > $(CORR_LOGS)/image.log 2>&1
+	python3 scripts/png_palette.py $(CORR_BUILD)/7_place.png doc/images/rim_corr_placed.png
+
+# Constraints and taps against the sign-off's limits, before routing
+signoff-early-corr: $(CORR_BUILD)/7_place.odb
+	signoff run signoff/rim_corr.toml --early $(CORR_BUILD)/7_place.def --out build/signoff_early_corr \
+	  -D build=$(CORR_BUILD) -j $(THREADS)
+
+clean-corr:
+	rm -rf $(CORR_BUILD)
