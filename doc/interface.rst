@@ -110,9 +110,12 @@ counts samples modulo 2,048 and is 0 after a core reset. Sample ``i`` goes to ba
 ``(i/8) mod 256``. A sample beat with ``s_axis_tuser[0]`` high is the first sample of a window (``W`` below). A beat with
 ``s_axis_tuser[1]`` high is a probe beat (see Diagnostic reads); it is never stored and its ``tuser[0]`` is ignored.
 
-``s_axis_tready`` comes from a register and never depends on the beat offered. It is low while the core is in reset, while
-the bank of the next ring index still holds an unwritten sample, and while a probe is in flight. At 3.84 Msps it never falls
-for the first reason, because a bank takes a new sample in every write slot.
+``s_axis_tready`` comes from a register and never depends on the beat offered. It is never high in two cycles running,
+because a beat is decoded only in the cycle after it is taken and may be a probe, after which nothing may be taken. The
+block therefore takes at most one beat every two cycles (about 530 million a second, far above 3.84 Msps). Besides that,
+ready is low while the core is in reset, while the bank of the next ring index still holds an unwritten sample, and while
+a probe is in flight. At 3.84 Msps it never falls for the second reason, because a bank takes a new sample in every
+write slot.
 
 Replica words
 -------------
@@ -339,15 +342,16 @@ An access completes with ``pslverr`` in these cases, and then changes nothing:
 
 * a write to a read-only or unmapped address, or a read of a write-only or unmapped address;
 * a write of CANDIDATES outside 1 to 8, or of OCCASIONS as 0;
-* a write of CANDIDATES, SCALE, OCCASIONS, THRESHOLD or a replica word while the detector is enabled or busy;
-* a write of CONTROL that sets ENABLE while the detector is busy (still finishing after a disable), sets ENABLE and PROBE
+* a write of CANDIDATES, SCALE, OCCASIONS, THRESHOLD, REPLICA_LO or REPLICA_HI while the detector is enabled or busy;
+* a write of CONTROL that sets ENABLE (writes 1 while it reads 0) while the detector is busy (still finishing after a disable), sets ENABLE and PROBE
   together, or changes PROBE while the detector is enabled or busy;
 * a write of CONTROL, CLEAR or REPLICA_HI while the core is in reset or not yet confirmed out of it (STATUS.CORE_RESET).
 
 Settings writes are accepted during a core reset, since the detector is then disabled and idle. Writes of CONTROL, CLEAR
 and REPLICA_HI cross to ``clk_core`` and back with a request and acknowledge handshake, and ``pready`` stays low until the
 acknowledge returns (at most 8 ``pclk`` cycles). If the core enters reset while such an access waits, the access completes
-with ``pslverr``. Other accesses complete in their access phase. STATUS and OCCASION_CYCLES read a copy that the core sends
+with ``pslverr``. Such an access may already have taken effect if the core took it before the reset (a replica word may
+then be written), so software repeats it after the reset. Other accesses complete in their access phase. STATUS and OCCASION_CYCLES read a copy that the core sends
 to ``pclk`` continuously by the same kind of handshake, so a read is never more than 12 ``pclk`` cycles old. While the core
 is in reset that copy reads CORE_RESET set and every other field 0.
 
@@ -379,9 +383,9 @@ Fixed latencies
    * - crossbar read
      - 8
      - requester's request register to its read-data register, every requester-bank pair
-   * - ``OCCASION`` at ``LANES`` = 8
-     - 32 C 256 + holds + fill
-     - occasion start to its last partial-sum write (65,536 plus under 1,000 at ``C`` = 8)
+   * - OCCASION_CYCLES
+     - 65,536 ``C`` / ``LANES`` + holds + fill
+     - occasion start to its last partial-sum write (32,768 plus under 1,000 at ``C`` = 8 and sixteen lanes)
    * - ``REPORT_LATENCY``
      - fixed
      - last sample of the last window accepted to the first report beat valid
@@ -389,7 +393,9 @@ Fixed latencies
      - fixed
      - probe beat accepted to the first response beat valid
 
-The last two are given as numbers in the Hinsdale-RIM specification, section Fixed latencies, once the pipeline is frozen.
+Both are counted between the edges at which the two events are seen at the ports. Their values are in the Hinsdale-RIM
+specification, section Fixed latencies (at sixteen lanes, ``REPORT_LATENCY`` = 4,100 ``C`` + 98 and ``PROBE_LATENCY`` =
+29).
 
 Resets
 ------
@@ -414,8 +420,10 @@ every synchronizer and handshake see it.
      - Resets the registers to their reset values and also resets the core as ``rst_core_n`` does, so the core never runs
        on with settings that the registers no longer show.
 
-While ``rst_core_n`` or ``preset_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low. While ``preset_n`` is low, and
-for two ``pclk`` cycles after it rises, ``apb_pready`` is low, so an access waits. An access that needs the core and starts
+The logic behind a port is in reset from the synchronized reset on. ``s_axis_tready`` and ``m_axis_tvalid`` are low from
+the fifth ``clk_core`` edge after either reset falls until the core leaves reset, and no transfer is taken while the core
+is in reset. ``apb_pready`` is low from the fourth ``pclk`` edge after ``preset_n`` falls until at least three ``pclk``
+cycles after it rises, so an access waits. An access that needs the core and starts
 within two ``pclk`` cycles after either reset rises completes with ``pslverr``, because the core is not yet confirmed.
 After either reset the detector stays disabled until software enables it again, which resends the settings.
 

@@ -50,10 +50,33 @@ Targets
 Sizing
 ------
 
-The sizing parameter is ``LANES``, the lanes per partition, set in ``rim_pkg`` and never overridden at an instance. We plan
-eight lanes (four antennas by two adjacent delays). Four and sixteen are allowed, and the occasion time scales inversely. The
-estimate is about 23,000 cells per partition and 14,000 in the top's own logic. The counts of the first synthesis are in the
-run table.
+The sizing parameter is ``LANES``, the lanes per partition, set in ``rim_pkg`` and never overridden at an instance. The plan
+had eight lanes (four antennas by two adjacent delays), with four to sixteen allowed after trial synthesis, against an
+estimate of about 23,000 cells per partition and 14,000 in the top's own logic. Trial synthesis of the partition gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Flops
+     - Occasion at ``C`` = 8
+   * - 4
+     - 9,941
+     - 2,585
+     - 131,072 MAC cycles
+   * - 8
+     - 14,308
+     - 3,508
+     - 65,536 MAC cycles
+   * - 16
+     - 22,647
+     - 5,301
+     - 32,768 MAC cycles
+
+Sixteen lanes come nearest the planned 23,000 cells, so ``LANES`` is 16: four antennas by four adjacent delays, and an
+occasion of 32,768 MAC cycles (30.8 us). The define ``RIM_LANES`` sets it for the partition unit testbench, which also runs
+the partition at four and eight lanes.
 
 Data flow
 ---------
@@ -152,9 +175,9 @@ OCV on the data and on the unshared part of the clock (about 50 ps together). Th
 stage. A crossing between the centre and the farthest partition needs about 360 ps of it for 275 um of buffered wire on M4
 and M5.
 
-The partition's ports are registered on both sides, so its budget is a share of one stage: we give the partition 190 ps from
-the mean clock arrival to an output pin and 190 ps from an input pin to its port register (input and output delays of
-751 ps), and the top the rest of the cycle for the wire to the centre. These budgets are in the partition's sign-off
+The partition's ports are registered on both sides, so its budget is a share of one stage: we give the partition 170 ps from
+the mean clock arrival to an output pin and 170 ps from an input pin to its port register (input and output delays of
+771 ps), and the top the rest of the cycle for the wire to the centre. These budgets are in the partition's sign-off
 configuration and are rebalanced once from flat timing.
 
 The lane's 12-bit by 5-bit complex multiply and 25-bit accumulate are split over two stages, and the replica fan-out gets its
@@ -227,3 +250,782 @@ placement. Each partition has ``CORR_SCAN_CHAINS`` chains of at most 500 flops. 
 ``i`` of all eight shares one ``scan_in``, and every partition chain has its own ``scan_out``. The top has separate chains for
 ``clk_core`` and ``pclk``. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so a
 chain inverts its data at every flop.
+
+Correlator partition
+--------------------
+
+A partition owns one ring bank and searches 64 of the 512 delays (``64 * part_id`` to ``64 * part_id + 63``) for up to
+eight candidates. In each occasion it reads its part of the window over the crossbar, one sample word a cycle, and
+correlates it in ``LANES`` lanes against the replica store. Each lane handles one antenna at one delay, so a pass covers
+``D = LANES / 4`` adjacent delays of one candidate. The power of every delay and candidate is added into the partial-sum
+store, and during the last occasion of an accumulation a local search keeps each candidate's peak, the delay of the peak
+and the sum over the 64 delays. The top reads these results over ``pk_`` after the last occasion.
+
+The ports and their behaviour are those of the Hinsdale-RIM interface, section Partition ports. This section describes
+how the partition meets them. Edge numbers count rising edges of ``clk_core``.
+
+Blocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``rim_corr_ports``
+     - input port registers, ``rst_n`` included
+   * - ``rim_corr_bank``
+     - ``xbq_`` and ``xbd_`` port registers, the 256x128 ring bank and the pending sample register
+   * - ``rim_corr_requester``
+     - read schedule, ``xrq_`` port registers, probe requests, the occasion flags and the word tags
+   * - ``rim_corr_replica``
+     - 256x64 replica store, chip select and conjugate, alignment delay and fan-out copies
+   * - ``rim_corr_taps``
+     - sample taps, head words and the lane control stages
+   * - ``rim_corr_lane``
+     - one antenna at one delay: chip copy, four products, two 25-bit sums, holding pair
+   * - ``rim_corr_magnitude``
+     - shared squarer, 50-bit power, scale and saturation
+   * - ``rim_corr_update``
+     - 256x64 partial-sum store and its read-modify-write, ``pk_done``
+   * - ``rim_corr_search``
+     - peak, peak delay and 38-bit sum of each candidate
+   * - ``rim_corr_readout``
+     - ``pk_`` port registers, readout sequence and probe echo
+
+Read schedule
+~~~~~~~~~~~~~
+
+An occasion reads ``R = (D - 1) + 256 * C * 64 / D`` words. Partition ``p`` reads sample ``s = (W + 64p + offset) mod
+2048`` from bank ``(s + s/64) mod 8`` at address ``(s/8) mod 256``. Because all partitions use the same offset in the
+same cycle, the eight partitions read eight different banks in every cycle.
+
+The schedule starts with ``D - 1`` head words (offsets 0 to ``D - 2``). It then runs passes, delay group ``g`` outer (0
+to ``64/D - 1``) and candidate ``k`` inner (0 to ``C - 1``). Each pass streams exactly 256 words, offsets ``D*g + D - 1``
+to ``D*g + D + 254``, and all passes of one group read the same words. Lane delay ``i`` of the group needs sample
+``D*g + i + n`` for chip ``n``, which is the word streamed ``D - 1 - i`` words earlier. The older words come from the
+head words at the first word of each pass.
+
+The head words of group ``g + 1`` (offsets ``D*(g+1)`` to ``D*(g+1) + D - 2``) are words 1 to ``D - 1`` of every pass of
+group ``g``. They are captured during the last pass of the group (``k = C - 1``), after that pass has used the old head
+words at its first word. The head words of group 0 are read in the fixed start-up phase. At ``LANES`` = 4 there are no
+head words.
+
+A ``seq_hold`` sampled at edge ``e`` while requests remain stops the schedule for one cycle, so no request is registered
+at edge ``e + 1``, and the schedule resumes one cycle later.
+
+Word tags
+~~~~~~~~~
+
+Every request registers a tag at the same edge as ``xrq_`` and the tag moves down a pipeline of eight stages, so it
+reaches the last stage at the edge that registers the word in ``xrd_``. The tag says whether the word is a stream word,
+the first or last word of its pass, and whether it is captured as a head word (and which one). Lanes accumulate only
+when ``xrd_valid`` is high as well. A word that does not come back (a crossbar conflict, which is a programming error)
+is skipped, and the following words keep their place in the schedule.
+
+The replica store is read in the cycle of the request, with the chip number ``n`` of the request as its address. The
+chip then takes a fixed path that meets the sample at the lanes.
+
+Pipeline
+~~~~~~~~
+
+The table follows one word requested at edge ``e0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Edge
+     - Sample path
+     - Chip path
+   * - ``e0``
+     - ``xrq_`` request, tag stage 0
+     - replica store read at chip ``n``, candidate ``k`` registered
+   * - ``e0 + 1``
+     - crossbar (top)
+     - chip of candidate ``k`` selected, Q negated in five bits
+   * - ``e0 + 2`` to ``e0 + 6``
+     - crossbar and bank read
+     - alignment delay
+   * - ``e0 + 7``
+     - crossbar (top)
+     - root copy
+   * - ``e0 + 8``
+     - ``xrd_`` port register, tag stage 8
+     - one copy for each delay of the pass
+   * - ``e0 + 9``
+     - taps, lane control stage
+     - lane copy
+   * - ``e0 + 10``
+     - four products in every lane
+     -
+   * - ``e0 + 11``
+     - 25-bit sums updated
+     -
+
+The conjugate chip is ``cI + j * nQ`` with ``nQ = -cQ`` in five bits, because negating -8 in four bits gives -8. The
+lane forms ``xI*cI``, ``xQ*nQ``, ``xQ*cI`` and ``xI*nQ`` (16 bits each) and adds ``xI*cI - xQ*nQ`` to the real sum and
+``xQ*cI + xI*nQ`` to the imaginary sum. The first word of a pass adds to zero. The sums cannot overflow 25 bits.
+
+The chip reaches the lanes through registered copies (one root, one copy for each delay, one in each lane), so no net
+drives all lanes in one stage. Synthesis must keep these copies apart, and they carry a ``keep`` attribute.
+
+Magnitude and partial sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last word of a pass updates the sums at ``e0 + 11``, and at ``h = e0 + 12`` every lane moves its two sums into a
+holding pair. The pairs form a chain (delay 0 first, antennas 0 to 3, real before imaginary) that shifts one value a
+cycle into the magnitude unit, so value ``q`` (0 to ``8D - 1``) leaves the chain after edge ``h + q``. The unit has these
+stages for value ``q`` of delay ``i = q / 8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Stage
+   * - ``h + q + 1``
+     - absolute value, 24 bits
+   * - ``h + q + 2``
+     - six products of the 8-bit pieces
+   * - ``h + q + 3``
+     - square, 48 bits
+   * - ``h + q + 4``
+     - 50-bit power of delay ``i`` (the first value of a delay adds to zero)
+   * - ``h + 8i + 12``
+     - power shifted right by ``8 * S[5:3]``
+   * - ``h + 8i + 13``
+     - shifted by ``S[2:0]`` and saturated to the 32-bit term
+
+Entry ``(k, d)`` of the partial sums sits in half ``d[0]`` of word ``32k + d/2`` (even delays in the low half). The store
+has no write mask, so every term is a read-modify-write of its word that keeps the other half. For delay ``i`` of a pass
+the word is read at edge ``h + 8i + 12`` and registered at ``h + 8i + 13``. The new entry is ``t`` in the first occasion
+of an accumulation and ``min(P + t, 2^32 - 1)`` otherwise, and the word is written at edge ``h + 8i + 15``. The next
+delay's read comes at ``h + 8i + 20``, after that write, which matters because two delays of one pass can share a word.
+Reads and writes never fall in the same cycle, and the store is used by nothing else.
+
+During the last occasion the search takes each entry at its write edge. Entries of one candidate arrive in rising delay
+order, so the peak is replaced only by a larger value and keeps the lowest delay that reaches it. The first entry of a
+candidate (delay 0) starts its peak and its sum.
+
+Occasion length
+~~~~~~~~~~~~~~~
+
+``seq_start`` is sampled at edge ``s``. The schedule is loaded at ``s + 1``, the first request is registered at ``s +
+2`` and the last at ``s + 1 + R + H``, where ``H`` is the number of holds sampled while requests remain. The last
+partial-sum write is made at edge ``s + R + H + 8D + 20``, and ``pk_done`` is registered at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``C``
+     - ``R``
+     - Holds (one each 1,024 cycles)
+     - Last write after ``s``
+   * - 4
+     - 8
+     - 131,072
+     - 128
+     - 131,228
+   * - 8
+     - 8
+     - 65,537
+     - 64
+     - 65,637
+   * - 16
+     - 8
+     - 32,771
+     - 32
+     - 32,855
+
+At ``LANES`` = 8 and ``C`` = 8 the fill after the MAC cycles is therefore 37 cycles and the holds add 64.
+
+Ring bank
+~~~~~~~~~
+
+A request registered in ``xbq_`` at edge 3 is read at edge 4 and the word is registered in ``xbd_`` at edge 5, with
+``xbd_valid`` high exactly when a read was made. A sample for this bank (``ld_kind`` 0, ``ld_bank`` equal to the
+partition) is held in the pending register one edge after its load-bus port register, and is written in the first cycle
+in which no read is made. The write slots of the sequencer guarantee such a cycle every 1,024 cycles during an
+occasion. The 96-bit word fills the low bits of the 128-bit macro, and the upper 32 bits are written as zero.
+
+Replica words (``ld_kind`` 1) are written one edge after their port register. A replica word is ignored while an
+occasion runs, which means that its port register is loaded at edge ``s + 1`` or later and no later than the edge that
+registers ``pk_done``.
+
+Readout and probe echo
+~~~~~~~~~~~~~~~~~~~~~~
+
+``seq_readout`` sampled at edge ``r`` starts the readout at ``r + 1``. Words are registered in ``pk_data`` with
+``pk_valid`` high at edges ``r + 2`` to ``r + 25``, three for each candidate as the interface gives them. Candidates at or
+above ``C`` read as 0.
+
+A probe (``ld_kind`` 2) is registered in ``xrq_`` one edge after its port register, at edge ``e0``. From ``e0 + 1`` a
+counter holds the number of edges since ``e0``. If ``xrd_valid`` was registered at edge ``e0 + L`` with ``L`` up to 15,
+the latency is ``L`` and the word is kept in the newest sample tap. The four echo words are registered at edges
+``e0 + 16`` to ``e0 + 19``. A word that arrives at edge ``e0 + 15`` still counts. Without a word the latency and the
+word read as 0.
+
+``pk_data`` keeps its last word while ``pk_valid`` is low.
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load on an enable sit behind the clock gate wrapper, whose test enable is ``scan_en``. Every gate is open
+while ``rst_n`` (registered) is low, so the registers behind it reset too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Gate opens for
+   * - schedule state, request address
+     - a schedule step or a probe
+   * - word tags, chip path, lane chip copies
+     - an occasion
+   * - sample taps
+     - a returned word
+   * - head words
+     - a captured head word, one gate each
+   * - lane products, lane sums
+     - a valid word at that stage
+   * - holding pairs
+     - the end of a pass and the shifts after it
+   * - magnitude stages
+     - a value in that stage
+   * - partial-sum address, old word, write word
+     - a read or a term
+   * - search registers
+     - an entry of that candidate in the last occasion, one gate a candidate
+   * - pending sample, bank data port register
+     - a sample for this bank, a bank read
+   * - ``pk_data``
+     - a readout or echo word
+
+Control registers take the synchronous reset. Datapath registers (taps, head words, lane products and sums, holding
+pairs, magnitude stages, partial-sum words, search results, ``pk_data``, ``xbd_data``) take none. Input port registers
+take none either, so that nothing stands in front of them, and the top must hold the partition's inputs at rest
+(``xrq``, ``xbq``, ``ld`` and ``seq`` strobes low) while ``rst_n`` is low. A reset abandons the running occasion,
+readout or probe. The memories keep their contents, and a read-modify-write that the reset cuts short is simply not
+written.
+
+Choices the interface leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The partition registers ``rst_n`` in a port register like every other input, so a reset takes effect one edge after
+  ``rst_n`` is sampled low.
+* A probe is served whenever it arrives. The top sends probes only while the detector is disabled and idle, so the
+  partition has no guard against a probe during an occasion.
+* ``pk_done`` is registered at the edge of the last partial-sum write, so it is high in the cycle after that write.
+* ``pk_data`` holds its last word between transfers, and search results of candidates below ``C`` are undefined until a
+  last occasion has run.
+* The SRAM models return the old word on a write and keep their output while the macro is not enabled. The design uses a
+  read only in the cycle after it, so it does not depend on the second point.
+
+Top level
+---------
+
+The top level ``rim_top`` holds everything outside the eight partitions: the ring writer, the crossbar, the window
+sequencer, the peak merge, the report buffer, the APB registers and the crossings between ``pclk`` and ``clk_core``.
+Its logic sits in the spine between the two rows of partitions. The ring writer is placed at the west end beside the
+sample pins, the crossbar and the sequencer at the centre, the merge and the report at the east end beside the report
+pins, and the registers at the centre of the south side. This section describes the top as it is built in ``rtl/``.
+Port behaviour is given in the Hinsdale-RIM interface, and only the top's own timing and choices are added here.
+
+Blocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Module
+     - Place
+     - Contents
+   * - ``rim_ring_writer``
+     - west
+     - ``s_axis`` port registers and ready, ring index, bank and address of each sample, pending-register mirror,
+       probe commands, replica writes onto the load bus, load bus west and centre stages
+   * - ``rim_xbar``
+     - centre
+     - request in, bank select out, data in and data out registers, arbitration, sticky conflict flag
+   * - ``rim_sequencer``
+     - centre
+     - enable, probe mode, committed settings, window and accumulation state, ``seq_`` and ``cfg_`` outputs,
+       write slots, occasion count, IGNORED counter
+   * - ``rim_merge``
+     - east
+     - two ``pk_`` register stages, peak merge, 41-bit sums, threshold product and test
+   * - ``rim_report``
+     - east
+     - staging slots, report buffer, drop and overflow, probe responses, ``m_axis`` output register
+   * - ``rim_regs``
+     - south centre
+     - APB port registers and registers in ``pclk``
+   * - ``rim_handshake_command``
+     - south centre
+     - request and acknowledge crossing of CONTROL, CLEAR and replica writes
+   * - ``rim_handshake_status``
+     - south centre
+     - continuous status copy from ``clk_core`` to ``pclk``
+   * - ``rim_reset_sync``
+     - south centre
+     - reset synchronizers of both domains, partition reset register, core confirmation
+   * - ``rim_sync``
+     - anywhere
+     - two-flop synchronizer, used for every single-bit crossing
+
+Every ``clk_core`` module registers the synchronized core reset once more at its own boundary, so all of them, the
+partitions' ``rst_n`` and the core's running flag leave reset at the same edge. Every register that loads on an enable
+of more than one bit sits behind ``rim_clock_gate`` with ``scan_en`` as its test enable, and every gate's enable
+includes the local reset, so gated registers are reset too. Data registers (crossbar words, load bus data, readout
+words, report slots) have no reset.
+
+Crossbar read
+~~~~~~~~~~~~~
+
+Edges count rising edges of ``clk_core`` from the requester's request register. The same path serves every
+requester and bank, the requester's own bank included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Register
+     - Place and contents
+   * - 0
+     - ``xrq_``
+     - requester partition port
+   * - 1
+     - request in
+     - centre, valid, bank and address of all eight requesters
+   * - 2
+     - bank select out
+     - centre, valid and address of each bank's winner, driving ``xbq_``, and the route of each granted read
+   * - 3
+     - ``xbq_``
+     - bank partition port
+   * - 4
+     - SRAM read
+     - bank partition
+   * - 5
+     - ``xbd_``
+     - bank partition port
+   * - 6
+     - data in
+     - centre, eight words with their valid, and the route of each read as a one-hot bank select
+   * - 7
+     - data out
+     - centre, each requester's word, driving ``xrd_``
+   * - 8
+     - ``xrd_``
+     - requester partition port
+
+Arbitration is done between edges 1 and 2. A requester is beaten when a lower requester asks for the same bank in the
+same cycle, and a beaten requester is not routed, so its ``xrd_valid`` stays low at edge 8. Any beaten requester sets
+the sticky conflict flag. The route of each granted read passes four registers (edges 2 to 5) and becomes the one-hot
+select at edge 6. ``xrd_valid`` is the routed bank's ``xbd_valid``. The four crossings between a partition port and
+the centre have nothing but wire between registers.
+
+Load bus and samples
+~~~~~~~~~~~~~~~~~~~~
+
+A beat accepted at edge ``a`` is decoded from the port registers and sent on the load bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Register
+   * - ``a``
+     - ``s_axis`` port registers (west)
+   * - ``a+1``
+     - load bus west stage
+   * - ``a+2``
+     - load bus centre stage, which drives the ``ld_`` ports of all eight partitions, the sequencer and the east copy
+   * - ``a+3``
+     - partition ``ld_`` port registers, and the east copy of a probe command
+
+Sample ``i`` goes to bank ``(i[2:0] + i[8:6]) mod 8`` at address ``i[10:3]``. The sequencer recovers the ring index
+of a sample on the bus as ``{ld_addr, ld_bank - ld_addr[5:3]}``. The window-start flag and the strobe of an ignored
+probe beat travel beside the bus to the centre and are not sent to the partitions.
+
+``s_axis_tready`` comes from a register and is never high in two cycles running. A beat taken at edge ``a`` is
+decoded only in the following cycle, and it may be a probe after which no beat may be taken, so the register cannot
+offer the next edge as well. This limits the input to one beat every two cycles, about 530 million beats a second.
+Besides that, ready is low during a core reset, while a probe is in flight, and while the bank of the next ring index
+still holds an unwritten sample.
+
+The ring writer keeps a mirror of each bank's pending register. A bank's flag is set when a sample for it leaves the
+west stage and is cleared when the crossbar's bank select register has shown the bank without a read at an edge at
+least three edges after that. By then the sample has reached the partition's pending register, and the partition
+writes it two edges later, in the cycle with no read. Between occasions this frees a bank five edges after its
+sample left. During an occasion it frees every bank once per write slot, which takes the eight samples that can arrive
+between two slots. At 3.84 Msps at most four samples arrive between slots, and they go to four banks, so ready never
+falls for this reason at the specified rate.
+
+A replica write arrives at the ring writer as a request from the command crossing and takes the load bus west stage
+in the first cycle in which no accepted beat needs it (at most one cycle later, because beats come at most every other
+cycle). Its data and index are read straight from the ``pclk`` command bundle, which is held stable until the
+acknowledge.
+
+Windows and accumulations
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer watches the samples at the load bus centre stage. Its window slot has three states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning and exit
+   * - idle
+     - no window. A flagged sample is accepted here when the detector is enabled or a running accumulation still
+       needs windows, and the slot becomes collecting.
+   * - collecting
+     - counting samples ``W+1`` to ``W+766``. On ``W+766`` the occasion starts in the same cycle if the partitions
+       are free, and the slot becomes idle, or else the slot becomes waiting.
+   * - waiting
+     - the last sample has passed but the partitions are still busy with an occasion or a readout. The occasion starts
+       as soon as they are free.
+
+Accepting a flag records ``W``, whether the window is the first of its accumulation and whether it is the last
+(``windows taken = OCCASIONS``). A flag accepted while the detector is enabled and no accumulation needs windows starts
+a new accumulation, even if the previous one's last occasion or report is still running. Every flag that is not
+accepted, and every ignored probe beat, adds one to IGNORED, which saturates at 255.
+
+The partitions are free when no occasion runs and no readout has been started in the last 27 cycles. At eight lanes
+they are always free when a window's last sample arrives. During an occasion the pending registers let at most eight
+samples into the ring per write slot, about 530 samples in 65,600 cycles, fewer than a window's 767, so the next
+window cannot complete before the occasion ends. The waiting state matters only at four lanes, where an occasion is
+long enough for a whole window to arrive during it, and there the report latency grows by the wait.
+
+The detector is busy while an accumulation needs windows, while the window slot is not idle, while an occasion runs,
+and from the readout until the report is in the buffer or dropped. Disabling keeps the accumulation taking its
+remaining windows.
+
+Occasion, write slots and OCCASION_CYCLES
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a window whose last sample is accepted at edge ``a``, ``seq_start`` is registered at ``a+3`` with ``seq_first``,
+``seq_last`` and ``seq_base``, and the partitions sample it at ``s = a+4``. The occasion thus starts exactly four
+edges after its last sample.
+
+``seq_hold`` is registered so that the partitions sample it at edges ``s + 1024k`` for ``k`` = 1, 2 and so on, until
+the sequencer sees ``pk_done``. The partitions then register no request at ``s + 1024k + 1``, the bank select register
+shows no read at ``s + 1024k + 3``, and every bank writes its pending sample at ``s + 1024k + 5``.
+
+The sequencer's occasion count starts at -2 on the edge that registers ``seq_start``. When the centre's register of the
+eight ``pk_done`` bits shows all of them high, the count equals ``d - s``, where ``d`` is the edge at which the
+partitions register ``pk_done``. That value is OCCASION_CYCLES. With the partition RTL as it stands, at eight lanes,
+
+  OCCASION_CYCLES = 8,200 C + 37
+
+which is 8,192 MAC cycles and eight holds per candidate, plus 37 cycles of fill (65,637 at ``C`` = 8). At sixteen
+lanes it is ``4,100 C + 55`` (32,855 at ``C`` = 8). The count has ``OCCASION_CYCLE_BITS`` bits (17 at eight lanes,
+16 at sixteen), which ``rim_pkg`` derives from twice the MAC schedule.
+
+Readout, merge and report
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last occasion of an accumulation, ``seq_readout`` is registered at ``d+2`` and the partitions sample it at
+``r = d+3``. Their words pass two register stages on the way east, stage A between each partition and the east end
+and stage B at the east end, so the peak word of candidate ``k`` is in stage B at ``t(k) = d + 7 + 3k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Step for one candidate
+   * - ``t``
+     - peak words of all partitions in stage B
+   * - ``t+1``
+     - pairwise maxima of the peaks, lower partition on a tie
+   * - ``t+2``
+     - maxima of pairs, and the delay and sum bits 37:32 of every partition held
+   * - ``t+3``
+     - peak and winning partition, and pairwise sums of the 38-bit partition sums
+   * - ``t+4``
+     - candidate's peak and delay (the winner's delay), sums of pairs
+   * - ``t+5``
+     - 41-bit sum
+   * - ``t+6``
+     - ``T * sum`` as a carry-save pair (sixteen rows reduced by three levels of 4:2 compression)
+   * - ``t+7``
+     - ``T * sum`` as one 57-bit number
+   * - ``t+8``
+     - ``peak * 2^13 > T * sum`` and ``k < C``, written with peak, delay and sum into staging slot ``k``
+
+A tie between partitions goes to the lower one, which holds the lower delay, because each partition already reports
+the lowest delay that reaches its own peak. The product is below ``2^57``, so carries out of bit 56 are dropped in the
+carry-save rows.
+
+The eighth candidate is staged at ``d+36``. At ``d+37`` the report moves into the buffer if the buffer is free, and at
+``d+38`` the header enters the output register. A testbench sees the first beat valid at edge ``d+39``.
+REPORT_LATENCY, counted between the edge at which the bench sees the last sample accepted and the edge at which it
+sees the first beat valid, is therefore
+
+  REPORT_LATENCY = 4 + OCCASION_CYCLES + 39 = OCCASION_CYCLES + 43
+
+which at eight lanes is ``8,200 C + 80`` (65,680 at ``C`` = 8, 144 cycles over the 65,536 of the MAC schedule) and
+at sixteen lanes ``4,100 C + 98`` (32,898 at ``C`` = 8). The report always merges all eight candidates, so the part
+after the occasion depends neither on ``C`` nor on ``LANES``.
+
+Probe path
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Step
+   * - ``a``
+     - probe beat accepted, decoded in the next cycle against the probe permission (probe mode, disabled, idle)
+   * - ``a+2``
+     - probe command on the load bus centre stage
+   * - ``a+4``
+     - read requests registered in the named partitions (``e0``)
+   * - ``a+12``
+     - read data in the requesters' ``xrd_`` registers
+   * - ``a+20`` to ``a+23``
+     - echo words in the partitions' ``pk_`` registers
+   * - ``a+23`` to ``a+26``
+     - echo words shifted into the staging slots, one slot for each partition
+   * - ``a+27``
+     - response moved into the report buffer
+   * - ``a+28``
+     - first beat in the output register
+
+PROBE_LATENCY, counted like REPORT_LATENCY, is 29 cycles. Ready stays low from the probe until the ring writer hears
+that the response's last beat was accepted, which takes two register stages from the east end, so the next beat is
+taken at the earliest four edges after that. A probe that names no partition ends at once without a response.
+
+Report buffer and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging area has eight slots of 106 bits (flag, nine middle bits, 32 high bits, 64 low bits). A candidate fills
+slot ``k`` with detect, delay, peak and sum. A probe shifts its four echo words through every slot (status and
+latency, then word bits 31:0, 63:32 and 95:64), and slot ``r`` then holds requester ``r``'s response. The buffer holds
+a copy of the eight slots and a header (kind, ``C`` or the probe's bank, OCCASIONS, sequence number, ``W``), with a
+mask of the slots still to send.
+
+A complete report moves into the buffer when the buffer is free, and is dropped otherwise. The buffer is free from the
+cycle after the edge that accepts its last beat, so a report completing at that very edge is dropped. The sequence
+number advances for every report, dropped or not. A probe response waits in staging until the buffer is free, and no
+report can arrive meanwhile, because ready is low while the probe is in flight.
+
+Beats leave through one output register at the east pins. Its clock gate is enabled by ``!m_axis_tvalid ||
+m_axis_tready``, and the slot pointer and a few flags are the only other loads of ``m_axis_tready``. The budget from
+the pin is 941 - 30 - 500 = 411 ps for the port buffer, one OR gate and the gate's enable setup, less the earlier
+arrival of the clock at the gate than at the 66 registers behind it. Synthesis puts the enable about 100 ps after the
+pin.
+
+Registers and clock crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every APB input is registered first, and ``pready``, ``pslverr`` and ``prdata`` come from registers. A transfer is
+decoded in the cycle after its setup phase is sampled, so an access that needs no handshake completes with one wait
+state. After a ``pclk`` reset a transfer may also start from an access-phase sample, since its setup phase may have
+fallen into the reset. The sample taken in the cycle in which a transfer completes is never taken as a new one.
+
+Writes of CONTROL, CLEAR and REPLICA_HI cross to the core. The register block loads the command bundle (kind, write
+data, replica index) one ``pclk`` cycle before it toggles the request, and holds it until the acknowledge. The
+settings and the replica staging register cannot change meanwhile, because APB accesses are serial. The core side
+synchronizes the request and executes the command. It then waits six ``clk_core`` cycles, so that a clear can reach
+the east end and come back into the status bundle, or, for a replica write, until the ring writer has sent the word.
+Then it toggles the acknowledge and records the detector's busy state with it. The access completes when the
+synchronized acknowledge matches the request. In simulation a command has six cycles of access phase, within the
+eight that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Crossing
+     - Scheme
+     - Qualified by
+   * - command request toggle
+     - synchronizer
+     -
+   * - command acknowledge toggle
+     - synchronizer
+     -
+   * - command bundle and settings
+     - held data
+     - execution of a newly seen request (core) and the replica insertion that follows from it
+   * - busy at acknowledge
+     - held data
+     - synchronized acknowledge (``pclk``)
+   * - status request toggle
+     - synchronizer
+     -
+   * - status acknowledge toggle
+     - synchronizer
+     -
+   * - status snapshot
+     - held data
+     - synchronized request (``pclk``), taken at the edge that toggles the acknowledge
+   * - core running flag
+     - synchronizer
+     -
+   * - ``rst_core_n``, ``preset_n``
+     - reset
+     - two plain flops in each domain that they reset
+
+The status bundle holds ENABLED, BUSY, OVERFLOW, CONFLICT, the occasions done, IGNORED, OCCASION_CYCLES and the
+command acknowledge. The core loads a new snapshot whenever the previous one has been acknowledged, which gives a new
+copy every three ``pclk`` cycles, at most about seven cycles old when read. A snapshot is taken into the copy only if
+the acknowledge it carries equals the current request, that is, if it was taken after the last command finished. The
+acknowledge of a CONTROL write itself sets ENABLED and BUSY in the copy, and that of a CLEAR clears the chosen bits.
+Settings and replica writes are refused while CONTROL.ENABLE or the copy's BUSY is set. This is safe because the copy
+never shows a state older than the last command, and a disabled detector that was idle cannot become busy.
+
+Resets
+~~~~~~
+
+Each reset level passes two plain flops in each domain that it resets. In ``clk_core`` the two synchronized levels
+are combined in a register, so either reset resets the core. Each module, the partitions' ``rst_n`` register and the
+core running flag are one more edge behind. ``s_axis_tready`` and ``m_axis_tvalid`` therefore fall at the fifth
+``clk_core`` edge after a reset falls at the latest, and ``apb_pready`` is low from the fourth ``pclk`` edge after
+``preset_n`` falls until at least three cycles after it rises.
+
+The ``pclk`` side watches the core running flag through a synchronizer and confirms the core only after it has seen
+it high for three cycles. Until then STATUS reads CORE_RESET and zeros, CONTROL is cleared, a waiting command is
+answered with ``pslverr``, and CONTROL, CLEAR and REPLICA_HI are refused. The confirmation lands at least 52 ns after
+the reset rises, so an access that starts within two ``pclk`` cycles after either reset rises is always refused.
+
+The core side of each crossing holds its registers through a core reset and realigns them to the other side's toggle
+when the reset ends. A command caught by the reset is therefore never executed, and its acknowledge does not change
+until after the reset, when ``pclk`` has seen the reset and answered the access with an error. The ``pclk`` side keeps
+its toggles, so nothing needs to be undone there.
+
+We rely on each reset being low long enough for the ``pclk`` synchronizers to see it, which needs about two ``pclk``
+periods plus four ``clk_core`` edges (about 24 ns). The interface's minimum of 48 ns leaves twice that. Nothing else
+depends on the reset length. One ``clk_core`` edge of local reset resets every core register, gated ones included.
+
+Register stages on long wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No signal crosses more than one distance from the centre to a far partition or an end of the spine (about 275 um)
+between registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Signal
+     - Stages
+   * - load bus
+     - west stage, centre stage, partition ports
+   * - ``seq_``, ``cfg_``, ``xbq_``, ``xrd_``, partition reset
+     - centre register to partition ports
+   * - ``xrq_``, ``xbd_``, ``pk_done``
+     - partition ports to centre registers
+   * - ``pk_valid``, ``pk_data``
+     - partition ports, stage A, stage B at the east end
+   * - probe command to the report
+     - centre stage, east copy
+   * - bank busy, probe permission, replica request
+     - centre registers to west registers
+   * - probe done
+     - east register, middle register, west register
+   * - replica done
+     - west register to centre register
+   * - report done, overflow
+     - east registers to centre registers
+   * - settings, report ``W``, overflow clear
+     - centre registers to east registers
+
+Synthesis figures
+~~~~~~~~~~~~~~~~~
+
+A quick synthesis of the top at eight lanes, with the partitions as black boxes, at the slow corner with LVT and SLVT
+cells, gives 18,153 cells, 6,102 of them registers, and 3,060 um2, with 38 clock gates. The clock of 941 ps is met by
+the synthesis estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Registers
+   * - ``rim_xbar``
+     - 6,553
+     - 1,914
+   * - ``rim_merge``
+     - 5,290
+     - 1,459
+   * - ``rim_report``
+     - 3,892
+     - 1,875
+   * - ``rim_ring_writer``
+     - 892
+     - 384
+   * - ``rim_regs``
+     - 644
+     - 222
+   * - ``rim_sequencer``
+     - 602
+     - 166
+   * - crossings, resets and clock gates
+     - 280
+     - 82
+
+To find the stages with least margin we also synthesize at 800 ps. The worst are then the merge's carry-save product
+(the sixteen threshold bits each load a row of 41 gates) at about -5 ps, and its first level of 39-bit sums and its
+peak comparisons at a few ps of slack, so each has about 140 ps to spare at 941 ps. The paths from ``m_axis_tready``
+keep about 100 ps at 941 ps, because their 500 ps port budget does not shrink with the period.
+
+Choices where the interface is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``s_axis_tready`` is never high in two cycles running (see Load bus and samples).
+* REPORT_LATENCY and PROBE_LATENCY count edges at which a testbench samples the two events. The output register is
+  loaded one edge earlier.
+* OCCASION_CYCLES counts from the edge at which the partitions sample ``seq_start`` to the edge at which they register
+  ``pk_done``.
+* The report buffer includes the output register. A report that completes at the edge that accepts the last beat of
+  the previous one is dropped.
+* A flag accepted while the detector is enabled and the previous accumulation no longer needs windows starts a new
+  accumulation at once.
+* Setting ENABLE means writing it as 1 while it reads 0. Writing 1 while enabled changes nothing and commits no
+  settings.
+* A REPLICA_LO write is refused like a REPLICA_HI write while the detector is enabled or busy.
+* Commands answered with an error because the core entered reset may have been executed already if the reset came
+  after the core took them (a replica word may then be written).
+* STATUS can be up to three snapshots old for a few cycles after a command, while snapshots taken before it are
+  dropped. Back-to-back commands can hold the copy back for longer.
+
+Fixed latencies
+---------------
+
+At sixteen lanes, with the RTL as it stands, the fixed latencies of the Hinsdale-RIM interface are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - At ``C`` = 8
+   * - OCCASION_CYCLES
+     - 4,100 ``C`` + 55
+     - 32,855
+   * - ``REPORT_LATENCY``
+     - OCCASION_CYCLES + 43 = 4,100 ``C`` + 98
+     - 32,898
+   * - ``PROBE_LATENCY``
+     - 29
+     - 29
+
+The report therefore leaves 130 cycles after the 32,768 MAC cycles of an occasion at eight candidates, well inside the
+1,000 allowed. Both figures are counted between the edges at which a testbench sees the two events. At four lanes an
+occasion is long enough for the next window to complete during it, and the report latency of that window then grows
+by the wait; at eight and sixteen lanes that cannot happen.
