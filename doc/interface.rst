@@ -234,8 +234,9 @@ the crossbar, and the words come back on ``m_axis``. Its ``tdata`` holds:
      - ignored
 
 Each requester in the mask issues its read in the same cycle. When two or more read one bank in one cycle, the lowest
-requester index is served and the others get no data, and the sticky bit STATUS.CONFLICT is set. The response is one
-packet of two beats for each requester in the mask, in ascending requester order:
+requester index is served and the others get no data, and the sticky bit STATUS.CONFLICT is set. The response has two
+beats for each requester in the mask, in ascending requester order, and each requester's pair is one packet (``tlast`` on
+its second beat):
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +352,7 @@ Settings writes are accepted during a core reset, since the detector is then dis
 and REPLICA_HI cross to ``clk_core`` and back with a request and acknowledge handshake, and ``pready`` stays low until the
 acknowledge returns (at most 8 ``pclk`` cycles). If the core enters reset while such an access waits, the access completes
 with ``pslverr``. Such an access may already have taken effect if the core took it before the reset (a replica word may
-then be written), so software repeats it after the reset. Other accesses complete in their access phase. STATUS and OCCASION_CYCLES read a copy that the core sends
+then be written), so software repeats it after the reset. Other accesses complete with exactly one wait state. STATUS and OCCASION_CYCLES read a copy that the core sends
 to ``pclk`` continuously by the same kind of handshake, so a read is never more than 12 ``pclk`` cycles old. While the core
 is in reset that copy reads CORE_RESET set and every other field 0.
 
@@ -365,7 +366,10 @@ the window's last sample is accepted. After the last occasion the top merges the
 report. The detector is busy from the accepted flag until the report is in the report buffer (or dropped).
 
 A window-start flag is accepted only when no window is collecting samples or waiting for its occasion, and only while the
-detector is enabled or a running accumulation still needs windows. Every other flag is counted in STATUS.IGNORED and the
+detector is enabled or a running accumulation still needs windows. A window collects from its flag through its last sample.
+It waits for its occasion only while the partitions are still busy with an earlier occasion or readout, which cannot happen
+at eight or sixteen lanes (see the specification, section Fixed latencies). So windows may follow back to back: a flag on
+the sample right after a window's last sample starts the next window. Every other flag is counted in STATUS.IGNORED and the
 sample is stored as usual.
 
 Writing ENABLE to 0 disables the detector. A running accumulation still takes its remaining windows, runs its occasions and
@@ -393,9 +397,9 @@ Fixed latencies
      - fixed
      - probe beat accepted to the first response beat valid
 
-Both are counted between the edges at which the two events are seen at the ports. Their values are in the Hinsdale-RIM
-specification, section Fixed latencies (at sixteen lanes, ``REPORT_LATENCY`` = 4,100 ``C`` + 98 and ``PROBE_LATENCY`` =
-29).
+Both count clock edges from the edge that accepts the beat to the edge that registers the first output beat valid. Their values are in the Hinsdale-RIM
+specification, section Fixed latencies (at sixteen lanes, ``REPORT_LATENCY`` = 4,100 ``C`` + 97 and ``PROBE_LATENCY`` =
+28).
 
 Resets
 ------

@@ -769,10 +769,11 @@ carry-save rows.
 
 The eighth candidate is staged at ``d+36``. At ``d+37`` the report moves into the buffer if the buffer is free, and at
 ``d+38`` the header enters the output register. A testbench sees the first beat valid at edge ``d+39``.
-REPORT_LATENCY, counted between the edge at which the bench sees the last sample accepted and the edge at which it
-sees the first beat valid, is therefore
+Counted from the edge that accepts the last sample to the edge at which a bench first samples the beat, that is
 
-  REPORT_LATENCY = 4 + OCCASION_CYCLES + 39 = OCCASION_CYCLES + 43
+  4 + OCCASION_CYCLES + 39 = OCCASION_CYCLES + 43
+
+one more than REPORT_LATENCY as section Fixed latencies defines it
 
 which at eight lanes is ``8,200 C + 80`` (65,680 at ``C`` = 8, 144 cycles over the 65,536 of the MAC schedule) and
 at sixteen lanes ``4,100 C + 98`` (32,898 at ``C`` = 8). The report always merges all eight candidates, so the part
@@ -804,7 +805,7 @@ Probe path
    * - ``a+28``
      - first beat in the output register
 
-PROBE_LATENCY, counted like REPORT_LATENCY, is 29 cycles. Ready stays low from the probe until the ring writer hears
+Counted the same way the probe takes 29 edges, so PROBE_LATENCY is 28. Ready stays low from the probe until the ring writer hears
 that the response's last beat was accepted, which takes two register stages from the east end, so the next beat is
 taken at the earliest four edges after that. A probe that names no partition ends at once without a response.
 
@@ -1019,13 +1020,15 @@ At sixteen lanes, with the RTL as it stands, the fixed latencies of the Hinsdale
      - 4,100 ``C`` + 55
      - 32,855
    * - ``REPORT_LATENCY``
-     - OCCASION_CYCLES + 43 = 4,100 ``C`` + 98
-     - 32,898
+     - OCCASION_CYCLES + 42 = 4,100 ``C`` + 97
+     - 32,897
    * - ``PROBE_LATENCY``
-     - 29
-     - 29
+     - 28
+     - 28
 
-The report therefore leaves 130 cycles after the 32,768 MAC cycles of an occasion at eight candidates, well inside the
-1,000 allowed. Both figures are counted between the edges at which a testbench sees the two events. At four lanes an
+The report therefore leaves 129 cycles after the 32,768 MAC cycles of an occasion at eight candidates, well inside the
+1,000 allowed. Both latencies count clock edges from the edge that accepts the beat to the edge that registers the first
+output beat as valid; the top-level testbench measures them so (the workload and probe runs). The edge tables of
+section Top level count one edge later, at the edge where a bench first samples the beat. At four lanes an
 occasion is long enough for the next window to complete during it, and the report latency of that window then grows
 by the wait; at eight and sixteen lanes that cannot happen.

@@ -1,0 +1,208 @@
+Top-level testbench
+===================
+
+The testbench ``tb/rim_tb.sv`` drives one ``rim_top`` (instance ``dut``) at its ports and checks every output against the
+Hinsdale-RIM interface and against reports computed by the reference model. It is written from the interface alone and
+never looks inside the design. Each run ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the reason, the
+``clk_core`` edge and the time, and stops.
+
+How the bench is built
+----------------------
+
+The file holds three parts. The interface ``rim_tb_bus`` carries the port signals, both clocks and every monitor that
+watches the design on a rising edge: edge counters, reset tracking, the output checks, a shadow of the ring filled from
+each accepted sample, and the report-stream monitor. The class ``rim_tb_bench`` holds the procedures (APB master, stream
+driver, case feeding and the runs). They drive inputs on falling edges only and take every time stamp from the
+monitors, so no procedure races the design at a rising edge. The module ``rim_tb`` connects the two to ``dut`` and reads
+the case files. We keep the procedures in a class because Verilator inlines every task called from a module into one
+function, which made the bench take half an hour to compile. As class methods it compiles in seconds.
+
+Expected reports come from the case folders in ``tests/cases`` (see ``model/README.rst``). The bench changes only the
+report sequence number and the window start ``W`` of beat 0, because a case may be fed from a ring position other than 0
+and several times in one run. It also recomputes each detect bit from the peak, sum and ``T`` of the case, so a case
+file that disagrees with the threshold rule fails as well.
+
+A window flag is never offered sooner than one sample period at 3.84 Msps (277 cycles) after the previous window's
+last sample. The last sample of a later window of an accumulation is held back until STATUS shows the occasion before it
+done. The specified sample rate guarantees both, and without them a window would wait for a running occasion.
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - the run, one of the table below (default ``workload``)
+   * - ``+period_ns=P``
+     - ``clk_core`` period, default 0.941. The sign-off adds it last.
+   * - ``+pclk_phase_ns=P``
+     - delay of the first ``pclk`` edge, default 3.7, which moves ``pclk`` against ``clk_core``
+   * - ``+seed=N``
+     - seed of the bench's own random numbers (samples, probe fields, random resets)
+   * - ``+iterations=N``
+     - random resets in ``reset_random``, default 4
+   * - ``+max_errors=N``
+     - failures printed before the run stops, default 1
+
+Checks in every run
+-------------------
+
+* Once a reset has been held for eight ``clk_core`` edges, ``s_axis_tready`` and ``m_axis_tvalid`` are never unknown,
+  and they stay low for as long as either reset is held. The same holds for ``apb_pready`` and ``apb_pslverr`` on
+  ``pclk`` (R5 in a four-state simulator).
+* Every APB access checks ``apb_pready`` and ``apb_pslverr`` and, for reads, the data against the register table. A
+  write of CONTROL, CLEAR or REPLICA_HI may wait at most 8 ``pclk`` cycles. Every other access must take the same number
+  of wait states as the first one, which may be 0 or 1. While ``preset_n`` is low, and for two cycles after it rises, no
+  access may complete. Every STATUS read checks that the reserved bits are 0 and that every other field is 0 while
+  CORE_RESET is set.
+* Report beats follow each other in consecutive cycles, ``m_axis_tlast`` marks the last one, and a beat that the
+  consumer stalls holds its data until it is taken. ``m_axis_tvalid`` falls before the beat is taken only at a reset.
+* At the end of a run no ``m_axis`` beat is left that the run did not expect.
+* A watchdog ends a hung run. It allows about twice the longest run, scaled by 16 / ``LANES``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 45 12 18
+
+   * - Run
+     - Case
+     - What it checks
+     - Covers
+     - Figures
+   * - ``workload``
+     - workload
+     - All eight candidates, two occasions. Samples keep arriving through both occasions (the second window during the
+       first occasion, extra samples during the second). The report matches the model. OCCASION_CYCLES lies in 32 C 256
+       8 / ``LANES`` plus under 1,000, and CAPABILITY reads ``LANES``, 8 and 8.
+     - R1
+     - ``lanes``, ``occasion_cycles``, ``report_latency_cycles``
+   * - ``probe``
+     - none
+     - The ring is filled with 2,048 random samples. One probe for each of the 64 requester-bank pairs checks the word
+       against the shadow of the ring, the latency field (8) and the response time (``PROBE_LATENCY``). A sample offered
+       behind a probe is taken only after the whole response has left, with the consumer stalling it. Two and eight
+       requesters on one bank: the lowest gets the word, the others get zeros, STATUS.CONFLICT is set and CLEAR clears
+       it. Probes with CONTROL.PROBE clear or the detector enabled are dropped and counted in IGNORED.
+     - R7, R10
+     - ``xbar_latency_min_cycles``, ``xbar_latency_max_cycles``, ``xbar_pairs``
+   * - ``ring``
+     - basic
+     - The case runs twice, first with no samples during the occasion, then with one sample offered every cycle from the
+       window's end to the report. The report, its latency and OCCASION_CYCLES are the same both times. Inside the
+       occasion between one and eight samples are taken per write slot. Every sample taken is then read back by a probe.
+     - R1
+     -
+   * - ``lockout``
+     - disable
+     - A flag while disabled and idle is counted and CLEAR clears IGNORED. Mid-accumulation, writes of a replica word,
+       each setting, and ENABLE with PROBE complete with ``pslverr`` and change nothing. After the first of four
+       occasions the detector is disabled. The other three windows are still taken and the report matches the model.
+       Enabling before idle, PROBE changes and writes while busy are refused. A flag inside the second window and a flag
+       on the sample right after the first window are ignored, counted, and leave the report unchanged.
+     - R3, R6, S1
+     -
+   * - ``overflow``
+     - single
+     - Two reports complete while ``m_axis_tready`` is low. The first is delivered intact, the second is dropped,
+       OVERFLOW is set, and the next report carries sequence number 2. CLEAR clears OVERFLOW.
+     - R6
+     -
+   * - ``saturate``
+     - saturate
+     - Every partial sum saturated. The case itself must give peak 2^32 - 1 and sum 512 (2^32 - 1) for each candidate.
+       The report is checked at the case's ``T`` (16, no detection) and again at ``T`` = 15 (detection), which are the
+       two sides of the threshold's edge.
+     - S4
+     -
+   * - ``registers``
+     - none
+     - ID (also at byte offsets 1 to 3), CAPABILITY and every reset value. Writes to read-only and unmapped addresses and
+       reads of write-only ones are refused. The ranges and reserved bits of every setting and of CONTROL. Settings,
+       replicas and PROBE are locked while enabled. IGNORED saturates at 255. With the core held in reset, CONTROL,
+       CLEAR and REPLICA_HI are refused, settings are accepted and kept, STATUS reads CORE_RESET alone and
+       OCCASION_CYCLES reads 0.
+     - R3, R4
+     -
+   * - ``resets``
+     - single
+     - A core reset of 48 ns in the middle of an occasion, a register reset of 48 ns between two occasions of an
+       accumulation, and both resets together with a report waiting and the next occasion running. After each, an
+       access started in the first ``pclk`` cycle (or during the register reset) is refused, CONTROL reads 0, settings
+       keep their values after a core reset and return to reset values after a register reset, the waiting report is
+       gone, and the next accumulation gives the model's report with sequence number 0 from ring index 0. STATUS must
+       show CORE_RESET for a core reset of minimum length.
+     - R4, R5, S3
+     -
+   * - ``reset_sweep``
+     - single
+     - A core reset of 48 ns at every ``clk_core`` cycle of a replica write, from its setup phase to past its end. Each
+       write completes within 8 cycles, with ``pslverr`` for the early offsets and without it for the late ones, with one
+       change between them. A register reset at every ``pclk`` cycle of a replica write, and a core reset at every
+       ``pclk`` cycle of an enable. After each reset the core is confirmed, CONTROL reads 0 and STATUS 0, and at the end
+       an accumulation matches the model.
+     - R4
+     -
+   * - ``reset_random``
+     - single
+     - Four resets of random kind (core, register or both), time and length (48 to 120 ns) in random traffic of samples,
+       flags and a randomly stalled consumer. After each, an enable in the first ``pclk`` cycle is refused, registers and
+       STATUS read their reset values and no report leaves. At the end an accumulation matches the model. The sign-off
+       runs it with ``+seed=1 +pclk_phase_ns=8.35``.
+     - R4, R5
+     -
+
+Cases
+-----
+
+The runs use five cases of the reference model. ``disable`` and ``single`` were made for this bench, and every command
+is in ``tests/cases/regenerate.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 62
+
+   * - Case
+     - C
+     - Occasions
+     - Use
+   * - workload
+     - 8
+     - 2
+     - eight candidates at different delays, some below threshold
+   * - basic
+     - 2
+     - 1
+     - an occasion long enough to count write slots in the ``ring`` run
+   * - saturate
+     - 2
+     - 1
+     - every sample and chip at full scale, ``S`` = 0
+   * - disable
+     - 1
+     - 4
+     - windows 40 samples apart, so a flag can fall right after a window
+   * - single
+     - 1
+     - 1
+     - the shortest accumulation, for the reset and overflow runs
+
+Choices the interface leaves open
+---------------------------------
+
+* ``PROBE_LATENCY`` is not yet a number in the specification. The bench holds it in one localparam, set to the 28
+  cycles measured on the RTL, and requires every response to take exactly that long.
+* The interface gives no count of wait states for accesses without a handshake. The bench accepts 0 or 1 and requires
+  the same count on every such access.
+* A probe response may be one packet, or one packet for each requester. The bench accepts either, but the first response
+  with two requesters fixes the reading for the rest of the run.
+* A write of REPLICA_LO while the detector is enabled is not checked, because the interface does not say whether the
+  staging register counts as "a replica word".
+* When a core reset meets a replica write that the core has already taken, the write may end with ``pslverr`` and still
+  have changed the word. The sweep checks the outcome and the handshake, not the word.
