@@ -69,11 +69,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all ci ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
+.PHONY: FORCE all ci ci-function ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
   check-floorplan-fault-corr image-corr signoff-early-corr clean-corr
 
 all: ci-corr
-ci: ci-corr
+
+# Landing checks: the README's test command
+ci: ci-function ci-corr signoff-early-corr ci-top
+
+# Model, partition unit bench at 4, 8 and 16 lanes, and the sign-off's function checks of both levels
+ci-function:
+	python3 model/test_model.py
+	tests/run_corr_tb.sh
+	signoff run signoff/rim_corr.toml --only lock,design,bench --out build/ci/signoff_corr -j 4
+	signoff run signoff/rim_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 8
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
 # Synthesis
@@ -151,3 +160,4 @@ signoff-early-corr: $(CORR_BUILD)/7_place.odb
 
 clean-corr:
 	rm -rf $(CORR_BUILD)
+include flow/rim_top/top.mk

@@ -40,7 +40,7 @@ package rim_pkg;
 
   // scan chains, fixed after the first synthesis
   localparam int CORR_SCAN_CHAINS = 12;
-  localparam int TOP_CORE_SCAN_CHAINS = 10;
+  localparam int TOP_CORE_SCAN_CHAINS = 13;
   localparam int TOP_PCLK_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_IN = CORR_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_PCLK_SCAN_CHAINS;
   localparam int TOP_SCAN_OUT = PARTITIONS * CORR_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_PCLK_SCAN_CHAINS;

@@ -1,0 +1,119 @@
+# Block top rim_top: abstract of the partition, synthesis and layout through placement
+
+TOP_BUILD ?= build/rim_top
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_THREADS := 4
+TOP_RTL ?= rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv rtl/rim_corr%.sv rtl/rim_sram_%.sv,$(sort $(wildcard rtl/rim_*.sv)))
+TOP_SDC := constraints/rim_top_func.sdc
+TOP_CONSTRAINTS := constraints/rim_top_func.sdc constraints/rim_top_shift.sdc constraints/rim_top_ports.sdc
+TOP_NETLIST := $(TOP_BUILD)/synth/rim_top.v
+
+# The partition's commands run at the top's thread count
+TOP_PNR_RUN = $(subst -threads $(THREADS),-threads $(TOP_THREADS),$(PNR_RUN))
+
+# Partition abstract
+# A LEF and a timing view for each corner, written from the placed partition. CORR_PLACED may
+# point at another placed partition while the partition's own flow is not through.
+CORR_PLACED ?= $(CORR_BUILD)/7_place.odb
+ABSTRACT := $(TOP_BUILD)/abstract
+CORNERS := SS TT FF
+corner_libs = $(foreach vt,LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SRAM_LIBS)
+CORR_VIEWS := $(ABSTRACT)/rim_corr.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/rim_corr_$(corner).lib)
+
+# Settings of the top, given to each command in place of the partition's
+TOP_ENV = DESIGN=rim_top BLOCK_BUILD=$(TOP_BUILD) SYNTH_DIR=$(TOP_BUILD)/synth NETLIST=$(TOP_NETLIST) \
+  SDC=$(TOP_SDC) RTL_FILES="$(TOP_RTL)" THREADS=$(TOP_THREADS) \
+  SYNTH_LIBS="$(CELL_LIBS) $(ABSTRACT)/rim_corr_SS.lib" LIBS="$(CELL_LIBS) $(ABSTRACT)/rim_corr_SS.lib" \
+  MACRO_LEFS=$(ABSTRACT)/rim_corr.lef
+TOP_SETTINGS = $(TOP_ENV) $(CELL_LIBS) $(SC_LEFS) $(DONT_USE_CELLS) $(TAP_CELL) $(TIE_HIGH) $(TIE_LOW) \
+  $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(SLVT_PRICE)
+define top_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(TOP_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: abstract-top synth-top floorplan-top place-top congestion-top image-top early-top ci-top clean-top
+
+ci-top: place-top early-top
+
+abstract-top: $(CORR_VIEWS)
+
+$(ABSTRACT).stamp: $(CORR_PLACED) FORCE
+	$(call top_stamp,$(CORR_PLACED) $(CORR_CONSTRAINTS) flow/lib/flow.tcl flow/rim_top/abstract.tcl)
+
+$(ABSTRACT)/rim_corr_%.lib: $(ABSTRACT).stamp
+	@mkdir -p $(TOP_LOGS)
+	@echo "abstract-top: $*"
+	@ABSTRACT_DIR=$(ABSTRACT) CORNER=$* LEF_CORNER=SS CORR_PLACED=$(CORR_PLACED) CORR_SDC=$(CORR_SDC) \
+	  LIBS="$(call corner_libs,$*)" $(TOP_PNR_RUN) flow/rim_top/abstract.tcl > $(TOP_LOGS)/abstract_$*.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/abstract_$*.log; rm -f $@; exit 1; }
+
+$(ABSTRACT)/rim_corr.lef: $(ABSTRACT)/rim_corr_SS.lib
+	@test -f $@
+
+# Synthesis of the top's own logic, with the partitions as macros
+synth-top: $(TOP_NETLIST)
+
+$(TOP_BUILD)/synth.stamp: $(ABSTRACT)/rim_corr_SS.lib FORCE
+	$(call top_stamp,$(TOP_RTL) $(TOP_CONSTRAINTS) $(ABSTRACT)/rim_corr_SS.lib tools/synth.tcl)
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
+	@mkdir -p $(TOP_LOGS)
+	@echo "synth-top"
+	@$(TOP_ENV) $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(TOP_LOGS)/synth.log
+
+# Layout stages, each from the database of the one before
+TOP_INPUT_1_floorplan := $(TOP_NETLIST) $(ABSTRACT)/rim_corr.lef
+TOP_INPUT_2_grid := $(TOP_BUILD)/1_floorplan.odb
+TOP_INPUT_3_pins := $(TOP_BUILD)/2_grid.odb
+TOP_INPUT_4_scan_swap := $(TOP_BUILD)/3_pins.odb
+TOP_INPUT_5_global_place := $(TOP_BUILD)/4_scan_swap.odb
+TOP_INPUT_6_scan_stitch := $(TOP_BUILD)/5_global_place.odb
+TOP_INPUT_7_place := $(TOP_BUILD)/6_scan_stitch.odb
+TOP_INPUT_8_route_estimate := $(TOP_BUILD)/7_place.odb
+
+define top_stage
+$(TOP_BUILD)/$(1).stamp: $(TOP_INPUT_$(1)) FORCE
+	$$(call top_stamp,$(TOP_INPUT_$(1)) $(TOP_CONSTRAINTS) flow/lib/flow.tcl flow/rim_top/$(2).tcl $(3))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
+	@mkdir -p $(TOP_LOGS)
+	@echo "layout-top: $(1)"
+	@$$(TOP_ENV) $$(TOP_PNR_RUN) flow/rim_top/$(2).tcl > $(TOP_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/$(1).log; rm -f $$@; exit 1; }
+endef
+$(eval $(call top_stage,1_floorplan,floorplan))
+$(eval $(call top_stage,2_grid,grid))
+$(eval $(call top_stage,3_pins,pins))
+$(eval $(call top_stage,4_scan_swap,scan_swap))
+$(eval $(call top_stage,5_global_place,place))
+$(eval $(call top_stage,6_scan_stitch,scan_stitch))
+$(eval $(call top_stage,7_place,place_repair,flow/rim_top/crossings.tcl))
+$(eval $(call top_stage,8_route_estimate,route_estimate,flow/rim_top/crossings.tcl))
+
+floorplan-top: $(TOP_BUILD)/3_pins.odb
+place-top: $(TOP_BUILD)/7_place.odb
+	@head -4 $(TOP_BUILD)/7_place.timing.rpt
+	@head -9 $(TOP_BUILD)/7_place.crossings.rpt
+congestion-top: $(TOP_BUILD)/8_route_estimate.odb
+
+# Pictures of the placed top and of the congestion at the spine's centre
+image-top: $(TOP_BUILD)/8_route_estimate.odb
+	@mkdir -p doc/images
+	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen timeout 1200 openroad -exit -no_splash -threads $(TOP_THREADS) flow/rim_top/image.tcl \
+	  > $(TOP_LOGS)/image.log 2>&1 || { tail -20 $(TOP_LOGS)/image.log; exit 1; }
+
+# Constraints and taps against the sign-off's limits, before routing
+early-top: $(TOP_BUILD)/7_place.odb
+	signoff run signoff/rim_top.toml --early $(TOP_BUILD)/7_place.def --out build/signoff_early_top \
+	  -D top_build=$(TOP_BUILD) -j $(TOP_THREADS)
+
+clean-top:
+	rm -rf $(TOP_BUILD)
