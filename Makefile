@@ -78,11 +78,12 @@ all: ci-corr
 ci: ci-function ci-corr signoff-early-corr ci-top
 
 # Model, partition unit bench at 4, 8 and 16 lanes, and the sign-off's function checks of both levels
+# The simulator's generated makefiles read LIBS, which the layout flow exports, so these run without it.
 ci-function:
 	python3 model/test_model.py
-	tests/run_corr_tb.sh
-	signoff run signoff/rim_corr.toml --only lock,design,bench --out build/ci/signoff_corr -j 4
-	signoff run signoff/rim_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 8
+	env -u LIBS tests/run_corr_tb.sh
+	env -u LIBS signoff run signoff/rim_corr.toml --only lock,design,bench --out build/ci/signoff_corr -j 4
+	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 8
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
 # Synthesis
@@ -161,3 +162,60 @@ signoff-early-corr: $(CORR_BUILD)/7_place.odb
 clean-corr:
 	rm -rf $(CORR_BUILD)
 include flow/rim_top/top.mk
+
+# ---------------------------------------------------------------------------------------------
+# Clock tree, routing and final layout of the correlator partition, by hand (not part of ci)
+
+.PHONY: cts-corr route-corr final-corr
+
+# ASAP7 at the fast corner (FF, 0.77 V, 0 C), for hold
+FAST_CELL_LIBS := $(foreach vt,LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export FAST_LIBS := $(FAST_CELL_LIBS) $(SRAM_LIBS)
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# These stages run on 6 threads, to leave the shared machine its share.
+LATE_THREADS := 6
+LATE_PNR_RUN := $(subst -threads $(THREADS),-threads $(LATE_THREADS),$(PNR_RUN))
+
+LATE_STAGES := 8_cts 9_route 10_final
+SCRIPT_8_cts := cts
+SCRIPT_9_route := route
+SCRIPT_10_final := final
+INPUT_8_cts := $(CORR_BUILD)/7_place.odb
+INPUT_9_route := $(CORR_BUILD)/8_cts.odb
+INPUT_10_final := $(CORR_BUILD)/9_route.odb
+OUTPUT_8_cts := $(CORR_BUILD)/8_cts.odb
+OUTPUT_9_route := $(CORR_BUILD)/9_route.odb
+OUTPUT_10_final := $(CORR_BUILD)/final.odb
+
+define late_stage
+$(CORR_BUILD)/$(1).stamp: $(INPUT_$(1)) FORCE
+	$$(call stamp,$(INPUT_$(1)) $(CORR_CONSTRAINTS) $(FAST_LIBS) flow/lib/flow.tcl flow/rim_corr/corners.tcl \
+	  flow/rim_corr/$(SCRIPT_$(1)).tcl)
+
+$(OUTPUT_$(1)): $(CORR_BUILD)/$(1).stamp
+	@mkdir -p $(CORR_LOGS)
+	$(LATE_PNR_RUN) flow/rim_corr/$(SCRIPT_$(1)).tcl > $(CORR_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(CORR_LOGS)/$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach stage,$(LATE_STAGES),$(eval $(call late_stage,$(stage))))
+
+# GDS from the final DEF, with the kit's cells as instances
+$(CORR_BUILD)/final.gds: $(CORR_BUILD)/final.odb flow/rim_corr/stream.py
+	python3 flow/rim_corr/stream.py $(KLAYOUT_TECH) $(CORR_BUILD)/final.def $@ $(CELL_GDS) \
+	  > $(CORR_LOGS)/stream.log 2>&1 || { tail -20 $(CORR_LOGS)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(CORR_LOGS)/stream.log
+
+cts-corr: $(CORR_BUILD)/8_cts.odb
+	@grep -E "^(tree|repaired) " $(CORR_LOGS)/8_cts.log
+route-corr: $(CORR_BUILD)/9_route.odb
+	@grep -E "^(global|routed) " $(CORR_LOGS)/9_route.log
+final-corr: $(CORR_BUILD)/final.gds
+	@grep -E "^extracted " $(CORR_LOGS)/10_final.log
