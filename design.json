@@ -81,7 +81,8 @@
   "model": "model/rim_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "rim_corr"
   ],
   "platform": "asap7",
   "flow": {

@@ -3,7 +3,7 @@ Hinsdale-RIM interface
 
 This document gives everything that can be seen at the ports of ``rim_top`` and ``rim_corr``: signals, word formats,
 registers, fixed latencies, and the outcome wherever two requests can meet on one resource. The testbench is written from
-it. Sizes are those of the package ``rim_pkg`` (``LANES`` = 8, eight partitions, eight candidates, 512 delays).
+it. Sizes are those of the package ``rim_pkg`` (``LANES`` = 16, eight partitions, eight candidates, 512 delays).
 
 Block ports
 -----------

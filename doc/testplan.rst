@@ -22,9 +22,11 @@ report sequence number and the window start ``W`` of beat 0, because a case may 
 and several times in one run. It also recomputes each detect bit from the peak, sum and ``T`` of the case, so a case
 file that disagrees with the threshold rule fails as well.
 
-A window flag is never offered sooner than one sample period at 3.84 Msps (277 cycles) after the previous window's
-last sample. The last sample of a later window of an accumulation is held back until STATUS shows the occasion before it
-done. The specified sample rate guarantees both, and without them a window would wait for a running occasion.
+Window flags are offered where the case puts them, so in a case without a gap the next window's flag falls on the
+sample right after the previous window's last sample. The bench feeds samples far faster than 3.84 Msps. At sixteen
+lanes the write slots still keep a window from completing during the occasion before it, but at four lanes it could,
+and it would then wait for that occasion and its report would come late. The bench therefore holds back the last
+sample of a later window of an accumulation until STATUS shows the occasion before it done.
 
 Plusargs
 --------
@@ -55,12 +57,18 @@ Checks in every run
   and they stay low for as long as either reset is held. The same holds for ``apb_pready`` and ``apb_pslverr`` on
   ``pclk`` (R5 in a four-state simulator).
 * Every APB access checks ``apb_pready`` and ``apb_pslverr`` and, for reads, the data against the register table. A
-  write of CONTROL, CLEAR or REPLICA_HI may wait at most 8 ``pclk`` cycles. Every other access must take the same number
-  of wait states as the first one, which may be 0 or 1. While ``preset_n`` is low, and for two cycles after it rises, no
-  access may complete. Every STATUS read checks that the reserved bits are 0 and that every other field is 0 while
-  CORE_RESET is set.
+  write of CONTROL, CLEAR or REPLICA_HI may wait at most 8 ``pclk`` cycles. Every other access must complete with
+  exactly one wait state, except within eight ``pclk`` cycles of a register reset, where it may wait longer. While
+  ``preset_n`` is low, and for two cycles after it rises, no access may complete. Every STATUS read checks that the
+  reserved bits are 0 and that every other field is 0 while CORE_RESET is set.
 * Report beats follow each other in consecutive cycles, ``m_axis_tlast`` marks the last one, and a beat that the
   consumer stalls holds its data until it is taken. ``m_axis_tvalid`` falls before the beat is taken only at a reset.
+* Every report received with ``m_axis_tready`` held high comes exactly ``REPORT_LATENCY`` after the last sample of its
+  last window, and OCCASION_CYCLES then reads exactly its value in the Hinsdale-RIM specification, section Fixed
+  latencies. The bench reads it thirteen ``pclk`` cycles after the report, because the copy on ``pclk`` may be twelve
+  cycles old.
+* Every probe response is one packet of two beats for each requester, with ``m_axis_tlast`` on the second. Unless the
+  consumer stalls it, the first beat comes exactly ``PROBE_LATENCY`` after the probe beat.
 * At the end of a run no ``m_axis`` beat is left that the run did not expect.
 * A watchdog ends a hung run. It allows about twice the longest run, scaled by 16 / ``LANES``.
 
@@ -80,12 +88,13 @@ Runs
      - workload
      - All eight candidates, two occasions. Samples keep arriving through both occasions (the second window during the
        first occasion, extra samples during the second). The report matches the model. OCCASION_CYCLES lies in 32 C 256
-       8 / ``LANES`` plus under 1,000, and CAPABILITY reads ``LANES``, 8 and 8.
+       8 / ``LANES`` plus under 1,000, and CAPABILITY reads ``LANES``, 8 and 8. The report comes after 32,897 cycles.
      - R1
      - ``lanes``, ``occasion_cycles``, ``report_latency_cycles``
    * - ``probe``
      - none
-     - The ring is filled with 2,048 random samples. One probe for each of the 64 requester-bank pairs checks the word
+     - The ring is filled with 2,048 random samples, offered without a break and taken exactly every second cycle,
+       because no occasion or probe is running. One probe for each of the 64 requester-bank pairs checks the word
        against the shadow of the ring, the latency field (8) and the response time (``PROBE_LATENCY``). A sample offered
        behind a probe is taken only after the whole response has left, with the consumer stalling it. Two and eight
        requesters on one bank: the lowest gets the word, the others get zeros, STATUS.CONFLICT is set and CLEAR clears
@@ -97,15 +106,19 @@ Runs
      - The case runs twice, first with no samples during the occasion, then with one sample offered every cycle from the
        window's end to the report. The report, its latency and OCCASION_CYCLES are the same both times. Inside the
        occasion between one and eight samples are taken per write slot. Every sample taken is then read back by a probe.
+       Between the two runs a REPLICA_LO write while enabled is refused, and one replica word is rewritten from its high
+       half alone, so the second report also shows that the staged low half kept its value.
      - R1
      -
    * - ``lockout``
-     - disable
-     - A flag while disabled and idle is counted and CLEAR clears IGNORED. Mid-accumulation, writes of a replica word,
-       each setting, and ENABLE with PROBE complete with ``pslverr`` and change nothing. After the first of four
-       occasions the detector is disabled. The other three windows are still taken and the report matches the model.
-       Enabling before idle, PROBE changes and writes while busy are refused. A flag inside the second window and a flag
-       on the sample right after the first window are ignored, counted, and leave the report unchanged.
+     - backtoback
+     - A flag while disabled and idle is counted and CLEAR clears IGNORED. Mid-accumulation, writes of both replica
+       halves, each setting, and ENABLE with PROBE complete with ``pslverr`` and change nothing. The four windows follow
+       back to back, so each later flag falls on the sample right after the previous window and must start the next
+       window, as the interface's rule for back-to-back windows says. After the first occasion the detector is
+       disabled. The other three windows are still taken and the report matches the model. Enabling before idle, PROBE
+       changes and writes while busy are refused. A flag inside the second window and a flag right after the last
+       window (disabled, no window needed) are ignored, counted, and leave the report unchanged.
      - R3, R6, S1
      -
    * - ``overflow``
@@ -125,8 +138,8 @@ Runs
      - none
      - ID (also at byte offsets 1 to 3), CAPABILITY and every reset value. Writes to read-only and unmapped addresses and
        reads of write-only ones are refused. The ranges and reserved bits of every setting and of CONTROL. Settings,
-       replicas and PROBE are locked while enabled. IGNORED saturates at 255. With the core held in reset, CONTROL,
-       CLEAR and REPLICA_HI are refused, settings are accepted and kept, STATUS reads CORE_RESET alone and
+       both replica halves and PROBE are locked while enabled. IGNORED saturates at 255. With the core held in reset,
+       CONTROL, CLEAR and REPLICA_HI are refused, settings are accepted and kept, STATUS reads CORE_RESET alone and
        OCCASION_CYCLES reads 0.
      - R3, R4
      -
@@ -161,8 +174,8 @@ Runs
 Cases
 -----
 
-The runs use five cases of the reference model. ``disable`` and ``single`` were made for this bench, and every command
-is in ``tests/cases/regenerate.sh``.
+The runs use five cases of the reference model. ``backtoback`` and ``single`` were made for this bench, and every
+command is in ``tests/cases/regenerate.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +197,10 @@ is in ``tests/cases/regenerate.sh``.
      - 2
      - 1
      - every sample and chip at full scale, ``S`` = 0
-   * - disable
+   * - backtoback
      - 1
      - 4
-     - windows 40 samples apart, so a flag can fall right after a window
+     - windows with no gap between them, so each later flag falls right after a window
    * - single
      - 1
      - 1
@@ -196,13 +209,10 @@ is in ``tests/cases/regenerate.sh``.
 Choices the interface leaves open
 ---------------------------------
 
-* ``PROBE_LATENCY`` is not yet a number in the specification. The bench holds it in one localparam, set to the 28
-  cycles measured on the RTL, and requires every response to take exactly that long.
-* The interface gives no count of wait states for accesses without a handshake. The bench accepts 0 or 1 and requires
-  the same count on every such access.
-* A probe response may be one packet, or one packet for each requester. The bench accepts either, but the first response
-  with two requesters fixes the reading for the rest of the run.
-* A write of REPLICA_LO while the detector is enabled is not checked, because the interface does not say whether the
-  staging register counts as "a replica word".
+* The fixed latencies are given at sixteen lanes only. Built for another ``LANES``, the bench skips the exact checks of
+  ``REPORT_LATENCY`` and OCCASION_CYCLES and keeps the looser ones of the workload run.
+* The interface gives no value of OCCASION_CYCLES after a reset and before the first occasion, so the bench reads it
+  only after an occasion or with the core held in reset. Because every occasion takes 4,100 ``C`` + 55 cycles, an odd
+  number, bit 0 of the register is never seen at 0.
 * When a core reset meets a replica write that the core has already taken, the write may end with ``pslverr`` and still
   have changed the word. The sweep checks the outcome and the handshake, not the word.

@@ -247,13 +247,16 @@ class rim_tb_bench;
   localparam real RESET_MIN_NS = 48.0;
   localparam logic [31:0] ID_VALUE = 32'h5249_4D01;
 
-  // Probe beat accepted to the first response beat valid, as measured on the RTL
+  // Fixed latencies at sixteen lanes (Hinsdale-RIM specification, section Fixed latencies), from
+  // the edge that accepts the beat to the edge that registers the first output beat valid
   localparam int PROBE_LATENCY = 28;
+  localparam int REPORT_LATENCY_PER_CANDIDATE = 4100;
+  localparam int REPORT_LATENCY_FIXED = 97;
+  localparam int OCCASION_CYCLES_FIXED = 55;
+  localparam bit LATENCIES_KNOWN = LANES == 16;
 
-  // One sample period at 3.84 Msps, in clk_core cycles. Window flags are never offered sooner
-  // than this after the previous window's last sample, because a window waits for its occasion
-  // for a few cycles after its last sample and a flag in that time is ignored.
-  localparam int SAMPLE_PERIOD = 277;
+  // Accesses without a handshake (Hinsdale-RIM interface, section Registers)
+  localparam int PLAIN_WAITS = 1;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -401,11 +404,6 @@ class rim_tb_bench;
   bit apb_busy = 1'b0;
   realtime apb_last_time = -1.0;
 
-  // The interface gives no count of wait states for an access without a handshake, only that it
-  // completes in its access phase. The first such access sets the count, at most one, and every
-  // later one must take exactly as many.
-  int plain_waits = -1;
-
   task automatic apb_lock();
     while (apb_busy)
       @(posedge bus.pclk);
@@ -451,20 +449,18 @@ class rim_tb_bench;
       end
       if (bus.preset_n && bus.preset_high_pclk > 3)
         waits++;
-      if (waits > (handshake ? HANDSHAKE_PCLK : 1)) begin
+      if (waits > (handshake ? HANDSHAKE_PCLK : PLAIN_WAITS)) begin
         bus.fail($sformatf("APB access to %h (write %b): %0d wait states, limit %0d", address, write,
-                           waits, handshake ? HANDSHAKE_PCLK : 1));
+                           waits, handshake ? HANDSHAKE_PCLK : PLAIN_WAITS));
         if (waits > 100) break;
       end
       @(negedge bus.pclk);
     end
-    if (!handshake && !dropped && !started_in_reset && bus.preset_high_pclk > 8) begin
-      if (plain_waits < 0)
-        plain_waits = waits;
-      else if (waits != plain_waits)
-        bus.fail($sformatf("APB access to %h (write %b): %0d wait states, other accesses %0d", address,
-                           write, waits, plain_waits));
-    end
+
+    // pready is held low for a few cycles after a register reset, so accesses near one are left out
+    if (!handshake && !dropped && !started_in_reset && bus.preset_high_pclk > 8 && waits != PLAIN_WAITS)
+      bus.fail($sformatf("APB access to %h (write %b): %0d wait states, expected %0d", address, write,
+                         waits, PLAIN_WAITS));
     bus.apb_psel = 1'b0;
     bus.apb_penable = 1'b0;
     apb_busy = 1'b0;
@@ -718,17 +714,27 @@ class rim_tb_bench;
     return longint'(32) * candidates * 256 * 8 / LANES;
   endfunction
 
-  function automatic longint report_timeout(input int candidates, input int occasions);
-    return (occasion_cycles_nominal(candidates) + 2000) * (occasions + 1) + 4 * SAMPLE_PERIOD;
+  function automatic longint report_latency(input int candidates);
+    return longint'(REPORT_LATENCY_PER_CANDIDATE) * candidates + REPORT_LATENCY_FIXED;
   endfunction
 
-  // Feeding a case stream. Window flags come no sooner than one sample period after the previous
-  // window's last sample, and the last sample of a later window of an accumulation waits until the
-  // occasion before it is done, so that no window ever waits for a running occasion.
+  function automatic longint occasion_cycles_exact(input int candidates);
+    return longint'(REPORT_LATENCY_PER_CANDIDATE) * candidates + OCCASION_CYCLES_FIXED;
+  endfunction
+
+  function automatic longint report_timeout(input int candidates, input int occasions);
+    return (occasion_cycles_nominal(candidates) + 2000) * (occasions + 1) + 1000;
+  endfunction
+
+  // Feeding a case stream. Flags go out as the case places them, so the windows of a case without
+  // a gap follow back to back. The last sample of a later window waits until the occasion before
+  // it is done, because at fewer lanes a window fed this fast could complete during that occasion
+  // and would then wait for it, making its report late.
   int feed_spacing = 0;
   int threshold_override = -1;
   int feed_flag_extra [$];
   bit feed_filler = 1'b0;
+  bit feed_filler_flag = 1'b0;
   int feed_filler_spacing = 1;
   bit feed_filler_stop = 1'b0;
   int feed_filler_count = 0;
@@ -738,16 +744,13 @@ class rim_tb_bench;
   task automatic feed_case(input int occasions);
     int window_position = -1;
     int windows = 0;
-    longint previous_window_end = -1000000;
     longint next_offer = 0;
     longint accepted;
     logic [1:0] user;
     for (int j = 0; j < case_stream_length; j++) begin
       user = bus.case_stream[j][97:96];
-      if (user[0]) begin
-        wait_until_edge(previous_window_end + SAMPLE_PERIOD);
+      if (user[0])
         window_position = 0;
-      end
       if (window_position == WINDOW_SAMPLES - 1 && windows % occasions != 0)
         wait_occasions_done(windows % occasions);
       foreach (feed_flag_extra[i])
@@ -757,7 +760,6 @@ class rim_tb_bench;
       if (feed_abort) return;
       stream_accepted_at[j] = accepted;
       if (window_position == WINDOW_SAMPLES - 1) begin
-        previous_window_end = accepted;
         windows++;
         window_position = -1;
       end else if (window_position >= 0) begin
@@ -771,7 +773,7 @@ class rim_tb_bench;
     while (feed_filler && !feed_filler_stop) begin
       int index;
       wait_until_edge(next_offer);
-      send_beat(2'b00, random_sample(), accepted);
+      send_beat({1'b0, feed_filler_flag && feed_filler_count == 0}, random_sample(), accepted);
       if (feed_abort) return;
       index = bus.last_sample_index;
       filler_accepted_at.push_back(accepted);
@@ -785,6 +787,7 @@ class rim_tb_bench;
     feed_spacing = 0;
     feed_flag_extra.delete();
     feed_filler = 1'b0;
+    feed_filler_flag = 1'b0;
     feed_filler_spacing = 1;
     feed_filler_stop = 1'b0;
     feed_abort = 1'b0;
@@ -813,16 +816,28 @@ class rim_tb_bench;
     join
     reference = bus.case_meta[report];
     latency = first_valid - stream_accepted_at[reference];
+    if (bus.m_ready_mode == 1 && LATENCIES_KNOWN && latency != report_latency(case_candidates))
+      bus.fail($sformatf("%s: report latency %0d cycles, expected %0d", what, latency,
+                         report_latency(case_candidates)));
+    check_occasion_cycles(what);
     if (bus.errors == errors_before)
       $display("%s: report %0d as expected, latency %0d cycles", what, report, latency);
   endtask
 
-  // Probe responses. The interface can be read as one packet for the whole response or as one
-  // packet for each requester. The first response with two requesters fixes the reading for the run.
-  int probe_packet_each = -1;
+  task automatic check_occasion_cycles(input string what);
+    logic [31:0] cycles;
+    if (!LATENCIES_KNOWN) return;
+    wait_pclk(STATUS_AGE_PCLK + 1);
+    reg_value(ADDR_OCCASION_CYCLES, cycles);
+    if (cycles != occasion_cycles_exact(case_candidates))
+      bus.fail($sformatf("%s: OCCASION_CYCLES %0d, expected %0d", what, cycles,
+                         occasion_cycles_exact(case_candidates)));
+  endtask
 
+  // Probe responses, one packet of two beats for each requester in the mask. The response time is
+  // checked unless the consumer held the response up.
   task automatic check_probe_response(input logic [7:0] mask, input int bank, input int address,
-                                      input longint accepted, input string what,
+                                      input longint accepted, input string what, input bit timed,
                                       output longint response, output longint last_taken);
     int index;
     int served;
@@ -869,19 +884,12 @@ class rim_tb_bench;
         if (first !== {8'h02, 1'b0, 4'b0, 3'(r), 5'b0, 3'(bank), 8'h0, 32'h0} || second !== 64'h0)
           bus.fail($sformatf("%s: requester %0d lost the bank but returned %h %h", what, r, first, second));
       end
-      if (first_last !== 1'b0)
-        bus.fail($sformatf("%s: tlast on the first beat of requester %0d", what, r));
-      if ((mask >> (r + 1)) == 0) begin
-        if (second_last !== 1'b1)
-          bus.fail($sformatf("%s: no tlast on the last beat", what));
-      end else begin
-        if (probe_packet_each < 0)
-          probe_packet_each = second_last;
-        else if (second_last !== probe_packet_each[0])
-          bus.fail($sformatf("%s: tlast %b after requester %0d, earlier responses %0d", what, second_last, r,
-                             probe_packet_each));
-      end
+      if (first_last !== 1'b0 || second_last !== 1'b1)
+        bus.fail($sformatf("%s: requester %0d beats with tlast %b %b, expected 0 1", what, r, first_last,
+                           second_last));
     end
+    if (timed && response != PROBE_LATENCY)
+      bus.fail($sformatf("%s: response after %0d cycles, expected %0d", what, response, PROBE_LATENCY));
   endtask
 
   task automatic probe(input logic [7:0] mask, input int bank, input int address, input bit with_flag,
@@ -896,7 +904,7 @@ class rim_tb_bench;
     beat[95:24] = {random32(), random32(), 8'(random32())};
     beat[15:11] = 5'(random32());
     send_beat({1'b1, with_flag}, beat, accepted);
-    check_probe_response(mask, bank, address, accepted, what, response, last_taken);
+    check_probe_response(mask, bank, address, accepted, what, 1'b1, response, last_taken);
   endtask
 
   // Common start: both resets, clocks running, then the core confirmed
@@ -970,6 +978,8 @@ class rim_tb_bench;
     longint response;
     longint accepted_probe;
     longint accepted_sample;
+    longint previous_sample = 0;
+    int slow_samples = 0;
     longint last_taken;
     longint xbar;
     longint minimum = 1000;
@@ -978,7 +988,16 @@ class rim_tb_bench;
     int index;
     logic [95:0] beat;
 
-    send_samples(RING_SAMPLES, 1);
+    // With no occasion and no probe, nothing but the two-cycle rule holds ready low, so samples
+    // offered without a break are taken exactly every second cycle.
+    for (int i = 0; i < RING_SAMPLES; i++) begin
+      send_beat(2'b00, random_sample(), accepted_sample);
+      if (i > 0 && accepted_sample != previous_sample + 2) slow_samples++;
+      previous_sample = accepted_sample;
+    end
+    if (slow_samples != 0)
+      bus.fail($sformatf("%0d of %0d samples taken later than two cycles after the one before", slow_samples,
+                         RING_SAMPLES - 1));
     wait_core_edges(64);
     reg_write(ADDR_CONTROL, CONTROL_PROBE);
     reg_read(ADDR_CONTROL, CONTROL_PROBE);
@@ -990,9 +1009,6 @@ class rim_tb_bench;
         int errors_before = bus.errors;
         probe(8'(1 << r), b, address, (r + b) % 2 == 1, $sformatf("probe %0d to bank %0d", r, b), response);
         xbar = response - (PROBE_LATENCY - XBAR_LATENCY);
-        if (response != PROBE_LATENCY)
-          bus.fail($sformatf("probe %0d to bank %0d: response after %0d cycles, expected %0d", r, b, response,
-                         PROBE_LATENCY));
         if (xbar < minimum) minimum = xbar;
         if (xbar > maximum) maximum = xbar;
         if (bus.errors == errors_before) pairs++;
@@ -1019,7 +1035,7 @@ class rim_tb_bench;
         bus.m_ready_mode = 1;
       end
     join
-    check_probe_response(8'h10, 2, 9, accepted_probe, "held probe", response, last_taken);
+    check_probe_response(8'h10, 2, 9, accepted_probe, "held probe", 1'b0, response, last_taken);
     if (accepted_sample <= last_taken)
       bus.fail($sformatf("sample accepted at %0d before the probe response left at %0d", accepted_sample, last_taken));
     wait_core_edges(32);
@@ -1055,6 +1071,7 @@ class rim_tb_bench;
   // Samples at one per cycle through an occasion: the ring keeps every one, the occasion and the
   // report keep their timing
   task automatic test_ring();
+    localparam int STAGED_WORD = 77;
     longint latency_slow;
     longint latency_fast;
     logic [31:0] cycles_slow;
@@ -1066,6 +1083,7 @@ class rim_tb_bench;
     int probed = 0;
     load_case("basic");
     load_replicas();
+    reg_write(replica_lo(STAGED_WORD), bus.case_replicas[STAGED_WORD][31:0]);
     write_case_settings();
     enable_detector();
     reset_feed_options();
@@ -1073,6 +1091,13 @@ class rim_tb_bench;
     run_case("ring, quiet occasion", 0, 1'b0, latency_slow);
     reg_value(ADDR_OCCASION_CYCLES, cycles_slow);
     wait_idle("ring, first report");
+
+    // A refused REPLICA_LO must leave the staged half alone. The second report shows it, because
+    // the word is then rewritten from its high half only.
+    reg_write(replica_lo(STAGED_WORD), ~bus.case_replicas[STAGED_WORD][31:0], 1'b1);
+    disable_detector();
+    reg_write(replica_hi(STAGED_WORD), bus.case_replicas[STAGED_WORD][63:32]);
+    enable_detector();
 
     feed_filler_spacing = 1;
     run_case("ring, busy occasion", 0, 1'b1, latency_fast);
@@ -1102,23 +1127,23 @@ class rim_tb_bench;
       int index = filler_ring_index[i];
       probe(8'(1 << (i % RING_BANKS)), bank_of(index), address_of(index), 1'b0,
             $sformatf("ring index %0d", index), response);
-      if (response != PROBE_LATENCY)
-        bus.fail($sformatf("probe response after %0d cycles, expected %0d", response, PROBE_LATENCY));
       probed++;
     end
     reg_write(ADDR_CONTROL, 32'h0);
     $display("ring: %0d samples read back", probed);
   endtask
 
-  // Writes under a running accumulation, a disable after its first occasion, and ignored flags
+  // Writes under a running accumulation, a disable after its first occasion, and which flags count.
+  // The case's windows follow back to back, so each later flag falls on the sample right after the
+  // window before it and must start the next window.
   task automatic test_lockout();
     int window_starts [$];
     int ignored = 0;
     longint latency;
     longint accepted;
-    load_case("disable");
+    load_case("backtoback");
     if (bus.case_settings[2] < 4)
-      bus.fail("the disable case needs four occasions");
+      bus.fail("the lockout case needs four occasions");
     load_replicas();
     write_case_settings();
 
@@ -1130,21 +1155,23 @@ class rim_tb_bench;
     reg_read(ADDR_STATUS, 32'h0);
     enable_detector();
 
-    // a flag inside the second window, and one on the sample after the first window
+    // windows back to back, a flag inside the second, and one right after the last while disabled
     for (int j = 0; j < case_stream_length; j++)
       if (bus.case_stream[j][96]) window_starts.push_back(j);
+    for (int w = 1; w < window_starts.size(); w++)
+      if (window_starts[w] != window_starts[w - 1] + WINDOW_SAMPLES)
+        bus.fail("the lockout case must hold its windows back to back");
     reset_feed_options();
     feed_flag_extra.push_back(window_starts[1] + 100);
     ignored++;
-    if (window_starts[1] > window_starts[0] + WINDOW_SAMPLES) begin
-      feed_flag_extra.push_back(window_starts[0] + WINDOW_SAMPLES);
-      ignored++;
-    end
+    feed_filler_flag = 1'b1;
+    ignored++;
 
     fork
-      run_case("lockout", 0, 1'b0, latency);
+      run_case("lockout", 0, 1'b1, latency);
       begin
         wait_status(STATUS_BUSY, STATUS_BUSY, 100000, "accumulation start");
+        reg_write(replica_lo(5), ~bus.case_replicas[5][31:0], 1'b1);
         reg_write(replica_hi(5), ~bus.case_replicas[5][63:32], 1'b1);
         reg_write(ADDR_CANDIDATES, 1 + bus.case_settings[0] % 8, 1'b1);
         reg_write(ADDR_SCALE, bus.case_settings[1] ^ 1, 1'b1);
@@ -1163,14 +1190,15 @@ class rim_tb_bench;
         reg_write(ADDR_CONTROL, CONTROL_ENABLE, 1'b1);
         reg_write(ADDR_CONTROL, CONTROL_PROBE, 1'b1);
         reg_write(ADDR_SCALE, bus.case_settings[1] ^ 1, 1'b1);
+        reg_write(replica_lo(5), ~bus.case_replicas[5][31:0], 1'b1);
         reg_write(replica_hi(5), ~bus.case_replicas[5][63:32], 1'b1);
         reg_read(ADDR_CONTROL, 32'h0);
       end
     join
 
-    foreach (feed_flag_extra[i])
-      $display("lockout: extra flag on stream beat %0d, ring index %0d, accepted at clk_core edge %0d",
-               feed_flag_extra[i], (feed_flag_extra[i] + 1) % RING_SAMPLES, stream_accepted_at[feed_flag_extra[i]]);
+    foreach (window_starts[w])
+      $display("lockout: window %0d flag on stream beat %0d, accepted at clk_core edge %0d", w, window_starts[w],
+               stream_accepted_at[window_starts[w]]);
     wait_idle("lockout report");
     wait_status(STATUS_DEFINED, ignored << 16, 2 * STATUS_AGE_PCLK, "ignored flags");
     enable_detector();
@@ -1303,6 +1331,7 @@ class rim_tb_bench;
     reg_write(ADDR_SCALE, 1, 1'b1);
     reg_write(ADDR_OCCASIONS, 2, 1'b1);
     reg_write(ADDR_THRESHOLD, 1, 1'b1);
+    reg_write(replica_lo(3), 32'h0, 1'b1);
     reg_write(replica_hi(3), 32'h0, 1'b1);
     reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_PROBE, 1'b1);
     reg_write(ADDR_CONTROL, CONTROL_PROBE, 1'b1);

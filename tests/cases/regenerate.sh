@@ -10,5 +10,5 @@ python3 model/rim_model.py gen --out tests/cases/saturate --seed 4 --candidates 
 python3 model/rim_model.py gen --out tests/cases/fourlane --seed 5 --candidates 2 --scale 3 --occasions 2 --threshold 128 --lead 100 --gap 200 --signal 0:65:8 --signal 0:190:8 --signal 1:257:7 --signal 1:318:7
 python3 model/rim_model.py gen --out tests/cases/sixteenlane --seed 6 --candidates 2 --scale 6 --occasions 2 --threshold 96 --lead 1500 --gap 100 --signal 0:0:5 --signal 0:448:3 --signal 1:383:4
 python3 model/rim_model.py gen --out tests/cases/twoacc --seed 7 --candidates 2 --scale 6 --occasions 2 --threshold 128 --accumulations 2 --lead 50 --gap 100 --signal 0:200:3 --signal 1:31:2
-python3 model/rim_model.py gen --out tests/cases/disable --seed 8 --candidates 1 --scale 8 --occasions 4 --threshold 128 --lead 10 --gap 40 --signal 0:300:3 --noise 32
 python3 model/rim_model.py gen --out tests/cases/single --seed 9 --candidates 1 --scale 8 --occasions 1 --threshold 128 --lead 20 --signal 0:417:5 --noise 32
+python3 model/rim_model.py gen --out tests/cases/backtoback --seed 10 --candidates 1 --scale 8 --occasions 4 --threshold 128 --lead 10 --signal 0:300:3 --noise 32
