@@ -78,6 +78,11 @@ Sixteen lanes come nearest the planned 23,000 cells, so ``LANES`` is 16: four an
 occasion of 32,768 MAC cycles (30.8 us). The define ``RIM_LANES`` sets it for the partition unit testbench, which also runs
 the partition at four and eight lanes.
 
+The top's own logic came out at 18,849 cells (6,131 registers) against the estimate of 14,000 (run top-p3). Most of it is
+register width that the plan fixes: the crossbar's centre registers (1,914 flops for eight 96-bit words in and out plus
+requests), the report buffer of 17 beats with its staging slots (1,875) and the merge pipeline (1,459). The whole block is
+then about 8 x 22,075 + 18,849 = 195,000 cells, near the planned 198,000.
+
 Data flow
 ---------
 
