@@ -111,7 +111,7 @@ image-top: $(TOP_BUILD)/8_route_estimate.odb
 	  > $(TOP_LOGS)/image.log 2>&1 || { tail -20 $(TOP_LOGS)/image.log; exit 1; }
 
 # Constraints and taps against the sign-off's limits, before routing
-early-top: $(TOP_BUILD)/7_place.odb
+early-top: $(TOP_BUILD)/7_place.odb $(CORR_VIEWS)
 	signoff run signoff/rim_top.toml --early $(TOP_BUILD)/7_place.def --out build/signoff_early_top \
 	  -D top_build=$(TOP_BUILD) -j $(TOP_THREADS)
 
