@@ -24,8 +24,8 @@ First review
      - Each bank has a one-word pending register filled over ``ld_`` at any time. A slot every 1,024 cycles lets every bank
        write its pending word at once. Four consecutive samples fall in four banks, so nothing overflows at 3.84 Msps.
        Group 0's head words are read in a fixed start-up phase.
-     - Workload run (``occasion_cycles``, ``report_latency_cycles`` against the locked goals); rate run (one sample a cycle
-       during an occasion, ring read back by probes, ``s_axis_tready`` checked)
+     - Bench run ``workload`` (``occasion_cycles``, ``report_latency_cycles`` against the locked goals); bench run ``ring``
+       (a sample offered every cycle during an occasion, the ring read back by probes, ``s_axis_tready`` checked)
    * - R2
      - At four lanes a pass makes one entry, and entries (k,0) and (k,1) share a 64-bit word. Writing the word without reading
        it first loses the neighbour, so every even delay held only later occasions.
@@ -38,35 +38,38 @@ First review
      - high
      - A detector enable. Settings and replica writes are accepted only while disabled and idle, otherwise ``pslverr``.
        Enabling commits all settings as one bundle.
-     - Settings run: replica word and setting written mid-accumulation, ``pslverr`` expected, report unchanged
+     - Bench run ``lockout``: replica words and every setting written mid-accumulation, ``pslverr`` expected, report
+       unchanged
    * - R4
      - ``rst_core_n`` low for three cycles during a replica write. The ``pclk`` side misses it, keeps showing old settings,
        and later accumulations run on reset values.
      - high
      - ``rst_core_n`` lasts at least 48 ns. The core's reset state is synchronized into ``pclk``, accesses that need the
        core get ``pslverr`` meanwhile, and the detector stays disabled until software enables it again.
-     - Reset runs: each reset alone mid-traffic at minimum length, both together, random start, every cycle of a handshake,
-       and an access in the first cycle after each reset
+     - Bench runs ``resets`` (each reset alone mid-traffic at minimum length, both together, an access in the first cycle
+       after each), ``reset_sweep`` (every cycle of a handshake) and ``reset_random`` (random start)
    * - R5
      - A report-buffer count behind a clock gate that opens only on push or pop stays unknown through reset, so
        ``m_axis_tvalid`` is unknown in a four-state simulation.
      - high
      - Every clock gate is open while its domain is in reset.
-     - Four-state reset simulation (no control output unknown after reset); core reset mid-occasion in the bench
+     - Four-state reset check (no control output unknown after reset); bench runs ``resets`` and ``reset_random`` (core
+       reset mid-occasion)
    * - R6
      - A window flag 200 samples after the previous one, or ``m_axis_tready`` low across two reports. The plan said nothing
        about either.
      - medium
      - A flag is accepted only when no window is collecting or waiting; others are counted. A report that finds the buffer
        occupied is dropped with a sticky overflow bit, and the sequencer never stalls.
-     - Overlap run: flag inside a collecting window, and ``m_axis_tready`` held low across two reports
+     - Bench run ``lockout`` (flag inside a collecting window) and ``overflow`` (``m_axis_tready`` held low across two
+       reports)
    * - R7
      - A probe from partition 2 to bank 5 during an occasion meets bank 5's normal reader. Started from APB, its start moves
        by a ``clk_core`` cycle with the clock phase, so equal pairs measure differently.
      - high
      - Probe beats on ``s_axis_tuser[1]``, accepted only in probe mode with the detector disabled and idle, never stored in
        the ring, answered on ``m_axis`` after a fixed ingress and egress.
-     - Probe run over all 64 pairs on RTL and netlists (``xbar_latency_min_cycles``, ``xbar_latency_max_cycles``,
+     - Bench run ``probe`` over all 64 pairs on RTL and netlists (``xbar_latency_min_cycles``, ``xbar_latency_max_cycles``,
        ``xbar_pairs`` against the locked goals)
    * - R8
      - The spine centre also carries ``ld_``, ``pk_``, ``seq_``, ``cfg_`` and scan, about 1,355 wires needing 72 to 88 um,
@@ -120,7 +123,8 @@ Second review
      - high
      - While disabled, flags are still accepted until the running accumulation has all its windows. Enabling again before
        idle is refused with ``pslverr``.
-     - Disable run: OCCASIONS 4, disabled after the first occasion, report and idle expected, early enable refused
+     - Bench run ``lockout``: OCCASIONS 4, disabled after the first occasion, report and idle expected, early enable
+       refused
    * - S2
      - The report output may use 411 ps from clock pin to data pin, but the clock's insertion delay to the east end is about
        450 ps before any partition tree, and the sample inputs need hold delay equal to the whole insertion. Ideal clocks
@@ -136,10 +140,11 @@ Second review
      - high
      - ``preset_n`` is synchronized into ``clk_core`` and resets the core as well, which abandons the accumulation. Core
        accesses are refused until the core confirms that it runs again.
-     - Register-reset run between two occasions: no report, core disabled, first access after the reset refused
+     - Bench run ``resets``: register reset between two occasions, no report, core disabled, first access after the reset
+       refused
    * - S4
      - A partition sums 64 entries of 32 bits, which needs 38 bits. Read out in one 32-bit word, entries averaging 2^27
        give a sum of 2^33 whose low 32 bits are 0, so every candidate passes the threshold on noise.
      - high
      - The 38-bit partition sum goes over ``pk_`` with its upper six bits in the delay word, and the merge keeps 41 bits.
-     - Saturate run: every entry saturated, the 41-bit sums and the threshold result checked against the model
+     - Bench run ``saturate``: every entry saturated, the 41-bit sums and the threshold result checked against the model
