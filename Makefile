@@ -69,15 +69,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all ci ci-function ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
+.PHONY: FORCE all ci ci-function xcheck ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
   check-floorplan-fault-corr image-corr signoff-early-corr clean-corr
 
 all: ci-corr
 
 # Landing checks: the README's test command
-ci: ci-function ci-corr signoff-early-corr ci-top
+ci: ci-function xcheck ci-corr signoff-early-corr ci-top
 
 # Model, partition unit bench at 4, 8 and 16 lanes, and the sign-off's function checks of both levels
+# Four-state reset check of the top, and its fault run that must fail
+xcheck:
+	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh
+
 # The simulator's generated makefiles read LIBS, which the layout flow exports, so these run without it.
 ci-function:
 	python3 model/test_model.py
