@@ -220,6 +220,6 @@ $(CORR_BUILD)/final.gds: $(CORR_BUILD)/final.odb flow/rim_corr/stream.py
 cts-corr: $(CORR_BUILD)/8_cts.odb
 	@grep -E "^(tree|repaired) " $(CORR_LOGS)/8_cts.log
 route-corr: $(CORR_BUILD)/9_route.odb
-	@grep -E "^(global|routed) " $(CORR_LOGS)/9_route.log
+	@grep -E "^(global|global-repaired|routed) " $(CORR_LOGS)/9_route.log
 final-corr: $(CORR_BUILD)/final.gds
 	@grep -E "^extracted " $(CORR_LOGS)/10_final.log

@@ -36,6 +36,15 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - not run
      - not run
      - 127.1 x 98.0 um core, 54.3% placed
+   * - corr-r1
+     - ``rim_corr``
+     - routed, GDS
+     - 0 (worst +0.5 at sign-off)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 57.2% of core, 3,724 hold buffers
    * - top-p1
      - ``rim_top``
      - global route estimate
@@ -64,4 +73,5 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - not run
      - 554.3 x 277.0 um die, spine 74.5 um
 
-Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``top_placement.rst`` (top-p1 to top-p3).
+Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1),
+``top_placement.rst`` (top-p1 to top-p3).
