@@ -223,3 +223,10 @@ route-corr: $(CORR_BUILD)/9_route.odb
 	@grep -E "^(global|global-repaired|routed) " $(CORR_LOGS)/9_route.log
 final-corr: $(CORR_BUILD)/final.gds
 	@grep -E "^extracted " $(CORR_LOGS)/10_final.log
+
+# Scan shift through every chain of the routed partition, and its fault run that must fail
+.PHONY: scan-shift-corr scan-shift-fault-corr
+scan-shift-corr: $(CORR_BUILD)/final.odb
+	scripts/scan_shift.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt build/scan_shift/final
+scan-shift-fault-corr: $(CORR_BUILD)/final.odb
+	scripts/scan_shift_fault.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
