@@ -230,3 +230,8 @@ scan-shift-corr: $(CORR_BUILD)/final.odb
 	scripts/scan_shift.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt build/scan_shift/final
 scan-shift-fault-corr: $(CORR_BUILD)/final.odb
 	scripts/scan_shift_fault.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+
+# Sign-off of the partition: the routed layout, the sign-off command and the own scan checks
+.PHONY: signoff-corr
+signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
+	env -u LIBS signoff run signoff/rim_corr.toml --out build/signoff/rim_corr -j $(THREADS)

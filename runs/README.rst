@@ -45,6 +45,15 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - 0
      - 0
      - 57.2% of core, 3,724 hold buffers
+   * - corr-s1
+     - ``rim_corr``
+     - sign-off, SIGNOFF PASS
+     - +0.5
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 27,133 cells, 57.2% of core
    * - top-p1
      - ``rim_top``
      - global route estimate
@@ -73,5 +82,6 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - not run
      - 554.3 x 277.0 um die, spine 74.5 um
 
-Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1),
+Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
+(corr-s1),
 ``top_placement.rst`` (top-p1 to top-p3).
