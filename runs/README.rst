@@ -83,5 +83,4 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - 554.3 x 277.0 um die, spine 74.5 um
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
-(corr-s1),
-``top_placement.rst`` (top-p1 to top-p3).
+(corr-s1), ``top_placement.rst`` (top-p1 to top-p3).

@@ -46,5 +46,7 @@ synthesis restructured). Equivalence and the rtl check compare with ``scan_en`` 
 
 The margins are thin. Setup and hold are closest on the input ports, whose budgets (771 ps outside) leave a window of
 about 40 ps between hold at FF and setup at SS; the budgets are to be rebalanced once from flat timing at the top.
-Seven mutants survive the partition bench, most of them reset terms of clock-gate enables, whose only effect is extra
-loading of registers that the reset does not need.
+Seven mutants survive the partition bench and are listed here for better tests. Five are reset terms of clock-gate
+enables (in the search, a lane's accumulate and hold gates, and the magnitude unit's term gate), one inverts a gate's
+test enable, and one holds bit 35 of the search's selected 38-bit sum at 0, which the saturate case should reach and
+does not: that one points at a gap in the bench, not at a redundant cell.
