@@ -86,8 +86,8 @@ xcheck:
 ci-function:
 	python3 model/test_model.py
 	env -u LIBS tests/run_corr_tb.sh
-	env -u LIBS signoff run signoff/rim_corr.toml --only lock,design,bench --out build/ci/signoff_corr -j 4
-	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 8
+	env -u LIBS signoff run signoff/rim_corr.toml --only lock,design,bench,coverage --out build/ci/signoff_corr -j 4
+	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
 # Synthesis
