@@ -83,6 +83,14 @@ register width that the plan fixes: the crossbar's centre registers (1,914 flops
 requests), the report buffer of 17 beats with its staging slots (1,875) and the merge pipeline (1,459). The whole block is
 then about 8 x 22,075 + 18,849 = 195,000 cells, near the planned 198,000.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The partition outline is 129.22 by 100.17 um (core 127.06 by
+98.01 um, 12,453 um2), sized for 50% utilization of the synthesized partition with its SRAMs. The block outline that
+follows is 554.31 by 277.02 um: four partitions a row, 11.6 um channels and a 74.5 um spine. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/``.
+
 Data flow
 ---------
 
