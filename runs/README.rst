@@ -81,6 +81,15 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - 0
      - not run
      - 554.3 x 277.0 um die, spine 74.5 um
+   * - top-r1
+     - ``rim_top``
+     - routed, GDS
+     - 0 (worst +48.0 at sign-off)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 47,753 cells, 8,031 hold buffers
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
-(corr-s1), ``top_placement.rst`` (top-p1 to top-p3).
+(corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1).

@@ -1,6 +1,8 @@
 # Block top rim_top: abstract of the partition, synthesis and layout through placement
 
-TOP_BUILD ?= build/rim_top
+# Partition views: placed (the default) or routed; a routed top builds in its own folder
+CORR_VIEW ?= placed
+TOP_BUILD ?= $(if $(filter routed,$(CORR_VIEW)),build/route_top,build/rim_top)
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_THREADS := 4
 TOP_RTL ?= rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv rtl/rim_corr%.sv rtl/rim_sram_%.sv,$(sort $(wildcard rtl/rim_*.sv)))
@@ -12,9 +14,18 @@ TOP_NETLIST := $(TOP_BUILD)/synth/rim_top.v
 TOP_PNR_RUN = $(subst -threads $(THREADS),-threads $(TOP_THREADS),$(PNR_RUN))
 
 # Partition abstract
-# A LEF and a timing view for each corner, written from the placed partition. CORR_PLACED may
-# point at another placed partition while the partition's own flow is not through.
+# A LEF and a timing view for each corner, written from the placed partition, or from the routed
+# one with CORR_VIEW=routed. CORR_PLACED may point at another placed partition while the
+# partition's own flow is not through.
 CORR_PLACED ?= $(CORR_BUILD)/7_place.odb
+CORR_ROUTED ?= $(CORR_BUILD)/final.odb
+ifeq ($(CORR_VIEW),routed)
+CORR_SOURCE := $(CORR_ROUTED) $(CORR_ROUTED:.odb=.spef)
+ABSTRACT_SCRIPT := flow/rim_top/abstract_routed.tcl
+else
+CORR_SOURCE := $(CORR_PLACED)
+ABSTRACT_SCRIPT := flow/rim_top/abstract.tcl
+endif
 ABSTRACT := $(TOP_BUILD)/abstract
 CORNERS := SS TT FF
 corner_libs = $(foreach vt,LVT SLVT,\
@@ -44,14 +55,14 @@ ci-top: place-top early-top
 
 abstract-top: $(CORR_VIEWS)
 
-$(ABSTRACT).stamp: $(CORR_PLACED) FORCE
-	$(call top_stamp,$(CORR_PLACED) $(CORR_CONSTRAINTS) flow/lib/flow.tcl flow/rim_top/abstract.tcl)
+$(ABSTRACT).stamp: $(CORR_SOURCE) FORCE
+	$(call top_stamp,$(CORR_SOURCE) $(CORR_CONSTRAINTS) flow/lib/flow.tcl $(ABSTRACT_SCRIPT))
 
 $(ABSTRACT)/rim_corr_%.lib: $(ABSTRACT).stamp
 	@mkdir -p $(TOP_LOGS)
 	@echo "abstract-top: $*"
-	@ABSTRACT_DIR=$(ABSTRACT) CORNER=$* LEF_CORNER=SS CORR_PLACED=$(CORR_PLACED) CORR_SDC=$(CORR_SDC) \
-	  LIBS="$(call corner_libs,$*)" $(TOP_PNR_RUN) flow/rim_top/abstract.tcl > $(TOP_LOGS)/abstract_$*.log 2>&1 \
+	@ABSTRACT_DIR=$(ABSTRACT) CORNER=$* LEF_CORNER=SS CORR_PLACED=$(CORR_PLACED) CORR_ROUTED=$(CORR_ROUTED) \
+	  CORR_SDC=$(CORR_SDC) LIBS="$(call corner_libs,$*)" $(TOP_PNR_RUN) $(ABSTRACT_SCRIPT) > $(TOP_LOGS)/abstract_$*.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/abstract_$*.log; rm -f $@; exit 1; }
 
 $(ABSTRACT)/rim_corr.lef: $(ABSTRACT)/rim_corr_SS.lib
@@ -117,3 +128,48 @@ early-top: $(TOP_BUILD)/7_place.odb $(CORR_VIEWS)
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# ---------------------------------------------------------------------------------------------
+# Clock tree, routing and final layout of the top, by hand (not part of ci)
+# Run with CORR_VIEW=routed, so that the top is built in build/route_top on the routed
+# partition's views: make CORR_VIEW=routed final-top
+
+.PHONY: cts-top route-top final-top signoff-layout-top
+
+TOP_LATE_ENV = $(TOP_ENV) FAST_LIBS="$(FAST_CELL_LIBS) $(ABSTRACT)/rim_corr_FF.lib" ROUTING_LAYERS=M2-M7
+TOP_LATE_INPUT_9_cts := $(TOP_BUILD)/7_place.odb
+TOP_LATE_INPUT_10_route := $(TOP_BUILD)/9_cts.odb
+TOP_LATE_INPUT_final := $(TOP_BUILD)/10_route.odb
+
+define top_late_stage
+$(TOP_BUILD)/$(1).stamp: $(TOP_LATE_INPUT_$(1)) $(ABSTRACT)/rim_corr_FF.lib FORCE
+	$$(call top_stamp,$(TOP_LATE_INPUT_$(1)) $(ABSTRACT)/rim_corr_FF.lib $(TOP_CONSTRAINTS) flow/lib/flow.tcl \
+	  flow/rim_corr/corners.tcl flow/rim_top/clock_report.tcl flow/rim_top/$(2).tcl)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
+	@mkdir -p $(TOP_LOGS)
+	@echo "layout-top: $(1)"
+	@$$(TOP_LATE_ENV) $$(LATE_PNR_RUN) flow/rim_top/$(2).tcl > $(TOP_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/$(1).log; rm -f $$@; exit 1; }
+endef
+$(eval $(call top_late_stage,9_cts,cts))
+$(eval $(call top_late_stage,10_route,route))
+$(eval $(call top_late_stage,final,final))
+
+# GDS of the top with the routed partition's GDS merged in
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CORR_BUILD)/final.gds flow/rim_corr/stream.py
+	@$(TOP_ENV) python3 flow/rim_corr/stream.py $(KLAYOUT_TECH) $(TOP_BUILD)/final.def $@ $(CELL_GDS) $(CORR_BUILD)/final.gds \
+	  > $(TOP_LOGS)/stream.log 2>&1 || { tail -20 $(TOP_LOGS)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_LOGS)/stream.log
+
+cts-top: $(TOP_BUILD)/9_cts.odb
+	@grep -E "^(tree|repaired) " $(TOP_LOGS)/9_cts.log
+route-top: $(TOP_BUILD)/10_route.odb
+	@grep -E "^(global|global-repaired|routed) " $(TOP_LOGS)/10_route.log
+final-top: $(TOP_BUILD)/final.gds
+	@grep -E "^extracted " $(TOP_LOGS)/final.log
+
+# Layout checks of the sign-off on the final top
+signoff-layout-top: $(TOP_BUILD)/final.odb
+	signoff run signoff/rim_top.toml --only slack,electrical,clocks,routing,placement --out $(TOP_BUILD)/signoff_layout \
+	  -D top_build=$(TOP_BUILD) -j 6
