@@ -22,8 +22,9 @@ arrive with the same insertion delay as this block's port registers at each corn
 per corner are in the block's timing reports, and the hand-off Liberty carries them in its arcs. A SoC that clocks its
 neighbours from an earlier point of the tree must add that difference to its own budget.
 
-Inside a partition the insertion delay is 201.0 ps at SS, 147.8 ps at TT and 118.1 ps at FF (run corr-r1). The top's trunk
-adds to it, and the block's own figures come with the top's clock tree.
+Inside a partition the insertion delay is 201.0 ps at SS, 147.8 ps at TT and 118.1 ps at FF (run corr-r1). At the block's port
+registers the mean insertion delay is 381 ps at SS, 286 ps at TT and 233 ps at FF (run top-r1), and these are the figures
+that the neighbours' clocks must match.
 
 Resets
 ------
