@@ -235,3 +235,24 @@ scan-shift-fault-corr: $(CORR_BUILD)/final.odb
 .PHONY: signoff-corr
 signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
 	env -u LIBS signoff run signoff/rim_corr.toml --out build/signoff/rim_corr -j $(THREADS)
+
+# ---------------------------------------------------------------------------------------------
+# Flat timing of the routed top with its eight partitions, func and shift at SS and FF
+
+.PHONY: flat-timing flat-timing-fault
+
+FLAT_BUILD := build/flat
+FLAT_TOP := build/route_top
+FLAT_RUN := $(firstword $(PNR_RUN)) -threads 1 -exit
+FLAT_ENV := FLAT_TOOL=$(firstword $(PNR_RUN)) FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_DIR=$(FLAT_TOP) \
+  FLAT_PARTITION_DIR=$(CORR_BUILD)
+FLAT_INPUTS := $(CORR_BUILD)/final.v $(CORR_BUILD)/final.spef $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef \
+  $(TOP_CONSTRAINTS)
+
+# Four sessions of one thread each run side by side.
+flat-timing: scripts/flat_timing.tcl $(FLAT_INPUTS)
+	mkdir -p $(FLAT_BUILD)
+	$(FLAT_ENV) FLAT_JOBS=4 $(FLAT_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_BUILD)/flat_timing.log
+
+flat-timing-fault: scripts/flat_timing.tcl scripts/flat_timing_fault.sh $(FLAT_INPUTS)
+	$(FLAT_ENV) scripts/flat_timing_fault.sh

@@ -91,5 +91,15 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - 0
      - 47,753 cells, 8,031 hold buffers
 
+   * - flat-1
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.3)
+     - 0
+     - +9.7 (FF)
+     - n/a
+     - n/a
+     - func and shift, SS and FF
+
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
-(corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1).
+(corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1).
