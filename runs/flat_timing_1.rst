@@ -67,7 +67,8 @@ The check fails on a run that leaves out ``u_corr3``'s SPEF (29,590 unannotated 
 to 500 ps (setup WNS -421.7 ps), as ``make flat-timing-fault`` requires.
 
 Flat and stand-alone partition timing differ: the partition alone has +0.5 ps of setup and +1.9 ps of hold at sign-off,
-flat gives +19.3 and over +9.7, because the partition's own port budgets are stricter than what the top's wires take.
-The one-time rebalance of the partition's port budgets from these figures is not done yet. Unloaded drivers (the unused
+flat gives +19.3 and over +9.7. The stand-alone worst paths are the partition's input ports under their budgets, which
+flat timing replaces with the real wires; the two levels' constraints were not otherwise reconciled. The one-time
+rebalance of the partition's port budgets from these figures is not done yet. Unloaded drivers (the unused
 upper 32 bits of the bank and half-adder carry pins, 449 in all) are left out of the annotation check, and both SPEFs are
 the router's own extraction.
