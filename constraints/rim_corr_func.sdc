@@ -21,7 +21,21 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Ports
 # A crossing leaves about 750 ps after clock-to-output, setup, uncertainty and OCV, and the
-# top's wire to the farthest partition takes about 360 ps of it. The partition keeps 170 ps
-# for its port buffer and the wire to its edge, so 771 ps of the cycle lie outside.
+# top's wire to the farthest partition takes about 360 ps of it. The partition kept 170 ps
+# for its port buffer and the wire to its edge, so 771 ps of the cycle lay outside.
 set inside 170
+
+# Budgets rebalanced once from flat timing (run budgets-1): each group's outside time lies
+# halfway between the most that any copy's top side uses and the most that the partition
+# gives, so both levels keep the same setup margin. Scan and part_id keep 771 ps.
+array set outside_of {
+    rst_n 649
+    xrq 676
+    xrd 674
+    xbq 675
+    xbd 657
+    ld 684
+    seq 682
+    pk 609
+}
 source constraints/rim_corr_ports.sdc

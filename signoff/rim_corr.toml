@@ -22,7 +22,48 @@ sdc = ["constraints/rim_corr_shift.sdc"]
 
 # Port budgets
 # Every port meets a port register inside, and each crossing to the spine centre closes in one
-# cycle: the partition keeps 170 ps of it, the top's wire the other 771 ps.
+# cycle. The first budgets gave the top's wire 771 ps of it everywhere; run budgets-1 moved each
+# group to halfway between what the top's wires use in flat timing and what the partition gives.
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.649]
+
+[[timing.port]]
+name = ["xrq_valid", "xrq_bank*", "xrq_addr*"]
+modes = ["func"]
+output_ns = [0.0, 0.676]
+
+[[timing.port]]
+name = ["xrd_valid", "xrd_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.674]
+
+[[timing.port]]
+name = ["xbq_valid", "xbq_addr*"]
+modes = ["func"]
+input_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = ["xbd_valid", "xbd_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.657]
+
+[[timing.port]]
+name = ["ld_*"]
+modes = ["func"]
+input_ns = [0.0, 0.684]
+
+[[timing.port]]
+name = ["seq_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.682]
+
+[[timing.port]]
+name = ["pk_*"]
+modes = ["func"]
+output_ns = [0.0, 0.609]
 
 [[timing.port]]
 name = "*"
