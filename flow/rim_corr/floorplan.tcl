@@ -53,7 +53,14 @@ set row_height [microns [$site getHeight]]
 set column [expr {max([microns [[$bank getMaster] getHeight]],
                       [microns [[$replica getMaster] getHeight]] + [microns [[$partial_sums getMaster] getHeight]])}]
 set core_height [expr {ceil(($column + $port_strip) / $row_height) * $row_height}]
-set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
+
+# The outline was sized at RTL freeze for the utilization and is fixed since (see the
+# specification, section RTL freeze), so that a change of netlist moves no pin or strap.
+set core_width [setting CORE_WIDTH]
+set fill [expr {$area / ($core_width * $core_height)}]
+if {abs($fill - $utilization) > 0.01} {
+  flow_fail [format "cells and SRAMs fill %.1f%% of the frozen core, not %.0f%%" [expr {100 * $fill}] [expr {100 * $utilization}]]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
