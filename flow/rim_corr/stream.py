@@ -45,8 +45,12 @@ def main():
     used = [cell for cell in layout.each_cell() if cell.name in masters]
     for cell in used:
         cell.clear()
+    # A partition's GDS holds the kit's cells again: overwrite rather than add, or every
+    # shared cell would carry its shapes twice.
+    reading = db.LoadLayoutOptions()
+    reading.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in cell_gds:
-        layout.read(path)
+        layout.read(path, reading)
     empty = sorted(cell.name for cell in used
                    if cell.is_empty() and not cell.name.startswith(EMPTY_ALLOWED))
     if empty:
