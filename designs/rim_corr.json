@@ -44,7 +44,9 @@
       "+case=basic +part=0",
       "+case=multi +part=3",
       "+case=saturate +part=7",
-      "+case=workload +part=6"
+      "+case=workload +part=6",
+      "+case=saturate_all +part=2",
+      "+case=multi +part=5 +reset_tick=1310"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,11 @@
+Hinsdale-RIM test plan
+======================
+
+Two testbenches check the design against the Hinsdale-RIM interface and the reference model. The top-level testbench
+drives the whole block, and the partition testbench drives one correlator partition at its ports in place of the top.
+
 Top-level testbench
-===================
+-------------------
 
 The testbench ``tb/rim_tb.sv`` drives one ``rim_top`` (instance ``dut``) at its ports and checks every output against the
 Hinsdale-RIM interface and against reports computed by the reference model. It is written from the interface alone and
@@ -7,7 +13,7 @@ never looks inside the design. Each run ends with ``BENCH PASS``, or prints ``BE
 ``clk_core`` edge and the time, and stops.
 
 How the bench is built
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The file holds three parts. The interface ``rim_tb_bus`` carries the port signals, both clocks and every monitor that
 watches the design on a rising edge: edge counters, reset tracking, the output checks, a shadow of the ring filled from
@@ -29,7 +35,7 @@ and it would then wait for that occasion and its report would come late. The ben
 sample of a later window of an accumulation until STATUS shows the occasion before it done.
 
 Plusargs
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +57,7 @@ Plusargs
      - failures printed before the run stops, default 1
 
 Checks in every run
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 * Once a reset has been held for eight ``clk_core`` edges, ``s_axis_tready`` and ``m_axis_tvalid`` are never unknown,
   and they stay low for as long as either reset is held. The same holds for ``apb_pready`` and ``apb_pslverr`` on
@@ -73,7 +79,7 @@ Checks in every run
 * A watchdog ends a hung run. It allows about twice the longest run, scaled by 16 / ``LANES``.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -140,17 +146,21 @@ Runs
        reads of write-only ones are refused. The ranges and reserved bits of every setting and of CONTROL. Settings,
        both replica halves and PROBE are locked while enabled. IGNORED saturates at 255. With the core held in reset,
        CONTROL, CLEAR and REPLICA_HI are refused, settings are accepted and kept, STATUS reads CORE_RESET alone and
-       OCCASION_CYCLES reads 0.
+       OCCASION_CYCLES reads 0. OCCASION_CYCLES also reads 0 after start-up and after the core reset, before any
+       occasion.
      - R3, R4
      -
    * - ``resets``
      - single
-     - A core reset of 48 ns in the middle of an occasion, a register reset of 48 ns between two occasions of an
-       accumulation, and both resets together with a report waiting and the next occasion running. After each, an
-       access started in the first ``pclk`` cycle (or during the register reset) is refused, CONTROL reads 0, settings
-       keep their values after a core reset and return to reset values after a register reset, the waiting report is
-       gone, and the next accumulation gives the model's report with sequence number 0 from ring index 0. STATUS must
-       show CORE_RESET for a core reset of minimum length.
+     - First three core resets of 48 ns, each followed by STATUS reads back to back from the first, second or third
+       ``pclk`` cycle after the release. A read shows the confirmation one ``pclk`` edge after it, so the read that
+       first shows CORE_RESET clear must have raised ``pready`` at least 62 ns after the release (the confirmation comes
+       no earlier than 52 ns, Hinsdale-RIM specification, section Resets). Then a core reset of 48 ns in the middle of
+       an occasion, a register reset of 48 ns between two occasions of an accumulation, and both resets together with a
+       report waiting and the next occasion running. After each, an access started in the first ``pclk`` cycle (or
+       during the register reset) is refused, CONTROL reads 0, settings keep their values after a core reset and return
+       to reset values after a register reset, the waiting report is gone, and the next accumulation gives the model's
+       report with sequence number 0 from ring index 0. STATUS must show CORE_RESET for a core reset of minimum length.
      - R4, R5, S3
      -
    * - ``reset_sweep``
@@ -171,11 +181,109 @@ Runs
      - R4, R5
      -
 
+Choices the interface leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The fixed latencies are given at sixteen lanes only. Built for another ``LANES``, the bench skips the exact checks of
+  ``REPORT_LATENCY`` and OCCASION_CYCLES and keeps the looser ones of the workload run.
+* The interface gives no value of OCCASION_CYCLES after a reset and before the first occasion. The bench expects 0, the
+  value that the copy reads while the core is in reset, because no occasion has completed since. Every occasion takes
+  4,100 ``C`` + 55 cycles, an odd number, so these reads are the only ones that see bit 0 of the register at 0.
+* When a core reset meets a replica write that the core has already taken, the write may end with ``pslverr`` and still
+  have changed the word. The sweep checks the outcome and the handshake, not the word.
+
+Partition testbench
+-------------------
+
+The testbench ``tb/rim_corr_tb.sv`` drives one ``rim_corr`` (instance ``dut``) and plays the top around it: the crossbar
+with its own requests and the other partitions' reads of its bank, the load bus and the sequencer with its write slots.
+It checks every output at every tick against the Hinsdale-RIM interface, section Partition ports, and the readout
+words against the case's ``partitions.hex``. Inputs change on falling edges. The bench keeps a shadow of all eight
+banks, and it checks a read of its own bank only when the word's sample has had three ticks in the pending register and
+a free bank cycle since, so it never counts on a faster pending register than the interface promises.
+
+Every run takes the same steps: a reset of ten ticks, the 256 replica words (with junk above bit 63), the first window,
+six probes while idle, the occasions and readout of every accumulation, and six probes at the end. During the first
+occasion a replica word with a wrong value is sent, which the partition must ignore. The sign-off builds the bench at
+sixteen lanes, and ``tests/run_corr_tb.sh`` builds it at four, eight and sixteen and starts it from random values.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+* ``xbd_valid`` is high exactly three ticks after a bank request, and ``xbd_data`` matches the shadow.
+* No request is registered in the cycle after ``seq_hold``. During an occasion every request reads one of the 319
+  samples that the partition's 64 delays need, and outside one only the expected probe requests come.
+* A probe's four echo words come 16 to 19 edges after its request, with the latency and word, or zeros for a word that
+  the crossbar dropped. ``pk_valid`` is high only when a word is due, and ``pk_data`` keeps its last word while
+  ``pk_valid`` is low (a reset may change it).
+* ``pk_done`` comes once for every occasion. The occasion takes at least its 65,536 ``C`` / ``LANES`` MAC cycles plus
+  the holds inside them, and fewer than 1,000 cycles more.
+* The readout's 24 words match the case. A watchdog ends a hung run.
+
+Plusargs
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusarg
+     - Meaning
+   * - ``+case=NAME``
+     - case folder in ``tests/cases``
+   * - ``+part=N``
+     - partition number, which also picks the own bank
+   * - ``+hold_phase=N``
+     - tick within each 1,024 at which ``seq_hold`` is raised, default 700
+   * - ``+reset_tick=N``
+     - reset the partition ``N`` ticks into the first occasion (above 300, after the ignored replica write); 0, the
+       default, for none
+   * - ``+reset_ticks=N``
+     - length of that reset, default 10
+
+Runs
+~~~~
+
+The sign-off runs the first six rows (``designs/rim_corr.json``), and the script runs them at eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - What it adds
+   * - ``+case=basic +part=0``
+     - two candidates, one occasion
+   * - ``+case=multi +part=3``
+     - three occasions that add up, with noise
+   * - ``+case=saturate +part=7``
+     - every partial sum saturated, two candidates
+   * - ``+case=workload +part=6``
+     - eight candidates, two occasions
+   * - ``+case=saturate_all +part=2``
+     - every partial sum of all eight candidates saturated, and in the second occasion saturated by the addition, so
+       the search's sum of every candidate carries into bit 35 and beyond
+   * - ``+case=multi +part=5 +reset_tick=1310``
+     - a reset in mid-traffic: ten ticks of reset 1,310 ticks into the first occasion, while the lanes stream, the
+       magnitude unit and the partial-sum update work on the fifth pass and a sample is on its way to the bank. The
+       inputs are held at rest as the top holds them, and ``xrq_valid``, ``xbd_valid``, ``pk_valid`` and ``pk_done``
+       must be low from the second edge of the reset on. The accumulation then runs again from its first window, which
+       is still in the ring, and its readout must match the model. This shows that the ring and the replica store keep
+       their contents and that the first occasion adds to zero over the partial sums that the aborted one left. A
+       sample that was still pending is sent again, because the reset may drop it.
+   * - 4 lanes: ``fourlane`` parts 1, 2 and 4 (holds at ticks 700, 3 and 1,023), ``saturate`` part 5, ``twoacc`` part
+       3, and ``fourlane`` part 6 with a reset at tick 2,000
+     - the schedule without head words, holds at the edges of the slot period, two accumulations
+   * - 16 lanes: ``sixteenlane`` parts 0, 5 and 7 (holds at 700, 700 and 17), ``fourlane`` part 2, ``twoacc`` part 6,
+       and ``twoacc`` part 4 with a reset at tick 1,310
+     - peaks at delays 0 and 448 and across partitions, two accumulations after a reset
+
 Cases
 -----
 
-The runs use five cases of the reference model. ``backtoback`` and ``single`` were made for this bench, and every
-command is in ``tests/cases/regenerate.sh``.
+Both benches use cases of the reference model, and every command that makes one is in ``tests/cases/regenerate.sh``.
+``backtoback`` and ``single`` were made for the top-level bench and ``saturate_all`` for the partition bench. The table
+lists the cases of the top-level runs and of the partition runs in the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -205,14 +313,58 @@ command is in ``tests/cases/regenerate.sh``.
      - 1
      - 1
      - the shortest accumulation, for the reset and overflow runs
+   * - multi
+     - 3
+     - 3
+     - three occasions with noise, for the partition's plain and reset runs
+   * - saturate_all
+     - 8
+     - 2
+     - ``saturate`` with all eight candidates and a second occasion, so that each candidate's 38-bit sum passes 2^35
+       in the partition's search and every partial sum saturates in the addition as well
 
-Choices the interface leaves open
----------------------------------
+Mutants that no test reaches
+----------------------------
 
-* The fixed latencies are given at sixteen lanes only. Built for another ``LANES``, the bench skips the exact checks of
-  ``REPORT_LATENCY`` and OCCASION_CYCLES and keeps the looser ones of the workload run.
-* The interface gives no value of OCCASION_CYCLES after a reset and before the first occasion, so the bench reads it
-  only after an occasion or with the core held in reset. Because every occasion takes 4,100 ``C`` + 55 cycles, an odd
-  number, bit 0 of the register is never seen at 0.
-* When a core reset meets a replica write that the core has already taken, the write may end with ``pslverr`` and still
-  have changed the word. The sweep checks the outcome and the handshake, not the word.
+The sign-off's mutant check draws 50 mutants for each level. A few survivors change nothing that the interface
+defines, and we list them here with the reason, so that they are not taken for gaps in the benches. Most are reset
+terms of clock-gate enables in front of datapath registers. The gates are open in reset so that the registers with a
+reset of their own behind them (schedule state, settings, handshake state) are reset. A datapath register has no reset,
+so an open gate in reset only loads it with its ordinary next value, and every such register is loaded again before it
+is read. We also traced every output of the partition at every tick with each of these mutants, in the reset run above
+and in a workload run reset 5,000 ticks into its first occasion, each once more with a readout started right after the
+reset. The traces differ from the design's only where the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no port shows it
+   * - Partition search, candidate 1's gate not opened by the reset
+     - The first entry of a candidate in a last occasion (delay 0) replaces its peak, delay and sum, whatever they held,
+       and the top reads the results only after a last occasion. A readout with no last occasion since the reset shows
+       what candidate 1 held before the reset, but the interface leaves those results undefined.
+   * - Lane accumulate gate not opened by the reset
+     - The first word of every pass adds to zero, so the sums in front of it are never read. Only a pass whose first
+       word the crossbar drops (a conflict, a programming error) would add to them.
+   * - Lane holding gate not opened by the reset (two lanes); its test enable inverted, so that it is always open
+     - The holding pair is loaded from the sums at every pass end and shifted out in the 32 cycles after it. Passes
+       are at least 256 cycles apart, so shifts at any other time fall where nothing reads the pair.
+   * - Magnitude term gate with the reset term inverted, open in every cycle outside reset and shut in reset
+     - The term is read only by the partial-sum update at the edge after ``term_valid`` rises, and both gates load
+       it at the edge that raises ``term_valid``. In reset the open gates pass the term on to the search and to
+       ``pk_data``, so after a reset ``pk_data`` holds another value while ``pk_valid`` is low. Neither the interface
+       nor the design keeps ``pk_data`` through a reset.
+   * - Replica chip gate of a partition open outside reset, from the top's draw
+     - The chip path shifts every cycle of an occasion in both cases. The first chip that the lanes use is read at the
+       occasion's first request and reaches them eight edges later, so every chip used was loaded in the occasion.
+       Traced like the partition's own, as a change to the RTL, with no difference.
+   * - Lane product gate always open, from the top's draw
+     - The products and the first-word flag are read only by the accumulate stage, at the edge after a valid word
+       loaded them, and the gate opens for that word in both cases. Traced with every lane's gate open, with no
+       difference.
+   * - ``running_last`` of the sequencer inverted, from the top's draw
+     - Every top-level run passes with it, including two-occasion accumulations, so it does not change the flag at an
+       occasion start. The flag is read only with the occasion-done condition, which needs ``running``, and
+       ``running`` rises only at an occasion start, the edge that loads ``running_last``.

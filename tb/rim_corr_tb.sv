@@ -68,6 +68,9 @@ module rim_corr_tb;
   int accumulations;
   int part;
   int hold_phase;
+  int reset_tick;
+  int reset_ticks;
+  bit reset_done = 0;
 
   // ring banks: the partition's own one is a shadow of what it should hold
   logic [WORD_BITS-1:0] bank_words [PARTITIONS][256];
@@ -78,6 +81,8 @@ module rim_corr_tb;
   int tick = 0;
   int errors = 0;
   bit active = 0;
+  bit pk_data_known = 0;
+  logic [31:0] pk_data_last;
   bit feeding = 0;
   int fed = 0;
   int guard_start = 0;
@@ -188,6 +193,13 @@ module rim_corr_tb;
       fail("probe request missing");
     end
     if (probe_expect.exists(tick)) probe_expect.delete(tick);
+
+    // pk_data holds between words
+    if (pk_valid === 1'b0 && pk_data_known && pk_data !== pk_data_last) begin
+      fail($sformatf("pk_data changed from %h to %h with pk_valid low", pk_data_last, pk_data));
+    end
+    pk_data_last = pk_data;
+    pk_data_known = 1'b1;
 
     if (pk_expect.exists(tick)) begin
       if (pk_valid !== 1'b1 || pk_data !== pk_expect[tick]) begin
@@ -396,8 +408,45 @@ module rim_corr_tb;
     feeding = 1'b1;
   endtask
 
-  // one occasion of window w
-  task automatic run_occasion(int w, bit first, bit last);
+  // Reset in mid-traffic, with the inputs at rest as the top holds them. The top's crossbar drops the reads in
+  // flight, and a sample still pending for the own bank may be lost, so the stream is fed again from that sample.
+  task automatic partition_reset();
+    $display("reset for %0d ticks, %0d ticks into the occasion", reset_ticks, tick - occasion_start_tick);
+    feeding = 1'b0;
+    in_occasion = 1'b0;
+    active = 1'b0;
+    pk_data_known = 1'b0;
+    for (int age = 0; age < 8; age++) request_valid[age] = 1'b0;
+    bank_read_valid[0] = 1'b0;
+    xbq_valid = 1'b0;
+    xrd_valid = 1'b0;
+    ld_valid = 1'b0;
+    if (pending_busy) begin
+      $display("sample %0d was pending for the own bank and is sent again", pending_index);
+      settled[pending_addr] = 1'b0;
+      fed = pending_index;
+      pending_busy = 1'b0;
+    end
+    rst_n = 1'b0;
+
+    // quiet from the second edge on
+    for (int count = 0; count < reset_ticks; count++) begin
+      next();
+      if (count >= 1 && (xrq_valid !== 1'b0 || xbd_valid !== 1'b0 || pk_valid !== 1'b0 || pk_done !== 1'b0)) begin
+        fail($sformatf("outputs in reset: xrq_valid %b xbd_valid %b pk_valid %b pk_done %b", xrq_valid, xbd_valid,
+                       pk_valid, pk_done));
+      end
+    end
+
+    rst_n = 1'b1;
+    wait_ticks(2);
+    active = 1'b1;
+    feeding = 1'b1;
+    reset_done = 1'b1;
+  endtask
+
+  // one occasion of window w, cut short by the reset if one is due in it
+  task automatic run_occasion(int w, bit first, bit last, output bit aborted);
     int base_cycles;
     int length;
     int window_end;
@@ -430,7 +479,15 @@ module rim_corr_tb;
       feeding = 1'b1;
     end
 
-    while (in_occasion) next();
+    aborted = 1'b0;
+    while (in_occasion) begin
+      next();
+      if (w == 0 && !reset_done && reset_tick > 0 && tick - occasion_start_tick == reset_tick) begin
+        partition_reset();
+        aborted = 1'b1;
+        return;
+      end
+    end
     if (w + 1 < starts.size()) guard_start = starts[w + 1];
 
     base_cycles = 65536 * candidates / LANES;
@@ -464,6 +521,8 @@ module rim_corr_tb;
     if (!$value$plusargs("case=%s", name)) name = "fourlane";
     if (!$value$plusargs("part=%d", part)) part = 0;
     if (!$value$plusargs("hold_phase=%d", hold_phase)) hold_phase = 700;
+    if (!$value$plusargs("reset_tick=%d", reset_tick)) reset_tick = 0;
+    if (!$value$plusargs("reset_ticks=%d", reset_ticks)) reset_ticks = 10;
     folder = {"tests/cases/", name};
     handle = $fopen({folder, "/partitions.hex"}, "r");
     if (handle == 0) begin
@@ -493,7 +552,11 @@ module rim_corr_tb;
     end
     $display("case %s: partition %0d, LANES %0d, C %0d, S %0d, %0d occasions, %0d accumulations, %0d beats", name, part,
              LANES, candidates, settings[1], occasions, accumulations, beats);
-    watchdog = 20000 + starts.size() * (2 * 65536 * candidates / LANES + 4000) + 4 * beats;
+    watchdog = 20000 + starts.size() * (2 * 65536 * candidates / LANES + 4000) + 4 * beats + reset_tick;
+    if (reset_tick > 0 && reset_tick <= 300) begin
+      fail("reset_tick must come after the replica write at tick 300 of the first occasion");
+      finish_run();
+    end
   endtask
 
   initial begin
@@ -557,9 +620,14 @@ module rim_corr_tb;
     while (fed < starts[0] + WINDOW) next();
     probes(5);
 
+    // A reset in the first occasion starts the first accumulation again, whose window is still in the ring.
     for (int a = 0; a < accumulations; a++) begin
-      for (int o = 0; o < occasions; o++) begin
-        run_occasion(a * occasions + o, o == 0, o == occasions - 1);
+      int o;
+      o = 0;
+      while (o < occasions) begin
+        bit aborted;
+        run_occasion(a * occasions + o, o == 0, o == occasions - 1, aborted);
+        o = aborted ? 0 : o + 1;
       end
       readout(a);
     end

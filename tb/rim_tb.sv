@@ -98,6 +98,18 @@ interface rim_tb_bus;
     end
   end
 
+  // The pclk edge that last raised apb_pready, which also registered apb_prdata
+  realtime pclk_edge_time = 0.0;
+  realtime pready_edge_time = 0.0;
+  logic pready_before = 1'b0;
+
+  always @(posedge pclk) begin
+    if (apb_pready === 1'b1 && pready_before !== 1'b1)
+      pready_edge_time = pclk_edge_time;
+    pready_before = apb_pready;
+    pclk_edge_time = $realtime;
+  end
+
   // Failure reporting
   function automatic void fail(input string message);
     $display("BENCH FAIL: %s: %s (clk_core edge %0d, %0t)", test_name, message, core_edges, $time);
@@ -246,6 +258,10 @@ class rim_tb_bench;
   localparam int STATUS_AGE_PCLK = 12;
   localparam real RESET_MIN_NS = 48.0;
   localparam logic [31:0] ID_VALUE = 32'h5249_4D01;
+
+  // Earliest core confirmation after a reset rises (Hinsdale-RIM specification, section Resets)
+  localparam real CONFIRM_MIN_NS = 52.0;
+  localparam real PCLK_NS = 10.0;
 
   // Fixed latencies at sixteen lanes (Hinsdale-RIM specification, section Fixed latencies), from
   // the edge that accepts the beat to the edge that registers the first output beat valid
@@ -1284,6 +1300,7 @@ class rim_tb_bench;
     reg_read(ADDR_SCALE, 32'd0);
     reg_read(ADDR_OCCASIONS, 32'd1);
     reg_read(ADDR_THRESHOLD, 32'h80);
+    reg_read(ADDR_OCCASION_CYCLES, 32'h0);
 
     // refused for the address
     reg_write(ADDR_ID, 32'h0, 1'b1);
@@ -1370,6 +1387,8 @@ class rim_tb_bench;
     report_sequence = 0;
     bus.forget_ring();
     wait_core_confirmed("core reset released");
+    wait_pclk(STATUS_AGE_PCLK + 1);
+    reg_read(ADDR_OCCASION_CYCLES, 32'h0);
     reg_read(ADDR_CANDIDATES, 3);
     reg_read(ADDR_SCALE, 5);
     reg_read(ADDR_OCCASIONS, 4);
@@ -1400,6 +1419,32 @@ class rim_tb_bench;
     reg_read(ADDR_THRESHOLD, 32'h80);
   endtask
 
+  // STATUS read back to back from the given pclk cycle after a core reset of minimum length. The read that first
+  // shows CORE_RESET clear had its data registered at the edge that raised pready, so the core was confirmed at
+  // least one pclk edge before that, and that edge may not come before the earliest confirmation.
+  task automatic check_confirmation_time(input int offset);
+    realtime released;
+    realtime confirmed_by;
+    logic [31:0] status;
+    int reads = 0;
+    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    released = $realtime;
+    wait_pclk(offset);
+    forever begin
+      read_status(status);
+      reads++;
+      if ((status & STATUS_CORE_RESET) == 0) break;
+      if (reads > 40) begin
+        bus.fail("core not confirmed 40 reads after a core reset");
+        return;
+      end
+    end
+    confirmed_by = bus.pready_edge_time - PCLK_NS;
+    if (confirmed_by - released < CONFIRM_MIN_NS)
+      bus.fail($sformatf("core confirmed by %0.1f ns after a core reset rose (reads from pclk cycle %0d), expected %0.1f or later",
+                         confirmed_by - released, offset, CONFIRM_MIN_NS));
+  endtask
+
   // Each reset alone in mid-traffic, then both together, each at its minimum length. Every reset
   // is followed by an accumulation checked against the model, which also shows that no report of
   // the abandoned accumulation leaves later.
@@ -1409,6 +1454,11 @@ class rim_tb_bench;
     longint accepted;
     bit seen = 1'b0;
     logic [31:0] status;
+
+    // earliest confirmation, with the reads at each phase of their three-cycle access
+    for (int offset = 0; offset < 3; offset++)
+      check_confirmation_time(offset);
+
     load_case("single");
     load_replicas();
     write_case_settings();

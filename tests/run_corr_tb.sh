@@ -9,9 +9,9 @@ failed=0
 
 for lanes in 4 8 16; do
   case $lanes in
-    4) runs="fourlane,1 fourlane,2,+hold_phase=3 fourlane,4,+hold_phase=1023 saturate,5 twoacc,3" ;;
-    8) runs="basic,0 multi,3 saturate,7 workload,6" ;;
-    16) runs="sixteenlane,0 sixteenlane,5 sixteenlane,7,+hold_phase=17 fourlane,2 twoacc,6" ;;
+    4) runs="fourlane,1 fourlane,2,+hold_phase=3 fourlane,4,+hold_phase=1023 saturate,5 twoacc,3 fourlane,6,+reset_tick=2000" ;;
+    8) runs="basic,0 multi,3 saturate,7 workload,6 saturate_all,2 multi,5,+reset_tick=1310" ;;
+    16) runs="sixteenlane,0 sixteenlane,5 sixteenlane,7,+hold_phase=17 fourlane,2 twoacc,6 twoacc,4,+reset_tick=1310" ;;
   esac
 
   # Unknown start values are randomized so that a missing reset shows.

@@ -12,3 +12,4 @@ python3 model/rim_model.py gen --out tests/cases/sixteenlane --seed 6 --candidat
 python3 model/rim_model.py gen --out tests/cases/twoacc --seed 7 --candidates 2 --scale 6 --occasions 2 --threshold 128 --accumulations 2 --lead 50 --gap 100 --signal 0:200:3 --signal 1:31:2
 python3 model/rim_model.py gen --out tests/cases/single --seed 9 --candidates 1 --scale 8 --occasions 1 --threshold 128 --lead 20 --signal 0:417:5 --noise 32
 python3 model/rim_model.py gen --out tests/cases/backtoback --seed 10 --candidates 1 --scale 8 --occasions 4 --threshold 128 --lead 10 --signal 0:300:3 --noise 32
+python3 model/rim_model.py gen --out tests/cases/saturate_all --seed 11 --candidates 8 --scale 0 --occasions 2 --threshold 16 --lead 20 --saturate
