@@ -1,6 +1,7 @@
 # Block top: clk_core trunk and tree, pclk tree, then repair at both corners
 source flow/lib/flow.tcl
 source flow/rim_corr/corners.tcl
+source flow/rim_top/scan_ports.tcl
 source flow/rim_top/clock_report.tcl
 open_corners 7_place
 set block [ord::get_db_block]
@@ -122,6 +123,7 @@ report_crossings_by_corner tree [stage_file 9_cts tree_crossings.rpt]
 repair_design
 repair_timing -setup -setup_margin 10
 repair_hold 6
+repair_scan_port_hold 6
 
 # Legal placement
 detailed_placement

@@ -16,10 +16,15 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.2 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.2 -pitch 40.0 -offset 10.0
+# M8 and M9 carry no signals, so their straps are as wide as the rules allow (2 um) and stand
+# 10 um apart for each rail. Each partition draws about 48 mA, and with straps of 1.6 um 40 um
+# apart the top's own cells beside the partitions already dropped 1.4% (run top-r1).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the spine's rails up to M7 end in V6 arrays, which need the same wider pitch as
+# the partitions' (see below).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays between M8 and M9 break the cut spacing, so they get a wider pitch.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -34,32 +39,41 @@ pdngen
 check_supplies
 
 # Feed points for the drop analysis
-# Each rail is fed at points on its M9 straps at most 100 um apart, as bumps would be.
-set spacing 80.0
+# Bumps stand on a 40 um grid for each rail, VSS 20 um east of VDD, in rows about 70 um apart.
+# A bump pad of 16 um feeds the M9 straps of its rail under it, at three points along each.
+set bump_pitch 40.0
+set bump_pad 16.0
 set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set rows [expr {int(ceil($die_height / 80.0))}]
 set file [open [stage_file 2_grid sources.toml] w]
 puts $file "\[power\]"
-foreach net {VDD VSS} {
-  set points {}
+foreach net {VDD VSS} shift {0.0 20.0} {
+  set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x [microns [$box xCenter]]
-      set bottom [microns [$box yMin]]
-      set top [microns [$box yMax]]
-      set count [expr {int(ceil(($top - $bottom) / $spacing))}]
-      for {set i 0} {$i < $count} {incr i} {
-        lappend points [list $x [expr {$bottom + ($i + 0.5) * ($top - $bottom) / $count}]]
+      lappend straps [microns [$box xCenter]]
+    }
+  }
+  if {![llength $straps]} { flow_fail "$net has no M9 strap to feed" }
+  set straps [lsort -real -unique $straps]
+  set points {}
+  for {set column [expr {$bump_pitch / 2 + $shift}]} {$column < $die_width - $bump_pad / 2} {set column [expr {$column + $bump_pitch}]} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {($row + 0.5) * $die_height / $rows}]
+      foreach x $straps {
+        if {abs($x - $column) > $bump_pad / 2} continue
+        foreach offset {-6.0 0.0 6.0} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        }
       }
     }
   }
-  if {![llength $points]} { flow_fail "$net has no M9 strap to feed" }
-  set points [lsort -real -index 0 [lsort -real -index 1 [lsort -unique $points]]]
+  if {![llength $points]} { flow_fail "no bump of $net lies over an M9 strap" }
   puts $file "sources.$net = \["
-  foreach x [lsort -real -unique [lmap point $points { lindex $point 0 }]] {
-    set strap [lmap point $points { if {[lindex $point 0] == $x} { format {["M9", %.3f, %.3f]} {*}$point } else continue }]
-    puts $file "  [join $strap {, }],"
-  }
+  foreach point $points { puts $file "  $point," }
   puts $file "\]"
 }
 close $file

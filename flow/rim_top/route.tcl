@@ -1,6 +1,7 @@
 # Block top: global route, repair on routed wires, detailed route on M2 to M7
 source flow/lib/flow.tcl
 source flow/rim_corr/corners.tcl
+source flow/rim_top/scan_ports.tcl
 source flow/rim_top/clock_report.tcl
 set ::clock_tree_built 1
 open_corners 9_cts
@@ -29,6 +30,7 @@ report_stage global
 repair_design
 repair_timing -setup -setup_margin 10
 repair_hold 10
+repair_scan_port_hold 10
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
@@ -62,6 +64,7 @@ report_stage routed
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_hold 5
+repair_scan_port_hold 5
 repair_timing -hold -hold_margin 1 -allow_setup_violations
 repair_timing -setup -setup_margin 5
 detailed_placement
