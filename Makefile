@@ -35,12 +35,15 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL*
 
 # Correlator partition
 CORR_BUILD ?= build/rim_corr
+CORR_SIGNOFF ?= build/signoff/rim_corr
 CORR_RTL ?= rtl/rim_pkg.sv rtl/rim_clock_gate.sv rtl/rim_sram_256x128.sv rtl/rim_sram_256x64.sv \
   $(filter-out rtl/rim_corr.sv,$(wildcard rtl/rim_corr_*.sv)) rtl/rim_corr.sv
 CORR_SDC := constraints/rim_corr_func.sdc
 CORR_CONSTRAINTS := constraints/rim_corr_func.sdc constraints/rim_corr_shift.sdc constraints/rim_corr_ports.sdc
 CORR_LAYERS := M2-M6
 CORR_UTILIZATION := 0.50
+# Core width of the frozen outline, sized for that utilization at RTL freeze
+CORR_CORE_WIDTH := 127.062
 CORR_LOGS := $(CORR_BUILD)/logs
 
 export DESIGN := rim_corr
@@ -54,6 +57,7 @@ export LIBS := $(CELL_LIBS) $(SRAM_LIBS)
 export TECH_LEF SC_LEFS MACRO_LEFS TRACKS SETRC TAP_CELL TIE_HIGH TIE_LOW CLOCK_GATE_CELL DONT_USE_CELLS
 export ROUTING_LAYERS := $(CORR_LAYERS)
 export UTILIZATION := $(CORR_UTILIZATION)
+export CORE_WIDTH := $(CORR_CORE_WIDTH)
 export CLOCKS := clk_core
 export HELD := scan_en=0
 export DROPPED := scan_out
@@ -61,7 +65,7 @@ export DROPPED := scan_out
 # A step reruns only when the content of its inputs changes. Its stamp holds a hash of them and
 # of the settings, and is rewritten only when that hash moves.
 SETTINGS := $(DESIGN) $(RTL_FILES) $(SDC) $(LIBS) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS) \
-  $(TAP_CELL) $(TIE_HIGH) $(TIE_LOW) $(CLOCK_GATE_CELL) $(ROUTING_LAYERS) $(UTILIZATION) \
+  $(TAP_CELL) $(TIE_HIGH) $(TIE_LOW) $(CLOCK_GATE_CELL) $(ROUTING_LAYERS) $(UTILIZATION) $(CORE_WIDTH) \
   $(SYNTH_EFFORT) $(SLVT_PRICE) $(THREADS)
 define stamp
 	@mkdir -p $(dir $@)
@@ -234,7 +238,7 @@ scan-shift-fault-corr: $(CORR_BUILD)/final.odb
 # Sign-off of the partition: the routed layout, the sign-off command and the own scan checks
 .PHONY: signoff-corr
 signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
-	env -u LIBS signoff run signoff/rim_corr.toml --out build/signoff/rim_corr -j $(THREADS)
+	env -u LIBS signoff run signoff/rim_corr.toml -D build=$(CORR_BUILD) --out $(CORR_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------------------------
 # Flat timing of the routed top with its eight partitions, func and shift at SS and FF
@@ -242,7 +246,7 @@ signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
 .PHONY: flat-timing flat-timing-fault
 
 FLAT_BUILD := build/flat
-FLAT_TOP := build/route_top
+FLAT_TOP ?= build/route_top
 FLAT_RUN := $(firstword $(PNR_RUN)) -threads 1 -exit
 FLAT_ENV := FLAT_TOOL=$(firstword $(PNR_RUN)) FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_DIR=$(FLAT_TOP) \
   FLAT_PARTITION_DIR=$(CORR_BUILD)
@@ -256,3 +260,45 @@ flat-timing: scripts/flat_timing.tcl $(FLAT_INPUTS)
 
 flat-timing-fault: scripts/flat_timing.tcl scripts/flat_timing_fault.sh $(FLAT_INPUTS)
 	$(FLAT_ENV) scripts/flat_timing_fault.sh
+
+# Partition port budgets from flat timing: each port's slack alone and flat, then the split
+# that gives both levels the same margin (run once to set the budgets, and after as a check)
+.PHONY: port-budgets
+PORT_BUDGET_BUILD := build/port_budgets
+port-budgets: scripts/port_budgets.tcl $(FLAT_INPUTS) $(CORR_CONSTRAINTS)
+	mkdir -p $(PORT_BUDGET_BUILD)
+	for scene in alone flat split; do \
+	  $(FLAT_ENV) PORT_BUDGET_BUILD=$(PORT_BUDGET_BUILD) PORT_BUDGET_SCENE=$$scene $(FLAT_RUN) scripts/port_budgets.tcl; \
+	done 2>&1 | tee $(PORT_BUDGET_BUILD)/port_budgets.log
+
+# Scan shift through every chain of the routed top with its eight partitions, and its fault run
+# that must fail
+.PHONY: scan-shift-top scan-shift-fault-top
+SCAN_TOP_INPUTS := $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
+  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+scan-shift-top: $(SCAN_TOP_INPUTS)
+	scripts/scan_shift.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt build/scan_shift_top/final \
+	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+scan-shift-fault-top: $(SCAN_TOP_INPUTS)
+	scripts/scan_shift_fault.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
+	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+
+include flow/checks.mk
+include flow/handoff.mk
+
+# ---------------------------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout: both layouts to GDS, the sign-off command on
+# each, flat timing, the port budget split, the own checks with their fault runs, the scan
+# shift of both levels and the hand-off views. Not part of ci.
+
+.PHONY: signoff
+SIGNOFF_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
+  "CORR_VIEW=routed own-checks" "CORR_VIEW=routed own-checks-fault" "CORR_VIEW=routed scan-shift-top" \
+  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff"
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "==== make $$step FAILED"; status=1; }; \
+	done; \
+	exit $$status

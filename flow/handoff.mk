@@ -13,8 +13,8 @@ HANDOFF_RTL := rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv,$(sort $(wildcard rtl/
 HANDOFF_SESSION := flow/lib/flow.tcl flow/handoff/session.tcl
 
 # The runs that built the sources, named in the generated README
-HANDOFF_TOP_RUN ?= top-r3
-HANDOFF_CORR_RUN ?= corr-r2
+HANDOFF_TOP_RUN ?= top-r5
+HANDOFF_CORR_RUN ?= corr-r3
 
 # Each flat session holds both levels in one thread and about 2 GB. Every session takes one of
 # two slots by a lock, so that no more than two run side by side at any -j.

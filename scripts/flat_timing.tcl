@@ -126,6 +126,52 @@ if {$core_period ne ""} {
     close $channel
     puts "flat timing: clk_core period $core_period ps"
 }
+
+# Port reference
+# The block's ports count from the mean clock arrival at its own registers, as at the top's
+# sign-off, where each partition is a macro and the integration notes give that insertion delay.
+# Flat, the partitions' registers would pull the mean 25 to 50 ps earlier, so the ports' file
+# is read from a copy that takes its reference register among the top's own registers.
+proc top_reference {clock} {
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[regexp {^u_corr[0-7]/} $name]} continue
+        set late [$pin arrival rise max]
+        set early [$pin arrival rise min]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} continue
+        lappend arrivals [list [expr {($early + $late) / 2}] $name $pin]
+    }
+    if {![llength $arrivals]} { fail "no top register of $clock has a clock arrival" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
+    set nearest [lindex [lsort -real -index 0 [lmap item $arrivals { list [expr {abs([lindex $item 0] - $mean)}] {*}[lrange $item 1 2] }]] 0]
+    puts [format "flat timing: %s ports against %s, %d top registers' mean %.1f ps" $clock [lindex $nearest 1] \
+        [llength $arrivals] [expr {$mean * 1e12}]]
+    return [list -clock $clock -reference_pin [lindex $nearest 2]]
+}
+set ports_sdc constraints/rim_top_ports.sdc
+set channel [open $ports_sdc]
+set constraints [read $channel]
+close $channel
+foreach clock {clk_core pclk} {
+    if {![regsub -all "\\\[at_mean_arrival $clock\\\]" $constraints "\[top_reference $clock\]" constraints]} {
+        fail "no at_mean_arrival $clock in $ports_sdc"
+    }
+}
+set flat_ports_sdc [file join $build rim_top_ports_${mode}_$corner.sdc]
+set channel [open $flat_ports_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+set channel [open $sdc]
+set constraints [read $channel]
+close $channel
+if {![regsub -all "source $ports_sdc" $constraints "source $flat_ports_sdc" constraints]} { fail "$sdc does not read $ports_sdc" }
+set sdc [file join $build rim_top_${mode}_${corner}_flat.sdc]
+set channel [open $sdc w]
+puts -nonewline $channel $constraints
+close $channel
+
 source $sdc
 set_propagated_clock [all_clocks]
 

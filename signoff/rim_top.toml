@@ -1,6 +1,8 @@
 # Block top level, as built by the make flow
 include = "signoff/rim_top.limits.toml"
 design = "design.json"
+# The flat top holds about 270,000 cells: every tool gets four times its usual time
+patience = 4
 
 # SRAMs
 
@@ -16,10 +18,13 @@ model = ["models/fakeram_256x64.sv"]
 
 [vars]
 top_build = "build/rim_top"
+corr_build = "build/rim_corr"
+corr_signoff = "build/signoff/rim_corr/report.json"
 
 [files]
 synth = "$top_build/synth/rim_top.v"
 def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 # Modes
 
@@ -53,11 +58,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Correlator partitions, as views of the placed partition
+# Correlator partitions: views of the placed partition (build/rim_top) or of the routed one
+# (build/route_top), the routed partition's GDS, and its own sign-off run
 
 [[macro]]
 name = "rim_corr"
 lef = "$top_build/abstract/rim_corr.lef"
+gds = "$corr_build/final.gds"
+report = "$corr_signoff"
 lib = { slow = "$top_build/abstract/rim_corr_SS.lib", typical = "$top_build/abstract/rim_corr_TT.lib", fast = "$top_build/abstract/rim_corr_FF.lib" }
 
 # Scan
@@ -67,6 +75,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports only; the top's own flops become scan flops and are stitched during layout"
+
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words on word addresses, so the APB byte offset is not decoded (interface, section Registers)"
 
 # Crossings
 
@@ -95,38 +110,491 @@ scheme = "static"
 from = ["scan_in"]
 reason = "scan inputs are held by the tester in functional mode, where scan_en keeps every partition from reading them"
 
-# Supply feed points on the M9 straps, at most 100 um apart on each rail, as the grid stage
-# writes them to 2_grid.sources.toml for this outline
+# Supply feed points: bumps of 16 um on a 40 um grid for each rail, each feeding the M9 straps
+# of its rail under it at three points, as the grid stage writes them to 2_grid.sources.toml for
+# this outline
 [power]
 sources.VDD = [
-  ["M9", 16.096, 35.431], ["M9", 16.096, 104.150], ["M9", 16.096, 172.870], ["M9", 16.096, 241.589],
-  ["M9", 56.096, 35.431], ["M9", 56.096, 104.150], ["M9", 56.096, 172.870], ["M9", 56.096, 241.589],
-  ["M9", 96.096, 35.431], ["M9", 96.096, 104.150], ["M9", 96.096, 172.870], ["M9", 96.096, 241.589],
-  ["M9", 136.096, 35.431], ["M9", 136.096, 104.150], ["M9", 136.096, 172.870], ["M9", 136.096, 241.589],
-  ["M9", 176.096, 35.431], ["M9", 176.096, 104.150], ["M9", 176.096, 172.870], ["M9", 176.096, 241.589],
-  ["M9", 216.096, 35.431], ["M9", 216.096, 104.150], ["M9", 216.096, 172.870], ["M9", 216.096, 241.589],
-  ["M9", 256.096, 35.431], ["M9", 256.096, 104.150], ["M9", 256.096, 172.870], ["M9", 256.096, 241.589],
-  ["M9", 296.096, 35.431], ["M9", 296.096, 104.150], ["M9", 296.096, 172.870], ["M9", 296.096, 241.589],
-  ["M9", 336.096, 35.431], ["M9", 336.096, 104.150], ["M9", 336.096, 172.870], ["M9", 336.096, 241.589],
-  ["M9", 376.096, 35.431], ["M9", 376.096, 104.150], ["M9", 376.096, 172.870], ["M9", 376.096, 241.589],
-  ["M9", 416.096, 35.431], ["M9", 416.096, 104.150], ["M9", 416.096, 172.870], ["M9", 416.096, 241.589],
-  ["M9", 456.096, 35.431], ["M9", 456.096, 104.150], ["M9", 456.096, 172.870], ["M9", 456.096, 241.589],
-  ["M9", 496.096, 35.431], ["M9", 496.096, 104.150], ["M9", 496.096, 172.870], ["M9", 496.096, 241.589],
-  ["M9", 536.096, 35.431], ["M9", 536.096, 104.150], ["M9", 536.096, 172.870], ["M9", 536.096, 241.589],
+  ["M9", 18.796, 28.627],
+  ["M9", 18.796, 34.627],
+  ["M9", 18.796, 40.627],
+  ["M9", 18.796, 97.882],
+  ["M9", 18.796, 103.882],
+  ["M9", 18.796, 109.882],
+  ["M9", 18.796, 167.137],
+  ["M9", 18.796, 173.137],
+  ["M9", 18.796, 179.137],
+  ["M9", 18.796, 236.392],
+  ["M9", 18.796, 242.392],
+  ["M9", 18.796, 248.392],
+  ["M9", 58.796, 28.627],
+  ["M9", 58.796, 34.627],
+  ["M9", 58.796, 40.627],
+  ["M9", 58.796, 97.882],
+  ["M9", 58.796, 103.882],
+  ["M9", 58.796, 109.882],
+  ["M9", 58.796, 167.137],
+  ["M9", 58.796, 173.137],
+  ["M9", 58.796, 179.137],
+  ["M9", 58.796, 236.392],
+  ["M9", 58.796, 242.392],
+  ["M9", 58.796, 248.392],
+  ["M9", 98.796, 28.627],
+  ["M9", 98.796, 34.627],
+  ["M9", 98.796, 40.627],
+  ["M9", 98.796, 97.882],
+  ["M9", 98.796, 103.882],
+  ["M9", 98.796, 109.882],
+  ["M9", 98.796, 167.137],
+  ["M9", 98.796, 173.137],
+  ["M9", 98.796, 179.137],
+  ["M9", 98.796, 236.392],
+  ["M9", 98.796, 242.392],
+  ["M9", 98.796, 248.392],
+  ["M9", 138.796, 28.627],
+  ["M9", 138.796, 34.627],
+  ["M9", 138.796, 40.627],
+  ["M9", 138.796, 97.882],
+  ["M9", 138.796, 103.882],
+  ["M9", 138.796, 109.882],
+  ["M9", 138.796, 167.137],
+  ["M9", 138.796, 173.137],
+  ["M9", 138.796, 179.137],
+  ["M9", 138.796, 236.392],
+  ["M9", 138.796, 242.392],
+  ["M9", 138.796, 248.392],
+  ["M9", 178.796, 28.627],
+  ["M9", 178.796, 34.627],
+  ["M9", 178.796, 40.627],
+  ["M9", 178.796, 97.882],
+  ["M9", 178.796, 103.882],
+  ["M9", 178.796, 109.882],
+  ["M9", 178.796, 167.137],
+  ["M9", 178.796, 173.137],
+  ["M9", 178.796, 179.137],
+  ["M9", 178.796, 236.392],
+  ["M9", 178.796, 242.392],
+  ["M9", 178.796, 248.392],
+  ["M9", 218.796, 28.627],
+  ["M9", 218.796, 34.627],
+  ["M9", 218.796, 40.627],
+  ["M9", 218.796, 97.882],
+  ["M9", 218.796, 103.882],
+  ["M9", 218.796, 109.882],
+  ["M9", 218.796, 167.137],
+  ["M9", 218.796, 173.137],
+  ["M9", 218.796, 179.137],
+  ["M9", 218.796, 236.392],
+  ["M9", 218.796, 242.392],
+  ["M9", 218.796, 248.392],
+  ["M9", 258.796, 28.627],
+  ["M9", 258.796, 34.627],
+  ["M9", 258.796, 40.627],
+  ["M9", 258.796, 97.882],
+  ["M9", 258.796, 103.882],
+  ["M9", 258.796, 109.882],
+  ["M9", 258.796, 167.137],
+  ["M9", 258.796, 173.137],
+  ["M9", 258.796, 179.137],
+  ["M9", 258.796, 236.392],
+  ["M9", 258.796, 242.392],
+  ["M9", 258.796, 248.392],
+  ["M9", 298.796, 28.627],
+  ["M9", 298.796, 34.627],
+  ["M9", 298.796, 40.627],
+  ["M9", 298.796, 97.882],
+  ["M9", 298.796, 103.882],
+  ["M9", 298.796, 109.882],
+  ["M9", 298.796, 167.137],
+  ["M9", 298.796, 173.137],
+  ["M9", 298.796, 179.137],
+  ["M9", 298.796, 236.392],
+  ["M9", 298.796, 242.392],
+  ["M9", 298.796, 248.392],
+  ["M9", 338.796, 28.627],
+  ["M9", 338.796, 34.627],
+  ["M9", 338.796, 40.627],
+  ["M9", 338.796, 97.882],
+  ["M9", 338.796, 103.882],
+  ["M9", 338.796, 109.882],
+  ["M9", 338.796, 167.137],
+  ["M9", 338.796, 173.137],
+  ["M9", 338.796, 179.137],
+  ["M9", 338.796, 236.392],
+  ["M9", 338.796, 242.392],
+  ["M9", 338.796, 248.392],
+  ["M9", 378.796, 28.627],
+  ["M9", 378.796, 34.627],
+  ["M9", 378.796, 40.627],
+  ["M9", 378.796, 97.882],
+  ["M9", 378.796, 103.882],
+  ["M9", 378.796, 109.882],
+  ["M9", 378.796, 167.137],
+  ["M9", 378.796, 173.137],
+  ["M9", 378.796, 179.137],
+  ["M9", 378.796, 236.392],
+  ["M9", 378.796, 242.392],
+  ["M9", 378.796, 248.392],
+  ["M9", 418.796, 28.627],
+  ["M9", 418.796, 34.627],
+  ["M9", 418.796, 40.627],
+  ["M9", 418.796, 97.882],
+  ["M9", 418.796, 103.882],
+  ["M9", 418.796, 109.882],
+  ["M9", 418.796, 167.137],
+  ["M9", 418.796, 173.137],
+  ["M9", 418.796, 179.137],
+  ["M9", 418.796, 236.392],
+  ["M9", 418.796, 242.392],
+  ["M9", 418.796, 248.392],
+  ["M9", 458.796, 28.627],
+  ["M9", 458.796, 34.627],
+  ["M9", 458.796, 40.627],
+  ["M9", 458.796, 97.882],
+  ["M9", 458.796, 103.882],
+  ["M9", 458.796, 109.882],
+  ["M9", 458.796, 167.137],
+  ["M9", 458.796, 173.137],
+  ["M9", 458.796, 179.137],
+  ["M9", 458.796, 236.392],
+  ["M9", 458.796, 242.392],
+  ["M9", 458.796, 248.392],
+  ["M9", 498.796, 28.627],
+  ["M9", 498.796, 34.627],
+  ["M9", 498.796, 40.627],
+  ["M9", 498.796, 97.882],
+  ["M9", 498.796, 103.882],
+  ["M9", 498.796, 109.882],
+  ["M9", 498.796, 167.137],
+  ["M9", 498.796, 173.137],
+  ["M9", 498.796, 179.137],
+  ["M9", 498.796, 236.392],
+  ["M9", 498.796, 242.392],
+  ["M9", 498.796, 248.392],
+  ["M9", 538.796, 28.627],
+  ["M9", 538.796, 34.627],
+  ["M9", 538.796, 40.627],
+  ["M9", 538.796, 97.882],
+  ["M9", 538.796, 103.882],
+  ["M9", 538.796, 109.882],
+  ["M9", 538.796, 167.137],
+  ["M9", 538.796, 173.137],
+  ["M9", 538.796, 179.137],
+  ["M9", 538.796, 236.392],
+  ["M9", 538.796, 242.392],
+  ["M9", 538.796, 248.392],
 ]
 sources.VSS = [
-  ["M9", 11.296, 35.431], ["M9", 11.296, 104.150], ["M9", 11.296, 172.870], ["M9", 11.296, 241.589],
-  ["M9", 51.296, 35.431], ["M9", 51.296, 104.150], ["M9", 51.296, 172.870], ["M9", 51.296, 241.589],
-  ["M9", 91.296, 35.431], ["M9", 91.296, 104.150], ["M9", 91.296, 172.870], ["M9", 91.296, 241.589],
-  ["M9", 131.296, 35.431], ["M9", 131.296, 104.150], ["M9", 131.296, 172.870], ["M9", 131.296, 241.589],
-  ["M9", 171.296, 35.431], ["M9", 171.296, 104.150], ["M9", 171.296, 172.870], ["M9", 171.296, 241.589],
-  ["M9", 211.296, 35.431], ["M9", 211.296, 104.150], ["M9", 211.296, 172.870], ["M9", 211.296, 241.589],
-  ["M9", 251.296, 35.431], ["M9", 251.296, 104.150], ["M9", 251.296, 172.870], ["M9", 251.296, 241.589],
-  ["M9", 291.296, 35.431], ["M9", 291.296, 104.150], ["M9", 291.296, 172.870], ["M9", 291.296, 241.589],
-  ["M9", 331.296, 35.431], ["M9", 331.296, 104.150], ["M9", 331.296, 172.870], ["M9", 331.296, 241.589],
-  ["M9", 371.296, 35.431], ["M9", 371.296, 104.150], ["M9", 371.296, 172.870], ["M9", 371.296, 241.589],
-  ["M9", 411.296, 35.431], ["M9", 411.296, 104.150], ["M9", 411.296, 172.870], ["M9", 411.296, 241.589],
-  ["M9", 451.296, 35.431], ["M9", 451.296, 104.150], ["M9", 451.296, 172.870], ["M9", 451.296, 241.589],
-  ["M9", 491.296, 35.431], ["M9", 491.296, 104.150], ["M9", 491.296, 172.870], ["M9", 491.296, 241.589],
-  ["M9", 531.296, 35.431], ["M9", 531.296, 104.150], ["M9", 531.296, 172.870], ["M9", 531.296, 241.589],
+  ["M9", 33.796, 28.627],
+  ["M9", 33.796, 34.627],
+  ["M9", 33.796, 40.627],
+  ["M9", 43.796, 28.627],
+  ["M9", 43.796, 34.627],
+  ["M9", 43.796, 40.627],
+  ["M9", 33.796, 97.882],
+  ["M9", 33.796, 103.882],
+  ["M9", 33.796, 109.882],
+  ["M9", 43.796, 97.882],
+  ["M9", 43.796, 103.882],
+  ["M9", 43.796, 109.882],
+  ["M9", 33.796, 167.137],
+  ["M9", 33.796, 173.137],
+  ["M9", 33.796, 179.137],
+  ["M9", 43.796, 167.137],
+  ["M9", 43.796, 173.137],
+  ["M9", 43.796, 179.137],
+  ["M9", 33.796, 236.392],
+  ["M9", 33.796, 242.392],
+  ["M9", 33.796, 248.392],
+  ["M9", 43.796, 236.392],
+  ["M9", 43.796, 242.392],
+  ["M9", 43.796, 248.392],
+  ["M9", 73.796, 28.627],
+  ["M9", 73.796, 34.627],
+  ["M9", 73.796, 40.627],
+  ["M9", 83.796, 28.627],
+  ["M9", 83.796, 34.627],
+  ["M9", 83.796, 40.627],
+  ["M9", 73.796, 97.882],
+  ["M9", 73.796, 103.882],
+  ["M9", 73.796, 109.882],
+  ["M9", 83.796, 97.882],
+  ["M9", 83.796, 103.882],
+  ["M9", 83.796, 109.882],
+  ["M9", 73.796, 167.137],
+  ["M9", 73.796, 173.137],
+  ["M9", 73.796, 179.137],
+  ["M9", 83.796, 167.137],
+  ["M9", 83.796, 173.137],
+  ["M9", 83.796, 179.137],
+  ["M9", 73.796, 236.392],
+  ["M9", 73.796, 242.392],
+  ["M9", 73.796, 248.392],
+  ["M9", 83.796, 236.392],
+  ["M9", 83.796, 242.392],
+  ["M9", 83.796, 248.392],
+  ["M9", 113.796, 28.627],
+  ["M9", 113.796, 34.627],
+  ["M9", 113.796, 40.627],
+  ["M9", 123.796, 28.627],
+  ["M9", 123.796, 34.627],
+  ["M9", 123.796, 40.627],
+  ["M9", 113.796, 97.882],
+  ["M9", 113.796, 103.882],
+  ["M9", 113.796, 109.882],
+  ["M9", 123.796, 97.882],
+  ["M9", 123.796, 103.882],
+  ["M9", 123.796, 109.882],
+  ["M9", 113.796, 167.137],
+  ["M9", 113.796, 173.137],
+  ["M9", 113.796, 179.137],
+  ["M9", 123.796, 167.137],
+  ["M9", 123.796, 173.137],
+  ["M9", 123.796, 179.137],
+  ["M9", 113.796, 236.392],
+  ["M9", 113.796, 242.392],
+  ["M9", 113.796, 248.392],
+  ["M9", 123.796, 236.392],
+  ["M9", 123.796, 242.392],
+  ["M9", 123.796, 248.392],
+  ["M9", 153.796, 28.627],
+  ["M9", 153.796, 34.627],
+  ["M9", 153.796, 40.627],
+  ["M9", 163.796, 28.627],
+  ["M9", 163.796, 34.627],
+  ["M9", 163.796, 40.627],
+  ["M9", 153.796, 97.882],
+  ["M9", 153.796, 103.882],
+  ["M9", 153.796, 109.882],
+  ["M9", 163.796, 97.882],
+  ["M9", 163.796, 103.882],
+  ["M9", 163.796, 109.882],
+  ["M9", 153.796, 167.137],
+  ["M9", 153.796, 173.137],
+  ["M9", 153.796, 179.137],
+  ["M9", 163.796, 167.137],
+  ["M9", 163.796, 173.137],
+  ["M9", 163.796, 179.137],
+  ["M9", 153.796, 236.392],
+  ["M9", 153.796, 242.392],
+  ["M9", 153.796, 248.392],
+  ["M9", 163.796, 236.392],
+  ["M9", 163.796, 242.392],
+  ["M9", 163.796, 248.392],
+  ["M9", 193.796, 28.627],
+  ["M9", 193.796, 34.627],
+  ["M9", 193.796, 40.627],
+  ["M9", 203.796, 28.627],
+  ["M9", 203.796, 34.627],
+  ["M9", 203.796, 40.627],
+  ["M9", 193.796, 97.882],
+  ["M9", 193.796, 103.882],
+  ["M9", 193.796, 109.882],
+  ["M9", 203.796, 97.882],
+  ["M9", 203.796, 103.882],
+  ["M9", 203.796, 109.882],
+  ["M9", 193.796, 167.137],
+  ["M9", 193.796, 173.137],
+  ["M9", 193.796, 179.137],
+  ["M9", 203.796, 167.137],
+  ["M9", 203.796, 173.137],
+  ["M9", 203.796, 179.137],
+  ["M9", 193.796, 236.392],
+  ["M9", 193.796, 242.392],
+  ["M9", 193.796, 248.392],
+  ["M9", 203.796, 236.392],
+  ["M9", 203.796, 242.392],
+  ["M9", 203.796, 248.392],
+  ["M9", 233.796, 28.627],
+  ["M9", 233.796, 34.627],
+  ["M9", 233.796, 40.627],
+  ["M9", 243.796, 28.627],
+  ["M9", 243.796, 34.627],
+  ["M9", 243.796, 40.627],
+  ["M9", 233.796, 97.882],
+  ["M9", 233.796, 103.882],
+  ["M9", 233.796, 109.882],
+  ["M9", 243.796, 97.882],
+  ["M9", 243.796, 103.882],
+  ["M9", 243.796, 109.882],
+  ["M9", 233.796, 167.137],
+  ["M9", 233.796, 173.137],
+  ["M9", 233.796, 179.137],
+  ["M9", 243.796, 167.137],
+  ["M9", 243.796, 173.137],
+  ["M9", 243.796, 179.137],
+  ["M9", 233.796, 236.392],
+  ["M9", 233.796, 242.392],
+  ["M9", 233.796, 248.392],
+  ["M9", 243.796, 236.392],
+  ["M9", 243.796, 242.392],
+  ["M9", 243.796, 248.392],
+  ["M9", 273.796, 28.627],
+  ["M9", 273.796, 34.627],
+  ["M9", 273.796, 40.627],
+  ["M9", 283.796, 28.627],
+  ["M9", 283.796, 34.627],
+  ["M9", 283.796, 40.627],
+  ["M9", 273.796, 97.882],
+  ["M9", 273.796, 103.882],
+  ["M9", 273.796, 109.882],
+  ["M9", 283.796, 97.882],
+  ["M9", 283.796, 103.882],
+  ["M9", 283.796, 109.882],
+  ["M9", 273.796, 167.137],
+  ["M9", 273.796, 173.137],
+  ["M9", 273.796, 179.137],
+  ["M9", 283.796, 167.137],
+  ["M9", 283.796, 173.137],
+  ["M9", 283.796, 179.137],
+  ["M9", 273.796, 236.392],
+  ["M9", 273.796, 242.392],
+  ["M9", 273.796, 248.392],
+  ["M9", 283.796, 236.392],
+  ["M9", 283.796, 242.392],
+  ["M9", 283.796, 248.392],
+  ["M9", 313.796, 28.627],
+  ["M9", 313.796, 34.627],
+  ["M9", 313.796, 40.627],
+  ["M9", 323.796, 28.627],
+  ["M9", 323.796, 34.627],
+  ["M9", 323.796, 40.627],
+  ["M9", 313.796, 97.882],
+  ["M9", 313.796, 103.882],
+  ["M9", 313.796, 109.882],
+  ["M9", 323.796, 97.882],
+  ["M9", 323.796, 103.882],
+  ["M9", 323.796, 109.882],
+  ["M9", 313.796, 167.137],
+  ["M9", 313.796, 173.137],
+  ["M9", 313.796, 179.137],
+  ["M9", 323.796, 167.137],
+  ["M9", 323.796, 173.137],
+  ["M9", 323.796, 179.137],
+  ["M9", 313.796, 236.392],
+  ["M9", 313.796, 242.392],
+  ["M9", 313.796, 248.392],
+  ["M9", 323.796, 236.392],
+  ["M9", 323.796, 242.392],
+  ["M9", 323.796, 248.392],
+  ["M9", 353.796, 28.627],
+  ["M9", 353.796, 34.627],
+  ["M9", 353.796, 40.627],
+  ["M9", 363.796, 28.627],
+  ["M9", 363.796, 34.627],
+  ["M9", 363.796, 40.627],
+  ["M9", 353.796, 97.882],
+  ["M9", 353.796, 103.882],
+  ["M9", 353.796, 109.882],
+  ["M9", 363.796, 97.882],
+  ["M9", 363.796, 103.882],
+  ["M9", 363.796, 109.882],
+  ["M9", 353.796, 167.137],
+  ["M9", 353.796, 173.137],
+  ["M9", 353.796, 179.137],
+  ["M9", 363.796, 167.137],
+  ["M9", 363.796, 173.137],
+  ["M9", 363.796, 179.137],
+  ["M9", 353.796, 236.392],
+  ["M9", 353.796, 242.392],
+  ["M9", 353.796, 248.392],
+  ["M9", 363.796, 236.392],
+  ["M9", 363.796, 242.392],
+  ["M9", 363.796, 248.392],
+  ["M9", 393.796, 28.627],
+  ["M9", 393.796, 34.627],
+  ["M9", 393.796, 40.627],
+  ["M9", 403.796, 28.627],
+  ["M9", 403.796, 34.627],
+  ["M9", 403.796, 40.627],
+  ["M9", 393.796, 97.882],
+  ["M9", 393.796, 103.882],
+  ["M9", 393.796, 109.882],
+  ["M9", 403.796, 97.882],
+  ["M9", 403.796, 103.882],
+  ["M9", 403.796, 109.882],
+  ["M9", 393.796, 167.137],
+  ["M9", 393.796, 173.137],
+  ["M9", 393.796, 179.137],
+  ["M9", 403.796, 167.137],
+  ["M9", 403.796, 173.137],
+  ["M9", 403.796, 179.137],
+  ["M9", 393.796, 236.392],
+  ["M9", 393.796, 242.392],
+  ["M9", 393.796, 248.392],
+  ["M9", 403.796, 236.392],
+  ["M9", 403.796, 242.392],
+  ["M9", 403.796, 248.392],
+  ["M9", 433.796, 28.627],
+  ["M9", 433.796, 34.627],
+  ["M9", 433.796, 40.627],
+  ["M9", 443.796, 28.627],
+  ["M9", 443.796, 34.627],
+  ["M9", 443.796, 40.627],
+  ["M9", 433.796, 97.882],
+  ["M9", 433.796, 103.882],
+  ["M9", 433.796, 109.882],
+  ["M9", 443.796, 97.882],
+  ["M9", 443.796, 103.882],
+  ["M9", 443.796, 109.882],
+  ["M9", 433.796, 167.137],
+  ["M9", 433.796, 173.137],
+  ["M9", 433.796, 179.137],
+  ["M9", 443.796, 167.137],
+  ["M9", 443.796, 173.137],
+  ["M9", 443.796, 179.137],
+  ["M9", 433.796, 236.392],
+  ["M9", 433.796, 242.392],
+  ["M9", 433.796, 248.392],
+  ["M9", 443.796, 236.392],
+  ["M9", 443.796, 242.392],
+  ["M9", 443.796, 248.392],
+  ["M9", 473.796, 28.627],
+  ["M9", 473.796, 34.627],
+  ["M9", 473.796, 40.627],
+  ["M9", 483.796, 28.627],
+  ["M9", 483.796, 34.627],
+  ["M9", 483.796, 40.627],
+  ["M9", 473.796, 97.882],
+  ["M9", 473.796, 103.882],
+  ["M9", 473.796, 109.882],
+  ["M9", 483.796, 97.882],
+  ["M9", 483.796, 103.882],
+  ["M9", 483.796, 109.882],
+  ["M9", 473.796, 167.137],
+  ["M9", 473.796, 173.137],
+  ["M9", 473.796, 179.137],
+  ["M9", 483.796, 167.137],
+  ["M9", 483.796, 173.137],
+  ["M9", 483.796, 179.137],
+  ["M9", 473.796, 236.392],
+  ["M9", 473.796, 242.392],
+  ["M9", 473.796, 248.392],
+  ["M9", 483.796, 236.392],
+  ["M9", 483.796, 242.392],
+  ["M9", 483.796, 248.392],
+  ["M9", 513.796, 28.627],
+  ["M9", 513.796, 34.627],
+  ["M9", 513.796, 40.627],
+  ["M9", 523.796, 28.627],
+  ["M9", 523.796, 34.627],
+  ["M9", 523.796, 40.627],
+  ["M9", 513.796, 97.882],
+  ["M9", 513.796, 103.882],
+  ["M9", 513.796, 109.882],
+  ["M9", 523.796, 97.882],
+  ["M9", 523.796, 103.882],
+  ["M9", 523.796, 109.882],
+  ["M9", 513.796, 167.137],
+  ["M9", 513.796, 173.137],
+  ["M9", 513.796, 179.137],
+  ["M9", 523.796, 167.137],
+  ["M9", 523.796, 173.137],
+  ["M9", 523.796, 179.137],
+  ["M9", 513.796, 236.392],
+  ["M9", 513.796, 242.392],
+  ["M9", 513.796, 248.392],
+  ["M9", 523.796, 236.392],
+  ["M9", 523.796, 242.392],
+  ["M9", 523.796, 248.392],
 ]

@@ -134,7 +134,7 @@ clean-top:
 # Run with CORR_VIEW=routed, so that the top is built in build/route_top on the routed
 # partition's views: make CORR_VIEW=routed final-top
 
-.PHONY: cts-top route-top final-top signoff-layout-top
+.PHONY: cts-top route-top final-top signoff-layout-top image-routed-top signoff-top
 
 TOP_LATE_ENV = $(TOP_ENV) FAST_LIBS="$(FAST_CELL_LIBS) $(ABSTRACT)/rim_corr_FF.lib" ROUTING_LAYERS=M2-M7
 TOP_LATE_INPUT_9_cts := $(TOP_BUILD)/7_place.odb
@@ -144,7 +144,7 @@ TOP_LATE_INPUT_final := $(TOP_BUILD)/10_route.odb
 define top_late_stage
 $(TOP_BUILD)/$(1).stamp: $(TOP_LATE_INPUT_$(1)) $(ABSTRACT)/rim_corr_FF.lib FORCE
 	$$(call top_stamp,$(TOP_LATE_INPUT_$(1)) $(ABSTRACT)/rim_corr_FF.lib $(TOP_CONSTRAINTS) flow/lib/flow.tcl \
-	  flow/rim_corr/corners.tcl flow/rim_top/clock_report.tcl flow/rim_top/$(2).tcl)
+	  flow/rim_corr/corners.tcl flow/rim_top/clock_report.tcl flow/rim_top/scan_ports.tcl flow/rim_top/$(2).tcl)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
 	@mkdir -p $(TOP_LOGS)
@@ -168,6 +168,21 @@ route-top: $(TOP_BUILD)/10_route.odb
 	@grep -E "^(global|global-repaired|routed) " $(TOP_LOGS)/10_route.log
 final-top: $(TOP_BUILD)/final.gds
 	@grep -E "^extracted " $(TOP_LOGS)/final.log
+
+# Picture of the routed top
+image-routed-top: $(TOP_BUILD)/final.odb
+	@mkdir -p doc/images
+	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen timeout 1200 openroad -exit -no_splash -threads $(TOP_THREADS) \
+	  flow/rim_top/image_routed.tcl > $(TOP_LOGS)/image_routed.log 2>&1 || { tail -20 $(TOP_LOGS)/image_routed.log; exit 1; }
+	python3 scripts/png_palette.py $(TOP_BUILD)/final.png doc/images/rim_top_routed.png
+
+# Whole sign-off of the routed top, which needs the routed partition's own sign-off run. The
+# configuration must end with the feed points that the grid stage wrote for this outline.
+signoff-top: $(TOP_BUILD)/final.gds
+	@python3 -c "import sys; config = open('signoff/rim_top.toml').read(); points = open('$(TOP_BUILD)/2_grid.sources.toml').read(); \
+	  sys.exit(0 if config.endswith(points) else 'signoff/rim_top.toml: the feed points differ from $(TOP_BUILD)/2_grid.sources.toml')"
+	env -u LIBS signoff run signoff/rim_top.toml -D top_build=$(TOP_BUILD) -D corr_build=$(CORR_BUILD) \
+	  -D corr_signoff=$(CORR_SIGNOFF)/report.json --out build/signoff/rim_top -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Layout checks of the sign-off on the final top
 signoff-layout-top: $(TOP_BUILD)/final.odb
