@@ -39,17 +39,17 @@ pdngen
 check_supplies
 
 # Feed points for the drop analysis
-# Bumps stand on a 40 um grid for each rail, VSS 20 um east of VDD, in rows about 70 um apart.
-# A bump pad of 16 um feeds the M9 straps of its rail under it, at three points along each.
+# Bumps stand on a 40 um grid for each rail, in rows about 70 um apart. Each bump pad of 12 um
+# is centred between two M9 straps of its rail and feeds both, at three points along each. VSS
+# bumps stand 25 um east of the VDD bumps, since the rails' straps interleave 5 um apart.
 set bump_pitch 40.0
-set bump_pad 16.0
+set bump_pad 12.0
 set die [$block getDieArea]
-set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set rows [expr {int(ceil($die_height / 80.0))}]
 set file [open [stage_file 2_grid sources.toml] w]
 puts $file "\[power\]"
-foreach net {VDD VSS} shift {0.0 20.0} {
+foreach net {VDD VSS} first {0 2} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -60,7 +60,9 @@ foreach net {VDD VSS} shift {0.0 20.0} {
   if {![llength $straps]} { flow_fail "$net has no M9 strap to feed" }
   set straps [lsort -real -unique $straps]
   set points {}
-  for {set column [expr {$bump_pitch / 2 + $shift}]} {$column < $die_width - $bump_pad / 2} {set column [expr {$column + $bump_pitch}]} {
+  set step [expr {round($bump_pitch / ([lindex $straps 1] - [lindex $straps 0]))}]
+  for {set index $first} {$index + 1 < [llength $straps]} {incr index $step} {
+    set column [expr {([lindex $straps $index] + [lindex $straps $index+1]) / 2}]
     for {set row 0} {$row < $rows} {incr row} {
       set y [expr {($row + 0.5) * $die_height / $rows}]
       foreach x $straps {
