@@ -101,5 +101,117 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - func and shift, SS and FF
 
+   * - top-s1
+     - ``rim_top``
+     - sign-off, FAIL
+     - +48.0
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 59,063 (V6 spacing)
+     - IR drop 10.7%, unread APB offset
+   * - budgets-1
+     - partition ports
+     - flat, split
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - outside 609 to 684 ps, was 771
+   * - corr-r2
+     - ``rim_corr``
+     - routed, GDS
+     - +1.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - core one site narrower than frozen
+   * - corr-r3
+     - ``rim_corr``
+     - routed, GDS
+     - +5.3
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - frozen outline, 49.96% at synthesis
+   * - corr-s3
+     - ``rim_corr``
+     - sign-off, SIGNOFF PASS
+     - +5.4
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 26,680 cells, 56.6% of core
+   * - top-r2
+     - ``rim_top``
+     - routed, GDS
+     - +72.4
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - on corr-r2
+   * - top-r3
+     - ``rim_top``
+     - routed (stopped)
+     - +74.0
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - M8 and M9 mesh
+   * - top-r4
+     - ``rim_top``
+     - routed, GDS
+     - +91.0
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - shift hold -5.9 ps flat
+   * - top-r5
+     - ``rim_top``
+     - routed, GDS
+     - +104.8
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 46,244 cells
+   * - flat-2
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.5)
+     - 0
+     - +10.2 (FF)
+     - n/a
+     - n/a
+     - func and shift, SS and FF
+
+   * - corr-s4
+     - ``rim_corr``
+     - make signoff, SIGNOFF PASS
+     - +5.4
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - layout identical to corr-r3
+   * - top-s2
+     - ``rim_top``
+     - sign-off, SIGNOFF PASS
+     - +96.0
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - top-r5; drop 1.95% VDD
+
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
-(corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1).
+(corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
+``port_budgets_1.rst`` (budgets-1), ``corr_route_2.rst`` (corr-r2, corr-r3, corr-s3), ``top_route_2.rst`` (top-r2 to
+top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2 and the own checks).
