@@ -190,8 +190,46 @@ and M5.
 
 The partition's ports are registered on both sides, so its budget is a share of one stage: we give the partition 170 ps from
 the mean clock arrival to an output pin and 170 ps from an input pin to its port register (input and output delays of
-771 ps), and the top the rest of the cycle for the wire to the centre. These budgets are in the partition's sign-off
-configuration and are rebalanced once from flat timing.
+771 ps), and the top the rest of the cycle for the wire to the centre. These were the first budgets. Flat timing of the
+routed levels then showed the top's wires using 438 to 595 ps of their 771, so the budgets were rebalanced once, each
+port group halfway between what the top uses and what the partition can give:
+
+.. list-table:: Partition port budgets in func mode, outside the partition (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside
+   * - ``rst_n``
+     - in
+     - 649
+   * - ``xrq_*``
+     - out
+     - 676
+   * - ``xrd_*``
+     - in
+     - 674
+   * - ``xbq_*``
+     - in
+     - 675
+   * - ``xbd_*``
+     - out
+     - 657
+   * - ``ld_*``
+     - in
+     - 684
+   * - ``seq_*``, ``cfg_*``
+     - in
+     - 682
+   * - ``pk_*``
+     - out
+     - 609
+   * - ``part_id``, scan
+     - both
+     - 771
+
+Hold budgets stay at 0 ps, and shift mode keeps 8 ns outside. The budgets are in the partition's constraints and
+sign-off configuration, and ``make port-budgets`` measures the split again on any new layout.
 
 The lane's 12-bit by 5-bit complex multiply and 25-bit accumulate are split over two stages, and the replica fan-out gets its
 own register stages. The sample inputs (400 ps outside) and the report outputs (500 ps outside) are registered at the port
