@@ -287,9 +287,11 @@ the middle of that edge.
 Power
 -----
 
-Partitions use M1 to M6 and bring their power pins out on M6 straps. The top routes signals on M1 to M7, carries power straps
-on M7 and builds its mesh on M8 and M9. The top is fed at bump source points on the M9 straps, at most 100 um apart for each
-rail, rather than along whole straps, so that the analysis shows a real drop. The static drop is shared as 1% inside a
+Partitions use M1 to M6 and bring their power pins out on M6 straps. The top routes signals on M1 to M7 and carries power
+straps of 0.544 um every 10.8 um on M7. Its mesh on M8 and M9, which carry no signals, has straps 2 um wide (the layers'
+widest) every 10 um for each rail, since each partition draws about 48 mA through it and the first mesh of 1.6 um straps
+40 um apart dropped over 10%. The top is fed at bumps rather than along whole straps, so that the analysis shows a real
+drop: a 12 um bump on a 40 um grid for each rail, in four rows, each centred between two M9 straps of its rail. The static drop is shared as 1% inside a
 partition and 2% at the top, since the two add. SRAM power is taken as 4 mW per 256x128 and 2.5 mW per 256x64; figures that
 rest on these abstract SRAM models are estimates.
 
