@@ -178,7 +178,7 @@ image-routed-top: $(TOP_BUILD)/final.odb
 
 # Whole sign-off of the routed top, which needs the routed partition's own sign-off run. The
 # configuration must end with the feed points that the grid stage wrote for this outline.
-signoff-top: $(TOP_BUILD)/final.gds
+signoff-top: $(TOP_BUILD)/final.gds $(CORR_VIEWS)
 	@python3 -c "import sys; config = open('signoff/rim_top.toml').read(); points = open('$(TOP_BUILD)/2_grid.sources.toml').read(); \
 	  sys.exit(0 if config.endswith(points) else 'signoff/rim_top.toml: the feed points differ from $(TOP_BUILD)/2_grid.sources.toml')"
 	env -u LIBS signoff run signoff/rim_top.toml -D top_build=$(TOP_BUILD) -D corr_build=$(CORR_BUILD) \
