@@ -24,7 +24,7 @@ neighbours from an earlier point of the tree must add that difference to its own
 
 Inside a partition the mean insertion delay at its port registers is 183.3 ps at SS, 134.6 ps at TT and 107.1 ps at FF
 (sign-off run corr-s4). At the block's port registers the mean insertion delay is 385.2 ps at SS, 288.2 ps at TT and
-234.0 ps at FF (sign-off run top-s2), and these are the figures that the neighbours' clocks must match. ``make handoff``
+234.0 ps at FF (sign-off run top-s3), and these are the figures that the neighbours' clocks must match. ``make handoff``
 writes the block's views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes, the partition's budgets
 and the pin order of both levels) to ``build/handoff/rim_top`` with a README that names the runs they come from.
 
@@ -56,7 +56,7 @@ Estimates
 Power and IR-drop figures rest on the abstract SRAM models (4 mW per 256x128 and 2.5 mW per 256x64) and are estimates until
 the SRAMs are characterized.
 
-The block drew 281 mW at TT in the workload of sign-off run top-s2, each partition 33.2 mW of it. The static drop was analysed
+The block drew 281 mW at TT in the workload of sign-off run top-s3, each partition 33.2 mW of it. The static drop was analysed
 with ideal supplies at bumps of 12 um on a 40 um grid for each rail, in four rows about 70 um apart, each bump over two
 M9 straps of its rail (the feed points in the top's sign-off configuration). The SoC's bump plan must feed the M9 straps
 at least as densely, or the drop must be analysed again on its plan.

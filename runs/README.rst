@@ -209,9 +209,19 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - +10.5 (FF)
      - 0
      - 0
-     - top-r5; drop 1.95% VDD
+     - top-r5; stale typical view
+
+   * - top-s3
+     - ``rim_top``
+     - clean checkout, SIGNOFF PASS
+     - +96.0
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - every corner's view rebuilt
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
 ``port_budgets_1.rst`` (budgets-1), ``corr_route_2.rst`` (corr-r2, corr-r3, corr-s3), ``top_route_2.rst`` (top-r2 to
-top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2 and the own checks).
+top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2, top-s3 and the own checks).

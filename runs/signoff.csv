@@ -26,7 +26,7 @@ rim_top,hold_slack_ns,0.010497
 rim_top,max_delays_ns,0.941
 rim_top,occasion_excess_cycles,87
 rim_top,period_ns,0.941
-rim_top,power_mw,281.324
+rim_top,power_mw,281.316
 rim_top,report_excess_cycles,129
 rim_top,setup_slack_ns,0.096024
 rim_top,synth_cells,18808

@@ -19,14 +19,23 @@ top-s2), and the summed drop check after it. All the other steps ran once, in th
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS rim_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Both runs wrote their figures to ``runs/signoff.csv``.
+The top's partition view at the typical corner was not rebuilt in that run: the layout stages read only the slow and
+fast views, and ``make signoff-top`` did not ask for the typical one, so top-s2 read the typical view of the first
+partition (corr-r1). On a clean checkout of commit ``fa1f5a6`` (a clone with its own build folder), ``make signoff``
+found this: the top's sign-off stopped at every check that reads the typical view. With ``signoff-top`` now building
+every corner's view (commit ``05139f5``), the top's sign-off ran again in that clean build (run top-s3), with
+``--record``. It gave SIGNOFF PASS with the same figures as top-s2 but the power (281.316 mW against 281.324), and
+its figures are those in ``runs/signoff.csv``. In the same clean build the partition's sign-off (corr-s4 again) passed
+its record check against the recorded figures, both layouts came out byte for byte those of corr-r3 and top-r5, and
+flat timing, the port budget split, the own checks, the scan shift of both levels with their fault runs and the
+hand-off views all ran and passed; the summed drop check ran after top-s3.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
      - ``rim_corr`` (corr-s4)
-     - ``rim_top`` (top-s2)
+     - ``rim_top`` (top-s2, top-s3)
    * - Setup slack, worst mode and corner
      - +5.4 ps
      - +96.0 ps (partitions by their timing views)
@@ -44,7 +53,7 @@ Both runs wrote their figures to ``runs/signoff.csv``.
      - 1.95% / 1.89% of 2%
    * - Power at TT, workload
      - 33.2 mW
-     - 281.3 mW
+     - 281.3 mW (281.316 in top-s3)
    * - Coverage, lines / branches
      - 100% / 100%
      - 99.8% / 99.7%
