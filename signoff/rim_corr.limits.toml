@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, frozen with the RTL: 129.22 x 100.17 um, which holds the cells and SRAMs at 50%
+[[goal]]
+figure = "die_area_um2"
+max = 12945

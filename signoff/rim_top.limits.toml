@@ -79,3 +79,8 @@ max = 1000
 figure = "occasion_excess_cycles"
 value = "bench_occasion_cycles - 524288 / bench_lanes"
 max = 1000
+
+# Outline, frozen with the RTL: 554.31 x 277.02 um, 2:1 around partitions at 50%
+[[goal]]
+figure = "die_area_um2"
+max = 153556
