@@ -1,20 +1,25 @@
 # Hand-off views of the routed block for chip integration
 
-.PHONY: handoff clean-handoff
+.PHONY: handoff handoff-fault clean-handoff
 
 HANDOFF ?= build/handoff/rim_top
-HANDOFF_WORK := build/handoff/work
-HANDOFF_LOGS := build/handoff/logs
+HANDOFF_WORK ?= $(dir $(HANDOFF))work
+HANDOFF_LOGS ?= $(dir $(HANDOFF))logs
 HANDOFF_TOP ?= $(FLAT_TOP)
 HANDOFF_PARTITION := $(CORR_BUILD)
 HANDOFF_COPIES := 8
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 HANDOFF_RTL := rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv,$(sort $(wildcard rtl/rim_*.sv))) $(sort $(wildcard models/*.sv))
 HANDOFF_SESSION := flow/lib/flow.tcl flow/handoff/session.tcl
 
-# The runs that built the sources, named in the generated README
+# The runs that built the sources, named in the generated README and timing reports
 HANDOFF_TOP_RUN ?= top-r5
 HANDOFF_CORR_RUN ?= corr-r3
+HANDOFF_TOP_SIGNOFF_RUN ?= top-s3
+HANDOFF_CORR_SIGNOFF_RUN ?= corr-s4
+HANDOFF_TOP_SIGNOFF ?= $(TOP_SIGNOFF)/report.json
+HANDOFF_CORR_SIGNOFF ?= $(CORR_SIGNOFF)/report.json
 
 # Each flat session holds both levels in one thread and about 2 GB. Every session takes one of
 # two slots by a lock, so that no more than two run side by side at any -j.
@@ -27,8 +32,11 @@ HANDOFF_SLOT_shift := 1
 handoff_flat = flock $(HANDOFF_WORK)/flat_$(HANDOFF_SLOT_$(1)).lock $(HANDOFF_PNR_RUN)
 HANDOFF_ENV := HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) PARTITION_MODULE=rim_corr SETRC=$(SETRC)
 
-HANDOFF_VIEWS := $(HANDOFF)/rim_top.gds $(HANDOFF)/rim_top.lef $(HANDOFF)/rim_top.v \
-  $(HANDOFF)/rim_top.spef $(HANDOFF)/rim_corr.spef \
+HANDOFF_TIMING := $(HANDOFF)/timing
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/timing_$(mode)_$(corner).rpt))
+
+HANDOFF_VIEWS := $(HANDOFF)/rim_top.gds $(HANDOFF)/rim_corr.gds $(HANDOFF)/rim_top.lef $(HANDOFF)/rim_top.v \
+  $(HANDOFF)/rim_top.spef $(HANDOFF)/rim_corr.spef $(HANDOFF_TIMING)/summary.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rim_top_$(corner).lib) \
   $(HANDOFF)/rim_top.sdc $(HANDOFF)/rim_top_shift.sdc $(HANDOFF)/rim_corr_budgets.csv \
   $(HANDOFF)/rim_top_pins.csv $(HANDOFF)/rim_corr_pins.csv
@@ -72,6 +80,13 @@ $(HANDOFF_WORK)/gds.stamp: FORCE
 $(HANDOFF)/rim_top.gds: $(HANDOFF_WORK)/gds.stamp
 	$(call handoff_run,gds,python3 flow/handoff/gds.py --source $(HANDOFF_TOP)/final.gds \
 	  --def $(HANDOFF_TOP)/final.def --copies $(HANDOFF_COPIES) --output $@)
+
+$(HANDOFF_WORK)/gds_partition.stamp: FORCE
+	$(call handoff_stamp,$(HANDOFF_PARTITION)/final.gds $(HANDOFF_PARTITION)/final.def flow/handoff/gds.py,)
+
+$(HANDOFF)/rim_corr.gds: $(HANDOFF_WORK)/gds_partition.stamp
+	$(call handoff_run,gds_partition,python3 flow/handoff/gds.py --design rim_corr \
+	  --source $(HANDOFF_PARTITION)/final.gds --def $(HANDOFF_PARTITION)/final.def --output $@)
 
 $(HANDOFF_WORK)/lef.stamp: $(HANDOFF_WORK)/rim_top.ports.json FORCE
 	$(call handoff_stamp,$(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.def $< flow/handoff/abstract_lef.tcl \
@@ -160,7 +175,39 @@ $(HANDOFF)/rim_corr_pins.csv: $(HANDOFF_WORK)/pins_rim_corr.stamp
 	$(call handoff_run,pins_partition,python3 flow/handoff/pins.py --def $(HANDOFF_PARTITION)/final.def \
 	  --ports $(HANDOFF_WORK)/rim_corr.ports.json --output $@)
 
+# Timing reports, one flat session a mode and corner
+# The stem is MODE_CORNER. Sessions of one corner share a slot, so that at most two run at once.
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+HANDOFF_RUNS := TOP_RUN=$(HANDOFF_TOP_RUN) CORR_RUN=$(HANDOFF_CORR_RUN) TOP_SIGNOFF_RUN=$(HANDOFF_TOP_SIGNOFF_RUN) \
+  CORR_SIGNOFF_RUN=$(HANDOFF_CORR_SIGNOFF_RUN)
+
+$(HANDOFF_WORK)/timing_%.stamp: $(HANDOFF_BLOCK) $(HANDOFF)/rim_corr_budgets.csv FORCE
+	$(call handoff_stamp,$(HANDOFF_BLOCK) $(HANDOFF)/rim_corr_budgets.csv $(TOP_CONSTRAINTS) \
+	  $(call corner_libs,$(call handoff_corner,$*)) $(HANDOFF_SESSION) flow/handoff/timing_report.tcl \
+	  flow/handoff/check_timing_reports.py,$* $(HANDOFF_RUNS))
+
+$(HANDOFF_TIMING)/timing_%.rpt: $(HANDOFF_WORK)/timing_%.stamp
+	$(call handoff_run,timing_$*,$(HANDOFF_ENV) $(HANDOFF_RUNS) MODE=$(call handoff_mode,$*) \
+	  CORNER=$(call handoff_corner,$*) LIBS="$(call corner_libs,$(call handoff_corner,$*))" REPORT=$@ \
+	  $(call handoff_flat,$(call handoff_corner,$*)) flow/handoff/timing_report.tcl \
+	  && python3 flow/handoff/check_timing_reports.py --report $@)
+
+$(HANDOFF_TIMING)/summary.csv: $(HANDOFF_REPORTS) $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_CORR_SIGNOFF) \
+  flow/handoff/timing_summary.py flow/handoff/check_timing_reports.py
+	$(call handoff_run,timing_summary,python3 flow/handoff/timing_summary.py --folder $(HANDOFF_TIMING) \
+	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --partition-signoff $(HANDOFF_CORR_SIGNOFF) \
+	  && python3 flow/handoff/check_timing_reports.py --folder $(HANDOFF_TIMING) --modes "$(HANDOFF_MODES)" \
+	  --corners "$(HANDOFF_CORNERS)")
+
+# Fault runs: each check must reject a damaged copy of its input
+handoff-fault: $(HANDOFF_TIMING)/summary.csv $(HANDOFF)/rim_corr.gds
+	@$(HANDOFF_ENV) HANDOFF_LOGS=$(HANDOFF_LOGS) HANDOFF_PARTITION=$(HANDOFF_PARTITION) MODES="$(HANDOFF_MODES)" \
+	  CORNERS="$(HANDOFF_CORNERS)" flow/handoff/fault.sh
+
 # README of the folder, with the build's commit
 $(HANDOFF)/README.rst: $(HANDOFF_VIEWS) flow/handoff/readme.py
 	@python3 flow/handoff/readme.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --corners "$(HANDOFF_CORNERS)" \
-	  --top-run "$(HANDOFF_TOP_RUN)" --partition-run "$(HANDOFF_CORR_RUN)" --output $@
+	  --modes "$(HANDOFF_MODES)" --top-run "$(HANDOFF_TOP_RUN)" --partition-run "$(HANDOFF_CORR_RUN)" \
+	  --top-signoff-run "$(HANDOFF_TOP_SIGNOFF_RUN)" --partition-signoff-run "$(HANDOFF_CORR_SIGNOFF_RUN)" --output $@

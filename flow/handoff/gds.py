@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of the merged GDS, checked for its top cell, outline and partitions."""
+"""Copy of a level's merged GDS, checked for its top cell, outline, placed cells and partitions."""
 import argparse
 import collections
 import os
@@ -18,25 +18,39 @@ def fail(message):
 
 
 def die_of(def_file):
-    """Die size in microns from the DEF's header."""
+    """Die size in microns and the count of each master placed, from the DEF."""
     units = None
+    die = None
+    masters = collections.Counter()
+    inside = False
     with open(def_file) as handle:
         for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
+            if inside:
+                if line.startswith("END COMPONENTS"):
+                    break
+                component = re.match(r"^\s*-\s+\S+\s+(\S+)", line)
+                if component:
+                    masters[component.group(1)] += 1
+            elif line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA") and units:
                 x0, y0, x1, y1 = [int(value) for value in re.findall(r"-?\d+", line)[:4]]
-                return (x1 - x0) / units, (y1 - y0) / units
+                die = (x1 - x0) / units, (y1 - y0) / units
             elif line.startswith("COMPONENTS"):
-                break
-    fail(f"{def_file} has no die area")
+                inside = True
+    if die is None:
+        fail(f"{def_file} has no die area")
+    if not masters:
+        fail(f"{def_file} places no component")
+    return die, masters
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--source", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--design", default="rim_top")
 parser.add_argument("--partition", default="rim_corr")
-parser.add_argument("--copies", type=int, required=True)
+parser.add_argument("--copies", type=int, default=0, help="copies of the partition in the design, 0 for the partition itself")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 temporary = arguments.output + ".tmp"
@@ -50,31 +64,48 @@ shutil.copyfile(arguments.source, temporary)
 layout = db.Layout()
 layout.read(temporary)
 tops = [cell.name for cell in layout.top_cells()]
-if tops != ["rim_top"]:
-    fail(f"top cells {tops}, expected rim_top alone")
+if tops != [arguments.design]:
+    fail(f"top cells {tops}, expected {arguments.design} alone")
 top = layout.top_cell()
 
-# Outline against the DEF
-width, height = die_of(arguments.def_file)
+# Outline and placed cells against the DEF
+# Every component of the DEF must stand in the top cell as an instance of its master. The
+# other instances there are the router's vias.
+(width, height), masters = die_of(arguments.def_file)
 box = top.dbbox()
 if abs(box.width() - width) > 0.001 or abs(box.height() - height) > 0.001:
     fail(f"outline {box.width():.3f} x {box.height():.3f} um, the DEF has {width:.3f} x {height:.3f}")
+placed = collections.Counter(layout.cell(instance.cell_index).name for instance in top.each_inst())
+for master, count in sorted(masters.items()):
+    if placed[master] != count:
+        fail(f"{placed[master]} instances of {master}, the DEF places {count}")
+
+# Only the SRAMs may be empty
+# The SRAM models ship no layout, so their cells are empty here and filled by the SoC.
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram_"))
+if empty:
+    fail(f"cells without layout: {' '.join(empty[:10])}")
 
 # Partitions and SRAMs
-# The SRAM models ship no layout, so their cells are empty here and filled by the SoC.
-placed = collections.Counter(layout.cell(instance.cell_index).name for instance in top.each_inst())
-if placed[arguments.partition] != arguments.copies:
-    fail(f"{placed[arguments.partition]} copies of {arguments.partition}, expected {arguments.copies}")
-partition = layout.cell(arguments.partition)
-if partition.is_empty():
-    fail(f"{arguments.partition} is empty")
+partition = top
+if arguments.copies:
+    if placed[arguments.partition] != arguments.copies:
+        fail(f"{placed[arguments.partition]} copies of {arguments.partition}, expected {arguments.copies}")
+    partition = layout.cell(arguments.partition)
+    if partition.is_empty():
+        fail(f"{arguments.partition} is empty")
 macros = collections.Counter(layout.cell(instance.cell_index).name for instance in partition.each_inst()
                              if layout.cell(instance.cell_index).name.startswith("fakeram_"))
 if not macros:
-    fail(f"{arguments.partition} holds no SRAM")
+    fail(f"{partition.name} holds no SRAM")
 
 os.replace(temporary, arguments.output)
 sram_text = ", ".join(f"{count} {name}" + (" (empty)" if layout.cell(name).is_empty() else "")
                       for name, count in sorted(macros.items()))
-print(f"gds: rim_top {box.width():.3f} x {box.height():.3f} um, {arguments.copies} copies of {arguments.partition} "
-      f"with {sram_text} each, {layout.cells()} cells")
+components = sum(masters.values())
+if arguments.copies:
+    print(f"gds: {arguments.design} {box.width():.3f} x {box.height():.3f} um, {arguments.copies} copies of "
+          f"{arguments.partition} with {sram_text} each, {components} components as in the DEF, {layout.cells()} cells")
+else:
+    print(f"gds: {arguments.design} {box.width():.3f} x {box.height():.3f} um with {sram_text}, {components} components "
+          f"of {len(masters)} masters as in the DEF, {layout.cells()} cells")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """README of the hand-off folder, from the views and the records of their generators."""
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -71,13 +72,17 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--corners", required=True)
+parser.add_argument("--modes", required=True)
 parser.add_argument("--top-run", required=True)
 parser.add_argument("--partition-run", required=True)
+parser.add_argument("--top-signoff-run", required=True)
+parser.add_argument("--partition-signoff-run", required=True)
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 folder = arguments.handoff
 work = arguments.work
 corners = arguments.corners.split()
+modes = arguments.modes.split()
 
 
 def view(name):
@@ -132,6 +137,8 @@ lines += ["Files", "-----", ""]
 files = [
     ("rim_top.gds", "Merged layout of the block, partitions and kit cells included. The SRAM cells "
      "(``fakeram_256x128``, ``fakeram_256x64``) are empty and take the SoC's SRAM layout.", "gds"),
+    ("rim_corr.gds", "Merged layout of one partition with the kit's cells, for the SoC's checks of a single "
+     "``rim_corr``. Its SRAM cells are empty as in the block.", "gds_partition"),
     ("rim_top.lef", "Abstract of the routed block: signal pins, the VDD and VSS straps on M9, and every layer "
      "obstructed over the block.", "lef"),
 ]
@@ -150,8 +157,61 @@ files += [
     ("rim_top_pins.csv", "Pin order of the block from its routed DEF.", "pins_top"),
     ("rim_corr_pins.csv", "Pin order of the partition from its routed DEF.", "pins_partition"),
 ]
+for mode in modes:
+    for corner in corners:
+        files.append((f"timing/timing_{mode}_{corner}.rpt", f"Flat timing report, {mode} mode at {corner}.",
+                      f"timing_{mode}_{corner}"))
+files += [
+    ("timing/summary.csv", "Slack, insertion delay and clock slew of every report, with the sign-off's slack of "
+     "both levels.", "timing_summary"),
+    ("timing/signoff.csv", f"Verdict and figures of the sign-off runs {arguments.top_signoff_run} and "
+     f"{arguments.partition_signoff_run}.", "timing_summary"),
+    ("timing/summary.rst", "The two tables above in text.", "timing_summary"),
+]
 rows = [[f"``{name}``", text, size(view(name)), summary(step).split(": ", 1)[1]] for name, text, step in files]
 lines += table(["File", "Contents", "Size", "Check"], rows, [16, 44, 8, 32])
+
+# Parasitics
+lines += ["Parasitics", "----------", ""]
+lines += paragraph(
+    "Each level has one SPEF, which serves every corner. The kit has a single set of extraction rules, and the "
+    "sign-off also extracts once and times SS, TT and FF with the same parasitics.")
+
+# Timing reports
+lines += ["Timing reports", "--------------", ""]
+lines += paragraph(
+    "Each report in ``timing/`` comes from a flat session of the netlist with both SPEFs, one mode and one corner "
+    "loaded, the sign-off's mode SDC read with its helper and the clocks propagated. It names the layout and "
+    "sign-off runs and the commit. Its sections are:")
+lines += table(["Section", "Contents"], [
+    ["Summary", "Setup and hold WNS, TNS and the number of failing endpoints over both levels."],
+    ["Setup paths, Hold paths", "The ten worst paths, one an endpoint, listed and then in full."],
+    ["Block ports", "Worst setup and hold slack of each port group of the block, by direction. Clock ports are "
+                    "left out, and a dash marks a group with no timed path (scan in functional mode)."],
+    ["Clocks", "Insertion delay (mean, min, max and spread) and the worst clock-pin slew of each clock, over all "
+               "registers, the top's, the partitions' and those on the data ports."],
+    ["Partition ports", "Worst flat slack through each budget group of the eight copies, split into the top's and "
+                        "the partition's share at the budget's boundary."],
+    ["Annotation", "Drivers without parasitics. Any with loads fails the report."],
+])
+lines += paragraph(
+    "The boundary of a partition input lies at the copy's mean register arrival plus the outside delay, measured "
+    "at the partition's own port buffers. An output must leave its driver by the next edge plus that arrival, less "
+    "the outside delay. The capture side keeps the clock uncertainty, so the two shares add up to the flat slack "
+    "of the same pin. A report is checked for every section and line when it is written, and the folder for every "
+    "mode and corner once the summary is written. ``make handoff-fault`` shows each check rejecting a damaged "
+    f"copy. These are the figures of runs {arguments.top_run} and {arguments.partition_run}, with the sign-off's setup "
+    f"slack of runs {arguments.top_signoff_run} and {arguments.partition_signoff_run} at the same mode and corner:")
+summary_file = os.path.join(folder, "timing", "summary.csv")
+with open(summary_file) as handle:
+    flat = list(csv.DictReader(handle))
+if not flat:
+    fail(f"{summary_file} is empty")
+lines += table(["Mode", "Corner", "Setup WNS (ps)", "Failing", "Hold WNS (ps)", "Failing",
+                "``clk_core`` insertion (ps)", "Sign-off setup, top / partition (ps)"],
+               [[row["mode"], row["corner"], row["setup_wns_ps"], row["setup_failing"], row["hold_wns_ps"],
+                 row["hold_failing"], row.get("clk_core_insertion_mean_ps", "n/a"),
+                 f"{row['signoff_top_setup_ps']} / {row['signoff_partition_setup_ps']}"] for row in flat])
 
 # Timing models
 lines += ["Timing models", "-------------", ""]
@@ -199,7 +259,7 @@ lines += paragraph(
     "are in the LEF.")
 
 # Build times
-steps = [("gds", "``rim_top.gds``"), ("lef", "``rim_top.lef``"), ("netlist", "``rim_top.v``"),
+steps = [("gds", "``rim_top.gds``"), ("gds_partition", "``rim_corr.gds``"), ("lef", "``rim_top.lef``"), ("netlist", "``rim_top.v``"),
          ("spef_top", "``rim_top.spef``"), ("spef_partition", "``rim_corr.spef``")]
 steps += [(f"model_{corner}", f"``rim_top_{corner}.lib``") for corner in corners]
 steps += [("sdc_func_signoff", "``rim_top.sdc``, sign-off session"), ("sdc_func", "``rim_top.sdc``, written and checked"),
@@ -207,6 +267,8 @@ steps += [("sdc_func_signoff", "``rim_top.sdc``, sign-off session"), ("sdc_func"
           ("sdc_shift", "``rim_top_shift.sdc``, written and checked"),
           ("budgets", "``rim_corr_budgets.csv``"), ("pins_top", "``rim_top_pins.csv``"),
           ("pins_partition", "``rim_corr_pins.csv``")]
+steps += [(f"timing_{mode}_{corner}", f"``timing/timing_{mode}_{corner}.rpt``") for mode in modes for corner in corners]
+steps += [("timing_summary", "``timing/summary.csv``, ``signoff.csv`` and ``summary.rst``")]
 lines += ["Build", "-----", ""]
 lines += paragraph("Each view was written and checked in this wall time, with every flat session on one thread. The "
                    "time includes any wait for one of the two session slots.")
