@@ -16,3 +16,7 @@ EQUIV_RUN := tools/eqcheck.sh
 EQCHECK_WALL := 1200
 
 export THREADS SYNTH_EFFORT SLVT_PRICE EQCHECK_WALL
+
+# Settings of the router's own, sourced by every layout stage; a change reruns the stages
+ROUTER_SETTINGS := tools/router_settings.tcl
+export ROUTER_SETTINGS
