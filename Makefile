@@ -69,7 +69,7 @@ SETTINGS := $(DESIGN) $(RTL_FILES) $(SDC) $(LIBS) $(SC_LEFS) $(MACRO_LEFS) $(DON
   $(SYNTH_EFFORT) $(SLVT_PRICE) $(THREADS)
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(SETTINGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) $(ROUTER_SETTINGS); echo '$(SETTINGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -205,7 +205,7 @@ OUTPUT_10_final := $(CORR_BUILD)/final.odb
 
 define late_stage
 $(CORR_BUILD)/$(1).stamp: $(INPUT_$(1)) FORCE
-	$$(call stamp,$(INPUT_$(1)) $(CORR_CONSTRAINTS) $(FAST_LIBS) flow/lib/flow.tcl flow/rim_corr/corners.tcl \
+	$$(call stamp,$(INPUT_$(1)) $(CORR_CONSTRAINTS) $(FAST_LIBS) flow/lib/flow.tcl flow/lib/scan_order.tcl flow/rim_corr/corners.tcl \
 	  flow/rim_corr/$(SCRIPT_$(1)).tcl)
 
 $(OUTPUT_$(1)): $(CORR_BUILD)/$(1).stamp

@@ -45,6 +45,7 @@ proc read_constraints {} {
   }
   source [setting SETRC]
   set_dont_use [setting DONT_USE_CELLS]
+  source [setting ROUTER_SETTINGS]
 }
 
 proc save_stage {stage} {

@@ -19,9 +19,9 @@ proc open_corners {previous} {
 # short QN to SI hops would otherwise stay untimed.
 proc repair_hold {margin} {
   set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
 }
 
 proc corner_slack {corner side} {

@@ -117,6 +117,11 @@ foreach {pin root} $sram_clocks {
 global_connect
 detailed_placement
 
+# Scan order within the tree's leaves
+source flow/lib/scan_order.tcl
+reorder_scan_chains [stage_file 8_cts chains.txt]
+detailed_placement
+
 # Constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints

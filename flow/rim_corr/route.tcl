@@ -56,7 +56,7 @@ report_corners 9_route routed
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_hold 5
-repair_timing -hold -hold_margin 1 -allow_setup_violations
+repair_timing -hold -hold_margin 1 -allow_setup_violations {*}$::hold_repair_options
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose

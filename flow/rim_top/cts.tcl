@@ -109,6 +109,11 @@ clock_tree_synthesis -max_skew $max_skew -max_slew $max_sink_slew \
 global_connect
 detailed_placement
 
+# Scan order within the tree's leaves
+source flow/lib/scan_order.tcl
+reorder_scan_chains [stage_file 9_cts chains.txt]
+detailed_placement
+
 # Constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -61,11 +61,13 @@ extract_parasitics -ext_model_file [setting RCX_RULES]
 write_spef [stage_file 10_route spef]
 read_spef [stage_file 10_route spef]
 report_stage routed
+# Hold repair pads only the ends under its margin. The sign-off reads the sample input ports
+# about 4 ps worse than the flow does, so the functional pass here keeps 9 ps (run top-x5).
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_hold 5
+repair_hold 9
 repair_scan_port_hold 5
-repair_timing -hold -hold_margin 1 -allow_setup_violations
+repair_timing -hold -hold_margin 1 -allow_setup_violations {*}$::hold_repair_options
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose

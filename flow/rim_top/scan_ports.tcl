@@ -8,7 +8,7 @@ proc repair_scan_port_hold {margin} {
   set_case_analysis 1 [get_ports scan_en]
   unset_path_exceptions -from [get_ports scan_in*]
   unset_path_exceptions -to [get_ports scan_out*]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
   set_case_analysis 0 [get_ports scan_en]

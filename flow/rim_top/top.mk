@@ -45,7 +45,7 @@ TOP_SETTINGS = $(TOP_ENV) $(CELL_LIBS) $(SC_LEFS) $(DONT_USE_CELLS) $(TAP_CELL) 
   $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(SLVT_PRICE)
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(TOP_SETTINGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) $(ROUTER_SETTINGS); echo '$(TOP_SETTINGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -143,7 +143,7 @@ TOP_LATE_INPUT_final := $(TOP_BUILD)/10_route.odb
 
 define top_late_stage
 $(TOP_BUILD)/$(1).stamp: $(TOP_LATE_INPUT_$(1)) $(ABSTRACT)/rim_corr_FF.lib FORCE
-	$$(call top_stamp,$(TOP_LATE_INPUT_$(1)) $(ABSTRACT)/rim_corr_FF.lib $(TOP_CONSTRAINTS) flow/lib/flow.tcl \
+	$$(call top_stamp,$(TOP_LATE_INPUT_$(1)) $(ABSTRACT)/rim_corr_FF.lib $(TOP_CONSTRAINTS) flow/lib/flow.tcl flow/lib/scan_order.tcl \
 	  flow/rim_corr/corners.tcl flow/rim_top/clock_report.tcl flow/rim_top/scan_ports.tcl flow/rim_top/$(2).tcl)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
