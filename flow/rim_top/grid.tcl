@@ -21,6 +21,37 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offse
 # apart the top's own cells beside the partitions already dropped 1.4% (run top-r1).
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
+
+# Centre straps over the partitions
+# The drop analysis draws each partition's current from the midpoints of its M6 straps, and in
+# run top-s3 about half of the worst drop lay on the M6 between those midpoints and the next M7
+# straps, 4 to 7 um away. Four more M7 straps (VDD and VSS interleaved) therefore run down each
+# partition column, the two inner ones 0.35 um either side of the midpoints. M7 takes no strap
+# wider than 0.544 um, so more straps are the only way to more V6 cuts. The group leans west,
+# since the regular straps come within 1.1 um east of the midpoints in the eastern columns.
+# pdngen leaves out, without a message, a strap closer than about 0.15 um to a strap of the
+# other net, so the stage checks the group after pdngen.
+set strap_width 0.544
+set strap_gap 0.15
+set strap_pitch [expr {$strap_width + $strap_gap}]
+set columns {}
+foreach partition [instances_of rim_corr] {
+  set pins [[$partition findITerm VDD] getBBox]
+  lappend columns [format %.3f [microns [expr {([$pins xMin] + [$pins xMax]) / 2}]]]
+}
+set columns [lsort -real -unique $columns]
+set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+  if {abs($east - $west - $column_pitch) > 0.002} {
+    flow_fail "the partition columns are not evenly spaced: $columns"
+  }
+}
+set first [expr {[lindex $columns 0] - [microns [[$block getCoreArea] xMin]] - 2.5 * $strap_pitch}]
+foreach offset [list $first [expr {$first + 2 * $strap_pitch}]] {
+  add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_gap -pitch $column_pitch \
+    -offset $offset -starts_with GROUND
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the spine's rails up to M7 end in V6 arrays, which need the same wider pitch as
 # the partitions' (see below).
@@ -37,6 +68,24 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 check_supplies
+
+# Each column must keep its four centre straps
+foreach column $columns {
+  foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        set x [microns [$box xCenter]]
+        if {$x > $column - 3 * $strap_pitch && $x < $column + $strap_pitch} { lappend straps $x }
+      }
+    }
+    set straps [lsort -real -unique $straps]
+    if {[llength $straps] != 2} {
+      flow_fail "$net has [llength $straps] M7 straps by the partition midpoint at x = $column, not 2"
+    }
+  }
+}
 
 # Feed points for the drop analysis
 # Bumps stand on a 40 um grid for each rail, in rows about 70 um apart. Each bump pad of 12 um
