@@ -329,7 +329,8 @@ enabled. Reserved bits read 0 and ignore writes.
    * - 0x024
      - OCCASION_CYCLES
      - RO
-     - ``clk_core`` cycles of the last completed occasion, from its start to its last partial-sum write
+     - ``clk_core`` cycles of the last completed occasion, from its start to its last partial-sum write. It reads 0
+       after either reset until an occasion completes.
    * - 0x800 + 8n
      - REPLICA_LO(n)
      - WO
@@ -518,9 +519,17 @@ occasion.
 **Readout.** ``seq_readout`` sampled at edge ``r`` makes the partition send 24 words with ``pk_valid`` high after edges
 ``r+2`` to ``r+25``: for each candidate ``k`` = 0 to 7 the peak, then ``{sum[37:32], 17'b0, delay[8:0]}``, then
 ``sum[31:0]``, where the peak, delay (0 to 511, including ``64 * part_id``) and the 38-bit sum are over this partition's 64
-delays of the last occasion's partial sums. Candidates at or above ``C`` read as 0.
+delays of the last occasion's partial sums. Candidates at or above ``C`` read as 0. A readout with no last occasion since
+the partition's reset sends words of no defined value, because the reset loads the search registers.
 
 **Probe echo.** A partition that registered a probe request at edge ``e0`` sends four words with ``pk_valid`` high after
 edges ``e0+16`` to ``e0+19``: ``{got, 23'b0, latency[7:0]}``, then the word's bits 31:0, 63:32 and 95:64. ``latency`` is the
 number of edges from ``e0`` to the edge that registered ``xrd_valid`` high, watched for 15 edges. ``got`` is 1 when it was
 seen; otherwise ``latency`` and the word are 0.
+
+**Result port.** ``pk_data`` changes only at an edge that registers ``pk_valid`` high, and keeps its word while
+``pk_valid`` is low, with one exception for a reset. At every edge that follows an edge which sampled ``rst_n`` low,
+``pk_data`` may take any value, because the reset opens the gate of its register. It then keeps the value left by the
+edge that samples ``rst_n`` high until the next word. For example, with ``rst_n`` sampled low at edges 100 to 109,
+``pk_data`` may change at edges 101 to 110 and holds from edge 110 on. The top reads ``pk_data`` only with ``pk_valid``,
+so nothing may rely on its value between a reset and the first word after it.

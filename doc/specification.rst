@@ -521,7 +521,8 @@ the latency is ``L`` and the word is kept in the newest sample tap. The four ech
 ``e0 + 16`` to ``e0 + 19``. A word that arrives at edge ``e0 + 15`` still counts. Without a word the latency and the
 word read as 0.
 
-``pk_data`` keeps its last word while ``pk_valid`` is low.
+``pk_data`` keeps its last word while ``pk_valid`` is low, except in and just after a reset, as the interface's
+result port rule gives.
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -573,7 +574,7 @@ Choices the interface leaves open
 * A probe is served whenever it arrives. The top sends probes only while the detector is disabled and idle, so the
   partition has no guard against a probe during an occasion.
 * ``pk_done`` is registered at the edge of the last partial-sum write, so it is high in the cycle after that write.
-* ``pk_data`` holds its last word between transfers, and search results of candidates below ``C`` are undefined until a
+* ``pk_data`` holds its last word between transfers outside a reset, and search results of candidates below ``C`` are undefined until a
   last occasion has run.
 * The SRAM models return the old word on a write and keep their output while the macro is not enabled. The design uses a
   read only in the cycle after it, so it does not depend on the second point.

@@ -73,6 +73,10 @@ Checks in every run
   last window, and OCCASION_CYCLES then reads exactly its value in the Hinsdale-RIM specification, section Fixed
   latencies. The bench reads it thirteen ``pclk`` cycles after the report, because the copy on ``pclk`` may be twelve
   cycles old.
+* After the start-up reset and after every later reset, once the core is confirmed, STATUS and OCCASION_CYCLES read 0,
+  as the register table gives for the time before the first occasion completes. Every occasion takes 4,100 ``C`` + 55
+  cycles, an odd number, so these reads are the only ones that see bit 0 of the register at 0. The resets run reads
+  them after a register reset and after both resets, each of which follows completed occasions.
 * Every probe response is one packet of two beats for each requester, with ``m_axis_tlast`` on the second. Unless the
   consumer stalls it, the first beat comes exactly ``PROBE_LATENCY`` after the probe beat.
 * At the end of a run no ``m_axis`` beat is left that the run did not expect.
@@ -186,9 +190,6 @@ Choices the interface leaves open
 
 * The fixed latencies are given at sixteen lanes only. Built for another ``LANES``, the bench skips the exact checks of
   ``REPORT_LATENCY`` and OCCASION_CYCLES and keeps the looser ones of the workload run.
-* The interface gives no value of OCCASION_CYCLES after a reset and before the first occasion. The bench expects 0, the
-  value that the copy reads while the core is in reset, because no occasion has completed since. Every occasion takes
-  4,100 ``C`` + 55 cycles, an odd number, so these reads are the only ones that see bit 0 of the register at 0.
 * When a core reset meets a replica write that the core has already taken, the write may end with ``pslverr`` and still
   have changed the word. The sweep checks the outcome and the handshake, not the word.
 
@@ -214,8 +215,10 @@ Checks in every run
 * No request is registered in the cycle after ``seq_hold``. During an occasion every request reads one of the 319
   samples that the partition's 64 delays need, and outside one only the expected probe requests come.
 * A probe's four echo words come 16 to 19 edges after its request, with the latency and word, or zeros for a word that
-  the crossbar dropped. ``pk_valid`` is high only when a word is due, and ``pk_data`` keeps its last word while
-  ``pk_valid`` is low (a reset may change it).
+  the crossbar dropped. ``pk_valid`` is high only when a word is due.
+* ``pk_data`` keeps its word while ``pk_valid`` is low, at every edge from the first reset on except those that follow
+  an edge which sampled ``rst_n`` low (Hinsdale-RIM interface, section Partition ports, result port). So the check
+  also covers the edges right after a reset is released, where the value left by the reset must hold.
 * ``pk_done`` comes once for every occasion. The occasion takes at least its 65,536 ``C`` / ``LANES`` MAC cycles plus
   the holds inside them, and fewer than 1,000 cycles more.
 * The readout's 24 words match the case. A watchdog ends a hung run.
@@ -323,48 +326,118 @@ lists the cases of the top-level runs and of the partition runs in the sign-off.
      - ``saturate`` with all eight candidates and a second occasion, so that each candidate's 38-bit sum passes 2^35
        in the partition's search and every partial sum saturates in the addition as well
 
-Mutants that no test reaches
-----------------------------
+Fault runs
+----------
 
-The sign-off's mutant check draws 50 mutants for each level. A few survivors change nothing that the interface
-defines, and we list them here with the reason, so that they are not taken for gaps in the benches. Most are reset
-terms of clock-gate enables in front of datapath registers. The gates are open in reset so that the registers with a
-reset of their own behind them (schedule state, settings, handshake state) are reset. A datapath register has no reset,
-so an open gate in reset only loads it with its ordinary next value, and every such register is loaded again before it
-is read. We also traced every output of the partition at every tick with each of these mutants, in the reset run above
-and in a workload run reset 5,000 ticks into its first occasion, each once more with a readout started right after the
-reset. The traces differ from the design's only where the table says.
+``tests/run_bench_faults.sh`` shows that the reset checks of both benches can fail. It copies the RTL, applies one patch
+of ``tests/faults`` to the copy, runs the bench on it and passes only if the bench fails with the expected message.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 24 40 36
+
+   * - Patch
+     - Fault
+     - Caught by
+   * - ``pk_data_after_reset``
+     - ``pk_data`` is inverted at the edge after the partition leaves reset
+     - partition bench at sixteen lanes, at the release of the first reset: ``pk_data changed ... with pk_valid low``
+   * - ``occasion_cycles_kept``
+     - OCCASION_CYCLES powers up at 0 but keeps its count through a reset
+     - top-level bench, run ``resets``, at the read of OCCASION_CYCLES (address 0x024) after the register reset
+       between two occasions, which gives 4,155, the count of the occasion before
+
+Mutants that no test reaches
+----------------------------
+
+The sign-off's mutant check draws 50 mutants for each level, and nine survive the benches, six in the partition and
+three in the top. Most are reset terms of clock-gate enables in front of datapath registers. The gates are open in
+reset so that the registers with a reset of their own behind them (schedule state, settings, handshake state) are
+reset. A datapath register has no reset, so an open gate in reset only loads it with whatever its input holds. We
+prove a survivor equal to the design where the proof stays small, and give the reason for the others. We also traced
+every output of the partition at every tick with each of the partition's mutants, in the reset run above and in a
+workload run reset 5,000 ticks into its first occasion, each once more with a readout started right after the reset.
+The traces differ from the design's only where the table says.
+
+Proofs
+~~~~~~
+
+A proof in ``tests/equiv`` compares part of the RTL with a copy that carries the mutant's edit (``proofs.toml`` lists
+the edits). Both copies start from the same arbitrary state and take a reset of four edges. After that every input is
+free, later resets of any length included, and the part's outputs must agree at every edge. The prover is SBY, with
+abc pdr or k-induction, both unbounded, and only its PASS counts. For the prover each gated register is written as a
+register with the gate's enable. Once identical logic of the two copies is merged, every multiplier is cut to a free
+value that both copies share, which can only add behaviours.
+
+A lane reaches the ports only through its holding pair, which loads the sums at a pass end. The sums of a lane mutant
+differ after a reset only until the first word of a pass is added, which replaces them. So ``check_lane`` compares the
+holding pair of the lane and its mutant behind the taps, every input free, under one rule: after a reset, a pass ends
+only once its first word has been summed. ``check_pass_rule`` proves that rule of the requester and taps, given that
+the crossbar returns every read of an occasion (Hinsdale-RIM interface, section Partition ports). abc pdr did not
+settle the rule within 25 minutes, because of the requester's counters, so the check writes out its strengthening (a
+last word in flight has its first word summed or ahead of it) and proves it by k-induction.
+
+The flow's equivalence checker was tried first on the lane, the taps and the requester together, in its mode for two
+designs after a reset, and found no relation between the registers within its budget, so the open prover stands in
+(see Tools, section Notes).
+
+``make mutant-proofs`` runs the proofs and fails unless each ends in PASS. ``make mutant-proofs-fault`` runs two
+deliberate faults, a requester with the first-word and last-word tags swapped and a lane whose products load only in
+reset, and passes only if each ends in a counterexample. Each takes under a minute.
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
 
    * - Mutant
-     - Why no port shows it
-   * - Partition search, candidate 1's gate not opened by the reset
-     - The first entry of a candidate in a last occasion (delay 0) replaces its peak, delay and sum, whatever they held,
-       and the top reads the results only after a last occasion. A readout with no last occasion since the reset shows
-       what candidate 1 held before the reset, but the interface leaves those results undefined.
-   * - Lane accumulate gate not opened by the reset
-     - The first word of every pass adds to zero, so the sums in front of it are never read. Only a pass whose first
-       word the crossbar drops (a conflict, a programming error) would add to them.
-   * - Lane holding gate not opened by the reset (two lanes); its test enable inverted, so that it is always open
-     - The holding pair is loaded from the sums at every pass end and shifted out in the 32 cycles after it. Passes
-       are at least 256 cycles apart, so shifts at any other time fall where nothing reads the pair.
-   * - Magnitude term gate with the reset term inverted, open in every cycle outside reset and shut in reset
-     - The term is read only by the partial-sum update at the edge after ``term_valid`` rises, and both gates load
-       it at the edge that raises ``term_valid``. In reset the open gates pass the term on to the search and to
-       ``pk_data``, so after a reset ``pk_data`` holds another value while ``pk_valid`` is low. Neither the interface
-       nor the design keeps ``pk_data`` through a reset.
-   * - Replica chip gate of a partition open outside reset, from the top's draw
-     - The chip path shifts every cycle of an occasion in both cases. The first chip that the lanes use is read at the
-       occasion's first request and reaches them eight edges later, so every chip used was loaded in the occasion.
-       Traced like the partition's own, as a change to the RTL, with no difference.
-   * - Lane product gate always open, from the top's draw
-     - The products and the first-word flag are read only by the accumulate stage, at the edge after a valid word
-       loaded them, and the gate opens for that word in both cases. Traced with every lane's gate open, with no
-       difference.
-   * - ``running_last`` of the sequencer inverted, from the top's draw
-     - Every top-level run passes with it, including two-occasion accumulations, so it does not change the flag at an
-       occasion start. The flag is read only with the occasion-done condition, which needs ``running``, and
-       ``running`` rises only at an occasion start, the edge that loads ``running_last``.
+     - Result
+     - Proof or reason
+   * - Partition 31: lane accumulate gate not opened by the reset
+     - proved
+     - ``lane_accumulate_reset``, with ``pass_rule``
+   * - Top 12: lane product gate of partition 5 always open
+     - proved
+     - ``lane_product_open``, with ``pass_rule``
+   * - Partition 0: search, candidate 1's gate not opened by the reset
+     - open
+     - The reset loads every candidate's peak, delay and sum from the entry that the update holds in reset, and the
+       mutant keeps candidate 1's old results. The first entry of a candidate in a last occasion replaces them, and the
+       top reads results only after a last occasion. Only a readout with no last occasion since the reset shows the
+       difference, and the interface leaves those words undefined, so no test can check them. A proof would have to
+       mask that readout over the whole partition.
+   * - Partition 5: test enable of a lane's holding gate inverted, so the gate is always open
+     - open
+     - The pair shifts in every cycle. The holding chain is empty whenever it does not shift, because 32 shifts follow
+       every pass end and a reset of 32 edges or more empties it, as the top's reset of at least 48 ns does. The extra
+       shifts then move zeros. After a shorter reset, as in the partition bench, words may stay in the chain, and the
+       difference reaches only what the next reset loads (``pk_data`` and the search registers), which the interface
+       leaves undefined. Not proved: a proof of the sixteen lanes with the count of shifts tied to the empty end of
+       the chain did not finish within fifteen minutes.
+   * - Partition 92: magnitude term gate with the reset term inverted, open in every cycle outside reset and shut in
+       reset
+     - open
+     - The update takes the term only at the edge after ``term_valid`` rises, where both hold the term loaded at the
+       edge before. In reset the update and the search load from the term, so only what a reset leaves in ``pk_data``
+       and in a readout with no last occasion differs, both undefined by the interface.
+   * - Partition 93 and 109: holding gate of one lane not opened by the reset (two lanes)
+     - open
+     - In reset the pair stands still while the lanes below it shift, so they fill with its word, which the magnitude
+       unit squares in reset. A pass end loads every pair before the next shift, so again only what a reset leaves in
+       ``pk_data`` and in a readout with no last occasion differs.
+   * - Top 1: chip gate of partition 0's replica store open outside reset and shut in reset
+     - open
+     - The chip path shifts in every cycle outside reset and stands still in reset. The lanes load the chip copies in
+       reset and in the first eight edges of an occasion with other words, but the first product of an occasion uses
+       a chip read in it, and what a reset leaves in the sums is replaced as for the lane mutants. Not proved: the
+       harness also needs the rule that ``pk_done`` comes only after the last streamed word has left the taps, whose
+       proof takes in the magnitude and update control.
+   * - Top 91: output of the sequencer's ``running_last`` inverted
+     - open
+     - The inverted output also feeds the register's hold path, so between occasion starts the flag toggles in every
+       cycle. It is read once, at the occasion's end, OCCASION_CYCLES + 2 edges after the start. OCCASION_CYCLES is
+       4,100 ``C`` + 55, an odd number, so the flag then equals the value loaded at the start. The mutant is equal to
+       the design as long as every occasion takes an odd number of cycles, which the top-level bench checks exactly
+       in every occasion. A proof would need the partitions' schedule inside the top.

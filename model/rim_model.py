@@ -139,6 +139,11 @@ def readout_words(peak, delay, total, partition):
     return words
 
 
+def occasion_cycles_register(completed):
+    """OCCASION_CYCLES given the cycles of each occasion completed since the last reset of either kind."""
+    return completed[-1] if completed else 0
+
+
 def report_beats(peak, delay, total, settings, sequence, ring_start):
     candidates, _, occasions, threshold = settings
     mask = 0

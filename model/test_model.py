@@ -98,6 +98,11 @@ def test_flag_inside_window_is_ignored():
     assert model.run(case)["starts"] == [0]
 
 
+def test_occasion_cycles_register():
+    assert model.occasion_cycles_register([]) == 0 + WRONG
+    assert model.occasion_cycles_register([32855, 32856]) == 32856
+
+
 def test_committed_cases():
     # every case folder must still agree with the model
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")

@@ -82,6 +82,7 @@ module rim_corr_tb;
   int errors = 0;
   bit active = 0;
   bit pk_data_known = 0;
+  bit reset_sampled = 0;
   logic [31:0] pk_data_last;
   bit feeding = 0;
   int fed = 0;
@@ -159,6 +160,15 @@ module rim_corr_tb;
 
   // output checks
   task automatic check_outputs();
+    // pk_data keeps its word while pk_valid is low. It may change only at an edge that follows one that sampled
+    // rst_n low, and it is unknown from the first reset until then.
+    if (pk_data_known && !reset_sampled && pk_valid !== 1'b1 && pk_data !== pk_data_last) begin
+      fail($sformatf("pk_data changed from %h to %h with pk_valid low", pk_data_last, pk_data));
+    end
+    pk_data_last = pk_data;
+    reset_sampled = rst_n !== 1'b1;
+    pk_data_known = pk_data_known || reset_sampled;
+
     if (!active) return;
 
     if (xbd_valid !== bank_read_valid[2]) begin
@@ -193,13 +203,6 @@ module rim_corr_tb;
       fail("probe request missing");
     end
     if (probe_expect.exists(tick)) probe_expect.delete(tick);
-
-    // pk_data holds between words
-    if (pk_valid === 1'b0 && pk_data_known && pk_data !== pk_data_last) begin
-      fail($sformatf("pk_data changed from %h to %h with pk_valid low", pk_data_last, pk_data));
-    end
-    pk_data_last = pk_data;
-    pk_data_known = 1'b1;
 
     if (pk_expect.exists(tick)) begin
       if (pk_valid !== 1'b1 || pk_data !== pk_expect[tick]) begin
@@ -415,7 +418,6 @@ module rim_corr_tb;
     feeding = 1'b0;
     in_occasion = 1'b0;
     active = 1'b0;
-    pk_data_known = 1'b0;
     for (int age = 0; age < 8; age++) request_valid[age] = 1'b0;
     bank_read_valid[0] = 1'b0;
     xbq_valid = 1'b0;

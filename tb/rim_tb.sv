@@ -564,6 +564,12 @@ class rim_tb_bench;
     wait_status(STATUS_CORE_RESET, 32'h0, 100, what);
   endtask
 
+  // Every reset leaves STATUS at 0 and OCCASION_CYCLES at 0 until an occasion completes.
+  task automatic check_reset_status();
+    reg_read(ADDR_STATUS, 32'h0);
+    reg_read(ADDR_OCCASION_CYCLES, 32'h0);
+  endtask
+
   function automatic logic [11:0] replica_lo(input int word);
     return ADDR_REPLICA + 12'(8 * word);
   endfunction
@@ -934,7 +940,7 @@ class rim_tb_bench;
     wait_pclk(4);
     wait_core_confirmed("start-up");
     reg_read(ADDR_ID, ID_VALUE);
-    reg_read(ADDR_STATUS, 32'h0);
+    check_reset_status();
   endtask
 
   task automatic finish_run();
@@ -1443,6 +1449,7 @@ class rim_tb_bench;
     if (confirmed_by - released < CONFIRM_MIN_NS)
       bus.fail($sformatf("core confirmed by %0.1f ns after a core reset rose (reads from pclk cycle %0d), expected %0.1f or later",
                          confirmed_by - released, offset, CONFIRM_MIN_NS));
+    reg_read(ADDR_OCCASION_CYCLES, 32'h0);
   endtask
 
   // Each reset alone in mid-traffic, then both together, each at its minimum length. Every reset
@@ -1477,7 +1484,7 @@ class rim_tb_bench;
     reg_read(ADDR_OCCASIONS, bus.case_settings[2]);
     reg_read(ADDR_THRESHOLD, bus.case_settings[3]);
     wait_core_confirmed("after the core reset");
-    reg_read(ADDR_STATUS, 32'h0);
+    check_reset_status();
 
     // the register side sees even a minimum-length core reset
     fork
@@ -1493,6 +1500,7 @@ class rim_tb_bench;
     if (!seen)
       bus.fail("STATUS never showed CORE_RESET for a core reset of minimum length");
     wait_core_confirmed("after the second core reset");
+    check_reset_status();
     enable_detector();
     run_case("after the core reset", 0, 1'b0, latency);
 
@@ -1521,10 +1529,11 @@ class rim_tb_bench;
     join
     check_register_defaults();
     wait_core_confirmed("after the register reset");
-    reg_read(ADDR_STATUS, 32'h0);
+    check_reset_status();
     access_after_reset(1'b0, 1'b1, replica_hi(0), bus.case_replicas[0][63:32]);
     check_register_defaults();
     wait_core_confirmed("after the second register reset");
+    check_reset_status();
     write_case_settings();
     enable_detector();
     run_case("after the register reset", 0, 1'b0, latency);
@@ -1543,7 +1552,7 @@ class rim_tb_bench;
     expect_silence(500, "the waiting report after both resets");
     check_register_defaults();
     wait_core_confirmed("after both resets");
-    reg_read(ADDR_STATUS, 32'h0);
+    check_reset_status();
     write_case_settings();
     enable_detector();
     run_case("after both resets", 0, 1'b0, latency);
@@ -1596,7 +1605,7 @@ class rim_tb_bench;
       outcome.push_back(error);
       wait_core_confirmed($sformatf("core reset at offset %0d", offset));
       reg_read(ADDR_CONTROL, 32'h0);
-      reg_read(ADDR_STATUS, 32'h0);
+      check_reset_status();
     end
     first_clean = span;
     foreach (outcome[i])
@@ -1625,7 +1634,7 @@ class rim_tb_bench;
         bus.fail($sformatf("replica write refused although the register reset came %0d pclk cycles later", offset));
       check_register_defaults();
       wait_core_confirmed($sformatf("register reset at offset %0d", offset));
-      reg_read(ADDR_STATUS, 32'h0);
+      check_reset_status();
       reg_write(replica_lo(1), bus.case_replicas[1][31:0]);
       reg_write(replica_hi(1), bus.case_replicas[1][63:32]);
       write_case_settings();
@@ -1644,7 +1653,7 @@ class rim_tb_bench;
       join
       wait_core_confirmed($sformatf("core reset during an enable at offset %0d", offset));
       reg_read(ADDR_CONTROL, 32'h0);
-      reg_read(ADDR_STATUS, 32'h0);
+      check_reset_status();
     end
 
     enable_detector();
@@ -1702,7 +1711,7 @@ class rim_tb_bench;
       wait_pclk(STATUS_AGE_PCLK + 1);
       if (registers)
         check_register_defaults();
-      reg_read(ADDR_STATUS, 32'h0);
+      check_reset_status();
       wait_core_edges(200);
       flush_received();
       expect_silence(400, "after a random reset");

@@ -2,12 +2,14 @@
 # Partition testbench at four, eight and sixteen lanes
 set -u
 cd "$(dirname "$0")/.."
-build=build/tb_corr
+build=${CORR_TB_BUILD:-build/tb_corr}
+rtl=${CORR_TB_RTL:-rtl}
+lane_counts=${CORR_TB_LANES:-4 8 16}
 mkdir -p $build
 passed=0
 failed=0
 
-for lanes in 4 8 16; do
+for lanes in $lane_counts; do
   case $lanes in
     4) runs="fourlane,1 fourlane,2,+hold_phase=3 fourlane,4,+hold_phase=1023 saturate,5 twoacc,3 fourlane,6,+reset_tick=2000" ;;
     8) runs="basic,0 multi,3 saturate,7 workload,6 saturate_all,2 multi,5,+reset_tick=1310" ;;
@@ -16,7 +18,7 @@ for lanes in 4 8 16; do
 
   # Unknown start values are randomized so that a missing reset shows.
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique \
-      +define+RIM_LANES=$lanes --top-module rim_corr_tb -Irtl -y rtl -y models rtl/rim_pkg.sv tb/rim_corr_tb.sv \
+      +define+RIM_LANES=$lanes --top-module rim_corr_tb -I$rtl -y $rtl -y models $rtl/rim_pkg.sv tb/rim_corr_tb.sv \
       -Mdir $build/lanes$lanes -o sim > $build/lanes$lanes.build.log 2>&1; then
     echo "lanes $lanes: build failed, see $build/lanes$lanes.build.log"
     failed=$((failed + $(echo $runs | wc -w)))

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Prove a surviving mutant equal to the RTL from reset: prove.py PROOF WORK_FOLDER
+
+PROOF names a table of tests/equiv/proofs.toml. The exit code is 0 only when the prover reports PASS.
+"""
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import tomllib
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = ROOT / "tests" / "equiv"
+
+
+def source_text(name):
+    if name == "rim_clock_gate.sv":
+        return (HERE / "rim_clock_gate_enable.sv").read_text()
+    path = ROOT / "rtl" / name
+    return (path if path.exists() else HERE / name).read_text()
+
+
+def copy_design(folder, files, prefix, edit):
+    texts = {name: source_text(name) for name in files}
+
+    if edit:
+        name, old, new = edit["file"], edit["old"], edit["new"]
+        if texts[name].count(old) != 1:
+            sys.exit(f"edit: the text to change is not found exactly once in {name}")
+        texts[name] = texts[name].replace(old, new)
+
+    modules = [module for text in texts.values() for module in re.findall(r"^module\s+(\w+)", text, re.M)]
+    folder.mkdir(parents=True)
+    for name, text in texts.items():
+        # The prover sees one clock, so a gated register becomes a register with an enable. The kit's gate
+        # latches its enable while the clock is low, which gives the same enable at the edge.
+        text = re.sub(r"always_ff @\(posedge (\w+_clock)\) begin", r"always_ff @(posedge clk) if (\1) begin", text)
+        for module in modules if prefix else []:
+            text = re.sub(rf"\b{module}\b", prefix + module, text)
+        (folder / name).write_text(text)
+    return [f"{folder.name}/{name}" for name in files]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    name, work = sys.argv[1], pathlib.Path(sys.argv[2]).resolve()
+    proofs = tomllib.loads((HERE / "proofs.toml").read_text())
+    if name not in proofs:
+        sys.exit(f"no proof named {name} in tests/equiv/proofs.toml")
+    proof = proofs[name]
+
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    files = ["rim_pkg.sv", "rim_clock_gate.sv"] + proof["files"]
+    # A rule of the design has no mutant, and its fault run edits the design itself.
+    design = copy_design(work / "design", files, "", proof.get("design_edit"))
+    mutant = copy_design(work / "mutant", files[1:], "mutant_", proof["edit"]) if "edit" in proof else []
+    check = proof["check"]
+    headers = [path.name for path in HERE.glob("*.svh")]
+    for file_name in [f"{check}.sv"] + headers:
+        shutil.copy(HERE / file_name, work / file_name)
+
+    sources = [f"{check}.sv"] + headers + design + mutant
+    reads = [f"{check}.sv"] + design + mutant
+    timeout = proof.get("timeout", 300)
+
+    # Both copies power up alike, so registers that are alike in both are merged, one level of logic a pass. Apart
+    # from that merge, every pass keeps the values that the reset leaves open.
+    merges = "opt -keepdc\n" + "opt_merge -share_all\nopt_clean\nopt -keepdc\n" * 8
+    (work / "proof.sby").write_text(f"""[options]
+mode prove
+depth {proof.get("depth", 20)}
+timeout {timeout}
+
+[engines]
+{proof.get("engine", "abc pdr")}
+
+[script]
+read_slang --top {check} -G RESET_CYCLES={proof.get("reset_cycles", 4)} {" ".join(reads)}
+prep -top {check}
+flatten
+setattr -unset keep
+setattr -unset keep w:*
+memory_map
+{merges}cutpoint t:$mul
+
+[files]
+""" + "\n".join(f"{path} {work / path}" for path in sources) + "\n")
+
+    run = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, capture_output=True, text=True)
+    (work / "sby.log").write_text(run.stdout + run.stderr)
+    status_file = work / "proof" / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+    print(f"{name}: {status}, {proof['claim']}")
+    sys.exit(0 if status == "PASS" and run.returncode == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
