@@ -73,13 +73,17 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all ci ci-function xcheck ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
+.PHONY: FORCE all ci ci-function ci-proofs xcheck ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
   check-floorplan-fault-corr image-corr signoff-early-corr clean-corr
 
 all: ci-corr
 
 # Landing checks: the README's test command
-ci: ci-function xcheck ci-corr signoff-early-corr ci-top
+ci: ci-function xcheck ci-proofs ci-corr signoff-early-corr ci-top
+
+# Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
+ci-proofs: mutant-proofs mutant-proofs-fault
+	env -u LIBS tests/run_bench_faults.sh
 
 # Model, partition unit bench at 4, 8 and 16 lanes, and the sign-off's function checks of both levels
 # Four-state reset check of the top, and its fault run that must fail
@@ -238,7 +242,8 @@ scan-shift-fault-corr: $(CORR_BUILD)/final.odb
 # Sign-off of the partition: the routed layout, the sign-off command and the own scan checks
 .PHONY: signoff-corr
 signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
-	env -u LIBS signoff run signoff/rim_corr.toml -D build=$(CORR_BUILD) --out $(CORR_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+	env -u LIBS signoff run signoff/rim_corr.toml -D build=$(CORR_BUILD) --out $(CORR_SIGNOFF) -j $(THREADS) \
+	  $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------------------------
 # Flat timing of the routed top with its eight partitions, func and shift at SS and FF
@@ -285,20 +290,22 @@ scan-shift-fault-top: $(SCAN_TOP_INPUTS)
 
 include flow/checks.mk
 include flow/handoff.mk
+include tests/equiv/equiv.mk
 
 # ---------------------------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout: both layouts to GDS, the sign-off command on
 # each, flat timing, the port budget split, the own checks with their fault runs, the scan
-# shift of both levels and the hand-off views. Not part of ci.
+# shift of both levels and the hand-off views. Not part of ci. Each level's sign-off is a
+# release run, which runs every check and passes only with nothing on the pending list.
 
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
   "CORR_VIEW=routed own-checks" "CORR_VIEW=routed own-checks-fault" "CORR_VIEW=routed scan-shift-top" \
-  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff"
+  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff" "CORR_VIEW=routed handoff-fault"
 signoff:
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "==== make $$step FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory SIGNOFF_RELEASE=--release $$step || { echo "==== make $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status

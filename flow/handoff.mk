@@ -14,10 +14,10 @@ HANDOFF_RTL := rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv,$(sort $(wildcard rtl/
 HANDOFF_SESSION := flow/lib/flow.tcl flow/handoff/session.tcl
 
 # The runs that built the sources, named in the generated README and timing reports
-HANDOFF_TOP_RUN ?= top-r5
-HANDOFF_CORR_RUN ?= corr-r3
-HANDOFF_TOP_SIGNOFF_RUN ?= top-s3
-HANDOFF_CORR_SIGNOFF_RUN ?= corr-s4
+HANDOFF_TOP_RUN ?= top-r6
+HANDOFF_CORR_RUN ?= corr-r4
+HANDOFF_TOP_SIGNOFF_RUN ?= top-s4
+HANDOFF_CORR_SIGNOFF_RUN ?= corr-s5
 HANDOFF_TOP_SIGNOFF ?= $(TOP_SIGNOFF)/report.json
 HANDOFF_CORR_SIGNOFF ?= $(CORR_SIGNOFF)/report.json
 

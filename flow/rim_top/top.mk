@@ -182,7 +182,8 @@ signoff-top: $(TOP_BUILD)/final.gds $(CORR_VIEWS)
 	@python3 -c "import sys; config = open('signoff/rim_top.toml').read(); points = open('$(TOP_BUILD)/2_grid.sources.toml').read(); \
 	  sys.exit(0 if config.endswith(points) else 'signoff/rim_top.toml: the feed points differ from $(TOP_BUILD)/2_grid.sources.toml')"
 	env -u LIBS signoff run signoff/rim_top.toml -D top_build=$(TOP_BUILD) -D corr_build=$(CORR_BUILD) \
-	  -D corr_signoff=$(CORR_SIGNOFF)/report.json --out build/signoff/rim_top -j $(THREADS) $(SIGNOFF_FLAGS)
+	  -D corr_signoff=$(CORR_SIGNOFF)/report.json --out build/signoff/rim_top -j $(THREADS) \
+	  $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 
 # Layout checks of the sign-off on the final top
 signoff-layout-top: $(TOP_BUILD)/final.odb
