@@ -88,9 +88,9 @@ foreach column $columns {
 }
 
 # Feed points for the drop analysis
-# Bumps stand on a 40 um grid for each rail, in rows about 70 um apart. Each bump pad of 12 um
-# is centred between two M9 straps of its rail and feeds both, at three points along each. VSS
-# bumps stand 25 um east of the VDD bumps, since the rails' straps interleave 5 um apart.
+# Bumps of each rail stand 40 um apart east-west, in rows about 70 um apart. Each bump pad of
+# 12 um is centred between two M9 straps of its rail and feeds both, at three points along each.
+# VSS bumps stand 15 um east of the VDD bumps, since the rails' straps interleave 5 um apart.
 set bump_pitch 40.0
 set bump_pad 12.0
 set die [$block getDieArea]
