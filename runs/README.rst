@@ -221,7 +221,117 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - 0
      - every corner's view rebuilt
 
+   * - ir-1
+     - ``rim_top``
+     - routed, power and drop
+     - +102.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - M7 straps over the partitions; drop 1.24% VDD, 1.38% VSS
+   * - top-x1
+     - ``rim_top``
+     - routed, GDS
+     - +78.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - scan order by leaf, no crosstalk cures; 2,643 hold buffers
+   * - top-x2
+     - ``rim_top``
+     - routed, GDS
+     - +54.6
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - no cures at any stage, hold margin 6 ps; 3,534 hold buffers
+   * - top-x3
+     - ``rim_top``
+     - routed, GDS
+     - +72.2
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - hold margin 10 ps; 3,516 hold buffers
+   * - corr-r4
+     - ``rim_corr``
+     - routed, GDS
+     - +4.9
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - scan order by leaf, hold repair of failing ends; 1,274 hold buffers
+   * - top-x4
+     - ``rim_top``
+     - routed, GDS
+     - +93.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - on corr-r4, hold repair of failing ends; 759 hold buffers; sign-off hold +1.2
+   * - corr-x5
+     - ``rim_corr``
+     - routed, sign-off slack
+     - +0.2
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 8 ps hold pass on extracted wires; not kept
+   * - top-x5
+     - ``rim_top``
+     - routed, sign-off slack
+     - +102.5
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 9 ps hold pass on extracted wires; 797 hold buffers
+   * - flat-3
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.4)
+     - 0
+     - +2.5 (FF)
+     - n/a
+     - n/a
+     - corr-r4 and top-x4, func and shift, SS and FF
+   * - top-r6
+     - ``rim_top``
+     - routed, GDS
+     - +58.8
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - top-x5 with ir-1's straps; 734 hold buffers
+   * - corr-v1
+     - ``rim_corr``
+     - sign-off, layout and timing checks
+     - +4.9
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - corr-r4, 24,538 cells; recorded in a full run after it
+   * - top-v1
+     - ``rim_top``
+     - sign-off, layout and timing checks
+     - +60.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - top-r6, 26,362 cells; drop 1.23% VDD, 1.37% VSS
+
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
 ``port_budgets_1.rst`` (budgets-1), ``corr_route_2.rst`` (corr-r2, corr-r3, corr-s3), ``top_route_2.rst`` (top-r2 to
-top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2, top-s3 and the own checks).
+top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2, top-s3 and the own checks),
+``top_ir_1.rst`` (ir-1), ``buffers_1.rst`` (top-x1 to top-x5, corr-r4, corr-x5, flat-3, top-r6).

@@ -1,35 +1,35 @@
 name,figure,value
-rim_corr,cell_area_um2,4238.29
+rim_corr,cell_area_um2,4069.28
 rim_corr,core_area_um2,12453.3
 rim_corr,die_area_um2,12944.2
 rim_corr,excepted_endpoints,0
 rim_corr,exceptions,2
-rim_corr,hold_slack_ns,0.00579
+rim_corr,hold_slack_ns,0.003726
 rim_corr,period_ns,0.941
-rim_corr,power_mw,33.1986
-rim_corr,setup_slack_ns,0.00536
+rim_corr,power_mw,33.0434
+rim_corr,setup_slack_ns,0.004927
 rim_corr,synth_cells,22163
 rim_corr,timed_endpoints,22216
-rim_corr,wire_length_um,135209
+rim_corr,wire_length_um,137322
 rim_top,bench_lanes,16
 rim_top,bench_occasion_cycles,32855
 rim_top,bench_report_latency_cycles,32897
 rim_top,bench_xbar_latency_max_cycles,8
 rim_top,bench_xbar_latency_min_cycles,8
 rim_top,bench_xbar_pairs,64
-rim_top,cell_area_um2,5836.59
+rim_top,cell_area_um2,4331.72
 rim_top,core_area_um2,39922.3
 rim_top,die_area_um2,153555
 rim_top,excepted_endpoints,856
 rim_top,exceptions,10
-rim_top,hold_slack_ns,0.010497
+rim_top,hold_slack_ns,0.004414
 rim_top,max_delays_ns,0.941
 rim_top,occasion_excess_cycles,87
 rim_top,period_ns,0.941
-rim_top,power_mw,281.316
+rim_top,power_mw,277.946
 rim_top,report_excess_cycles,129
-rim_top,setup_slack_ns,0.096024
-rim_top,synth_cells,18808
+rim_top,setup_slack_ns,0.060809
+rim_top,synth_cells,19197
 rim_top,timed_endpoints,28882
-rim_top,wire_length_um,745037
+rim_top,wire_length_um,748700
 rim_top,xbar_latency_spread_cycles,0
