@@ -1,62 +1,287 @@
 Integration notes
 =================
 
-Hinsdale-RIM is delivered as one hardened block, ``rim_top``, with its eight ``rim_corr`` partitions merged into its GDS. The
-SoC instantiates two copies, one per carrier. These notes list what the SoC must provide and what it can rely on.
+Hinsdale-RIM reaches the SoC as one hardened block, ``rim_top``, with its eight ``rim_corr`` partitions merged into its
+layout. The SoC carries two copies, one per carrier. Ports, registers and programming are given in the Hinsdale-RIM
+interface document, and this note adds what the SoC must provide around the block and what it can rely on. The figures
+come from the layouts of runs corr-r4 (partition) and top-r6 (top) and from their sign-off runs corr-s5 and top-s4.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a 2:1 rectangle, wide east-west. The sample stream (``s_axis_``) enters on the west edge next to the decimator,
-the report stream (``m_axis_``) leaves on the east edge towards the L1 controller, and APB, scan, clocks and resets are on the
-south edge. Signal pins use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, and the SoC feeds it through
-bumps or straps above the M9 straps, with feed points at most 100 um apart for each rail.
+The block is 554.31 x 277.02 um (153,555 um2), a 2:1 rectangle that is wide east-west, and the top's sign-off holds it
+to at most 153,556 um2. Each partition inside is 129.22 x 100.17 um. The block routes signals on M1 to M7, and M8 and
+M9 carry its supply mesh. Its signal pins sit on three edges, with the sample stream facing the front end in the west
+and the report stream facing the L1 controller in the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 10 14
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 100
+     - M4
+   * - south
+     - ``clk_core``, ``pclk``, ``rst_core_n``, ``preset_n``, ``apb_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 222
+     - M3, M5
+   * - east
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 67
+     - M4
+   * - north
+     - none
+     - 0
+     -
+
+The position, layer and direction of every pin are in the pin-order files of the hand-off, ``rim_top_pins.csv`` for
+the block and ``rim_corr_pins.csv`` for a partition (all 415 of its pins on M5 along its south edge). Both list the
+pins edge by edge (west, south, east, north), each edge from its low end.
 
 Clocks
 ------
 
-``clk_core`` runs at 1.0625 GHz and ``pclk`` at 100 MHz, asynchronous to each other. In scan shift both run at 100 MHz.
-The port budgets (400 ps on ``s_axis_``, 500 ps on ``m_axis_``, 4 ns on APB) count from the mean clock arrival at the block's
-port registers, not from the clock pin. The clock that times the decimator's and the L1 controller's registers must therefore
-arrive with the same insertion delay as this block's port registers at each corner, within the port-skew limit. The figures
-per corner are in the block's timing reports, and the hand-off Liberty carries them in its arcs. A SoC that clocks its
-neighbours from an earlier point of the tree must add that difference to its own budget.
+``clk_core`` runs at 1.0625 GHz (941 ps) and ``pclk`` at 100 MHz, and the two are asynchronous. The APB ports belong to
+``pclk`` and every other data port to ``clk_core``. The block's port budgets count from the mean clock arrival at its
+port registers, not from its clock pins:
 
-Inside a partition the mean insertion delay at its port registers is 183.3 ps at SS, 134.6 ps at TT and 107.1 ps at FF
-(sign-off run corr-s4). At the block's port registers the mean insertion delay is 385.2 ps at SS, 288.2 ps at TT and
-234.0 ps at FF (sign-off run top-s3), and these are the figures that the neighbours' clocks must match. ``make handoff``
-writes the block's views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes, the partition's budgets
-and the pin order of both levels) to ``build/handoff/rim_top`` with a README that names the runs they come from.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, in and out
+   * - ``s_axis_*``
+     - ``clk_core``
+     - 400 ps
+   * - ``m_axis_*``
+     - ``clk_core``
+     - 500 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns
+
+The neighbours' registers on these interfaces must therefore see their clock with the same insertion delay as the
+block's port registers at each corner. This reference is the mean clock arrival at the port registers in sign-off run
+top-s4, over 171 ``clk_core`` and 79 ``pclk`` registers in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` (ps)
+     - ``pclk`` (ps)
+   * - SS
+     - 357.4
+     - 191.8
+   * - TT
+     - 268.4
+     - 139.5
+   * - FF
+     - 218.8
+     - 110.1
+
+The sign-off holds every ``clk_core`` port register within 47.05 ps of that mean (5% of the period) and every ``pclk``
+port register within 500 ps. In top-s4 the farthest ``clk_core`` port register was 7.4 ps from the mean. A neighbour
+clocked from an earlier point of the SoC's tree must take the difference out of its own budget. The hand-off Liberty
+models carry the block's insertion delay in their clock paths and clocked arcs, so a timer that uses them sees the same
+reference.
+
+Inside the block the ``clk_core`` trunk is balanced to the partitions' own insertion delay, which is 185.1, 135.7 and
+108.0 ps at a partition's port registers at SS, TT and FF (corr-s5). Integration needs only the block's figures above.
 
 Resets
 ------
 
-``rst_core_n`` and ``preset_n`` are asynchronous, active low, and synchronized inside the block. Each must be held low for at
-least 48 ns while both clocks run. ``preset_n`` also resets the core. After either reset the detector is disabled until
-software enables it again, and register accesses that need the core complete with ``pslverr`` until STATUS.CORE_RESET reads 0.
+``rst_core_n`` and ``preset_n`` are asynchronous and active low, and each is synchronized inside in every domain that it
+resets. Both clocks must run while a reset is asserted, and each reset must stay low for at least 48 ns (four ``pclk``
+and eight ``clk_core`` periods) so that every synchronizer and handshake sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Reset
+     - Resets
+     - Keeps
+   * - ``rst_core_n``
+     - the core and the eight partitions: the detector is disabled, any accumulation, window, probe or report is
+       abandoned, and the ring index, sticky bits, IGNORED and the report sequence number return to 0
+     - the ring, replica and partial-sum memories and all settings
+   * - ``preset_n``
+     - the registers, to their reset values, and the core as ``rst_core_n`` does
+     - the memories
+
+``s_axis_tready`` and ``m_axis_tvalid`` fall at the fifth ``clk_core`` edge after either reset falls at the latest, and
+stay low until the core leaves reset. ``apb_pready`` is low from the fourth ``pclk`` edge after ``preset_n`` falls until
+at least three ``pclk`` cycles after it rises. STATUS.CORE_RESET reads 1 until the core is confirmed running, and an
+access that needs the core and starts within two ``pclk`` cycles after either reset rises completes with ``pslverr``.
+After either reset the detector stays disabled until software enables it again.
 
 Scan
 ----
 
-Scan is full and muxed, with ``scan_en`` at 1 for shift. Chains hold at most 500 flops. The first ``CORR_SCAN_CHAINS``
-``scan_in`` pins each feed the same chain of all eight partitions, and every partition chain has its own ``scan_out``. The top
-has its own chains for ``clk_core`` and ``pclk``. ASAP7's scan flop has an inverted output, so each chain inverts its data
-once per flop; the pattern generator must count that.
+Scan is full and muxed. Shift runs with ``scan_en`` at 1 and both clocks at 10 ns, and the shift constraints give every
+port 4 ns outside the block. ``scan_en`` must be 0 in functional operation. ASAP7's scan flop (SDFH) has only an
+inverted output, so a chain inverts its data once at every flop, and the pattern generator must count that.
 
-Software
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
 
-Replicas and settings can be written only while the detector is disabled and idle. Enabling the detector sends the settings
-to the core as one bundle. Replica word ``n`` is written low half first, then high half, since the high-half write sends the
-whole word. The report and probe formats are in the Hinsdale-RIM interface document.
+   * - Chains
+     - ``scan_in``
+     - ``scan_out``
+     - Flops per chain
+   * - partition, 12 in each copy
+     - 0 to 11, chain ``i`` shared by all eight copies
+     - ``12p + i`` for chain ``i`` of partition ``p`` (0 to 95)
+     - 442, and 439 in chain 11
+   * - top, 13 on ``clk_core``
+     - 12 to 24
+     - 96 to 108
+     - 453, and 452 in the chain to ``scan_out`` 108
+   * - top, 1 on ``pclk``
+     - 25
+     - 109
+     - 243
 
-Estimates
----------
+That makes 110 chains with 48,539 flops in the block, with the lengths of runs corr-r4 and top-r6. Because the eight
+copies of a partition chain share their ``scan_in``, they load the same pattern and unload it on eight separate
+``scan_out`` pins.
 
-Power and IR-drop figures rest on the abstract SRAM models (4 mW per 256x128 and 2.5 mW per 256x64) and are estimates until
-the SRAMs are characterized.
+The chains are stitched by placement before the clock tree is built. Once the tree exists, every chain is walked again
+leaf by leaf of the tree, keeping its flops and its length, so that fewer hops cross between leaves and need hold
+buffers. The order of the flops within a chain is therefore the one in the hand-off netlist (``rim_top.v``), not the one
+of the placement's stitch, and patterns must be generated from the netlist.
 
-The block drew 281 mW at TT in the workload of sign-off run top-s3, each partition 33.2 mW of it. The static drop was analysed
-with ideal supplies at bumps of 12 um on a 40 um grid for each rail, in four rows about 70 um apart, each bump over two
-M9 straps of its rail (the feed points in the top's sign-off configuration). The SoC's bump plan must feed the M9 straps
-at least as densely, or the drop must be analysed again on its plan.
+Supply
+------
+
+The block has one supply, VDD and VSS. Its supply pins are its M9 straps, 2 um wide and 10 um apart for each rail over
+the whole die, with VDD and VSS interleaved 5 um apart, and the SoC feeds them from above. The static drop in the next
+section was analysed with ideal supplies at the feed points that the top's sign-off configuration gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Feed plan of top-s4
+   * - Bump pad
+     - 12 um, centred between two M9 straps of its rail
+   * - East-west pitch
+     - 40 um for each rail, each VSS pad 15 um east of a VDD pad
+   * - Rows
+     - four, 69.3 um apart (centres at y = 34.6, 103.9, 173.1 and 242.4 um)
+   * - Pads in a row
+     - 14 for VDD (the first at x = 13.8 um) and 13 for VSS (the first at x = 28.8 um)
+   * - Feed points
+     - three, 6 um apart, along each of the two straps under a pad, which gives 336 for VDD and 312 for VSS
+
+The SoC's bump plan must feed the M9 straps at least this densely, or the drop must be analysed again on its plan.
+
+Power and drop
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Partition (corr-s5)
+     - Top (top-s4)
+     - Sum
+     - Limit
+   * - Power at TT, workload
+     - 33.04 mW each
+     - 277.9 mW for the block
+     -
+     -
+   * - Static drop, VDD
+     - 0.35% (2.42 mV)
+     - 1.23% (8.6 mV)
+     - 1.57%
+     - 1% in a partition, 2% at the top, 3% in all
+   * - Static drop, VSS
+     - 0.30% (2.12 mV)
+     - 1.37% (9.6 mV)
+     - 1.67%
+     - 1% in a partition, 2% at the top, 3% in all
+
+The block's power is that of the bench run ``workload`` at TT, with each of the eight partitions counted at the
+33.04 mW of its own workload run. The activity comes from a simulation without cell delays, so glitch power is left out.
+The partition's drop is measured from its own M6 supply pins and the top's from the feed points above, and the two add.
+Power and drop rest on the abstract SRAM models (4 mW per 256x128 and 2.5 mW per 256x64) and are estimates until the
+SRAMs are characterized.
+
+Two copies in one SoC
+---------------------
+
+Each copy is complete in itself, with its own clocks, resets, APB port, streams, scan ports and supply feed. The block
+has no parameter, strap or identity input (each partition's ``part_id`` is tied inside), and nothing is shared between
+the copies, so the second carrier needs only a second instance of the same views. Both copies read the same ID
+(0x5249_4D01), so software tells them apart by their APB base addresses.
+
+Hand-off views
+--------------
+
+``make handoff`` writes these views to ``build/handoff/rim_top``, with a README that names the layout and sign-off runs,
+the commit and the check that each view passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``rim_top.gds``
+     - layout of the block with the eight partitions and the kit's cells merged in. The SRAM cells
+       (``fakeram_256x128``, ``fakeram_256x64``) are empty and take the SoC's SRAM layout.
+   * - ``rim_corr.gds``
+     - layout of one partition, merged the same way, for checks of a single ``rim_corr``
+   * - ``rim_top.lef``
+     - abstract with the signal pins, the VDD and VSS straps on M9 and every layer obstructed over the block
+   * - ``rim_top_SS.lib``, ``rim_top_TT.lib``, ``rim_top_FF.lib``
+     - timing models of the functional mode
+   * - ``rim_top.v``
+     - hierarchical netlist, module ``rim_corr`` and then ``rim_top``, with the SRAMs as black boxes
+   * - ``rim_top.spef``, ``rim_corr.spef``
+     - parasitics of each level from one extraction corner, which serves SS, TT and FF. ``rim_corr.spef`` is read once
+       for each of ``u_corr0`` to ``u_corr7`` with ``read_spef -path``.
+   * - ``rim_top.sdc``, ``rim_top_shift.sdc``
+     - constraints of the functional and shift modes as at sign-off
+   * - ``rim_corr_budgets.csv``
+     - the partition's port budgets for each mode and port group
+   * - ``rim_top_pins.csv``, ``rim_corr_pins.csv``
+     - pin order of both levels
+   * - ``timing/``
+     - flat timing report of both levels for each mode and corner (``timing_func_SS.rpt`` and so on), with a summary
+       and the sign-off's figures
+
+Shift mode has no Liberty model, so scan is timed with the netlist, both SPEF files and ``rim_top_shift.sdc``. The
+models leave out the false paths to ``scan_out`` and the hold cuts between the two clocks, so they can be tighter than
+the block. The SDC files set no clock latency and must be used with propagated clocks.
+
+Open items
+----------
+
+* The clock reference (the mean insertion delay at the block's port registers at each corner, section Clocks) has
+  still to be agreed with integration.
+* Seven mutants survive the benches, two in the top and five in the partition (runs top-s4 and corr-s5), and two more
+  are proved equal to the RTL from reset. The test plan gives the reason for each survivor.
+* Two lines of the sequencer (a window waiting for its occasion) cannot be reached at sixteen lanes and stay uncovered,
+  which leaves 99.8% of lines and 99.7% of branches covered (run top-s4).
+* Hold slack is thin: +3.7 ps in a partition (corr-s5), +4.4 ps at the top (top-s4) and +5.2 ps in flat timing of
+  both levels (run flat-4), on top of the 8 ps of hold uncertainty.
+* A partition's inputs have hold budgets of 0 ps, which leave about 630 hold buffers at each partition's input
+  registers.
+* The constraints set no clock-pin slew limit of their own. The sign-off holds clock-pin slew at TT to 60 ps, and it is
+  40.6 ps at the top (top-s4) and 37.8 ps in a partition (corr-s5).
+* The top's own logic is 19,197 cells (top-s4) against the estimate of 14,000 (see the Hinsdale-RIM specification,
+  section Sizing).

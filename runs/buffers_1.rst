@@ -27,8 +27,8 @@ layout stage of both levels. The partition had no such net. With it, global-rout
 
 Nothing in the sign-off asks for the cures. Without them the top still routes with no overflow and no router violation,
 and the sign-off's slack and electrical checks pass (slew, capacitance and fanout against Liberty's and the SDC's limits,
-top-x4 and the sign-off run of top-r6 below). Flat timing of both levels passes in func and shift at SS and FF (run
-flat-3 on top-x4 and corr-r4: +19.4 ps setup, +2.5 ps hold).
+top-x4 and the sign-off runs of top-r6 below). Flat timing of both levels passes in func and shift at SS and FF (run
+flat-3 on top-x4 and corr-r4: +19.4 ps setup, +2.5 ps hold; flat-4 on top-r6 and corr-r4: +19.4 ps, +5.2 ps).
 
 Hold buffers
 ------------
@@ -202,7 +202,8 @@ the function checks), against corr-s4 on corr-r3 and top-s3 on top-r5. The sign-
 
 The electrical check (slew, capacitance, fanout) passes on top-v1 as on top-s3. Hold slack is thinner than before at
 both levels, because the repair no longer pads ends that already meet its margin: +3.7 ps in the partition and +4.4 ps
-at the top at FF, and +2.5 ps in flat timing (flat-3), against the 8 ps of uncertainty that each check already holds.
+at the top at FF, and +5.2 ps in flat timing (flat-4), against the 8 ps of uncertainty that each check already holds. The
+release runs corr-s5 and top-s4 gave the same figures as corr-v1 and top-v1.
 The top's setup slack fell from +96.0 to +60.8 ps with the crosstalk buffers gone, and stays well above the partition's.
 
 Not checked
