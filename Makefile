@@ -291,6 +291,7 @@ scan-shift-fault-top: $(SCAN_TOP_INPUTS)
 include flow/checks.mk
 include flow/handoff.mk
 include tests/equiv/equiv.mk
+include flow/rim_top/eco.mk
 
 # ---------------------------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout: both layouts to GDS, the sign-off command on
