@@ -119,6 +119,51 @@ reason = "scan inputs are held by the tester in functional mode, where scan_en k
 [frozen]
 start = "$base_build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The cells that the change leaves dead: the released cones of the changed registers' data
+# pins, as the ECO stage lists them in eco.removed.txt. make checks that the two lists agree.
+except = [
+  "_22352_", "_22356_", "_22358_", "_22359_", "_22360_", "_22366_", "_22367_", "_22368_",
+  "_22369_", "_22370_", "_22371_", "_22372_", "_22373_", "_22374_", "_22375_", "_22376_",
+  "_22377_", "_22378_", "_22379_", "_22380_", "_22381_", "_22384_", "_22385_", "_22387_",
+  "_22388_", "_22389_", "_22390_", "_22391_", "_22392_", "_22393_", "_22397_", "_22398_",
+  "_22399_", "_22400_", "_22832_", "_22833_", "_22834_", "_22835_", "_22836_", "_22837_",
+  "_22838_", "_22839_", "_22840_", "_22841_", "_22842_", "_22843_", "_22844_", "_22845_",
+  "_22846_", "_22847_", "_22848_", "_22849_", "_22850_", "_22851_", "_22852_", "_22853_",
+  "_22854_", "_22855_", "_22856_", "_22857_", "_22858_", "_22859_", "_22860_", "_22861_",
+  "_22862_", "_22863_", "_22864_", "_22865_", "_22866_", "_22867_", "_22868_", "_22869_",
+  "_22870_", "_22871_", "_22872_", "_22873_", "_22874_", "_22875_", "_22876_", "_22877_",
+  "_22878_", "_22879_", "_22880_", "_22881_", "_22882_", "_22883_", "_22884_", "_22885_",
+  "_22886_", "_22887_", "_22888_", "_22889_", "_22890_", "_22891_", "_22892_", "_22893_",
+  "_22894_", "_22895_", "_22896_", "_22897_", "_22898_", "_22899_", "_22900_", "_22901_",
+  "_22902_", "_22903_", "_33944_", "_33945_", "_33946_", "_33947_",
+]
+reason = "the ECO removes the released logic that fed only the changed registers' data pins, and nothing else"
+
+# Targets of the ECO, set from the change's size: 273 cells in the new cones (32 registers,
+# one clock gate and 240 gates) with up to 20% for repair, no more cells out than in, no
+# released cell moved or resized, and about 700 nets whose pins change (the new cones' nets,
+# the nets that they read, the old cones' nets, and the clock, scan and enable nets of the new
+# flops) with half as many again for the router's neighbours.
+
+[[goal]]
+figure = "cells_added"
+max = 330
+
+[[goal]]
+figure = "cells_removed"
+max = 273
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1050
 
 # Supply feed points: bumps of 12 um on a 40 um grid for each rail, each centred between two M9
 # straps of its rail and feeding both at three points, as the grid stage writes them to

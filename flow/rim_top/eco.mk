@@ -44,3 +44,58 @@ $(ECO_NETLIST): $(ECO_TOP)/synth.stamp
 	@echo "eco-synth"
 	@$(ECO_ENV) $(SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO_LOGS)/synth.log
+
+# Fan-in cones of the changed registers
+# Release 1.0's registers whose next state the patch changes: the read data bits that CARRIER
+# and the new ID reach, the slave error, which CARRIER's address now answers, and the report
+# output bits 23:16, which carry the tag. The equivalence check of the sign-off finds any that
+# this list misses.
+ECO_CHANGED := u_regs.apb_prdata[[]?[]]$$_DFF_P_ u_regs.apb_pslverr$$_DFF_P_ \
+  u_report.m_axis_tdata[[]1[6-9][]]$$_DFF_P_ u_report.m_axis_tdata[[]2[0-3][]]$$_DFF_P_
+ECO_CONES := $(ECO_TOP)/eco_cones.tcl
+
+$(ECO_CONES): $(ECO_NETLIST) $(ECO_BASE)/final.v flow/rim_top/eco_cones.py
+	python3 flow/rim_top/eco_cones.py --netlist $(ECO_NETLIST) --released $(ECO_BASE)/final.v \
+	  --lef $(SC_LEFS) $(ECO_BASE)/abstract/rim_corr.lef --changed $(foreach name,$(ECO_CHANGED),'$(name)') --output $@
+
+# The ECO stage on 1.0's final top
+ECO_LAYOUT_ENV = $(ECO_ENV) FAST_LIBS="$(FAST_CELL_LIBS) $(ECO_BASE)/abstract/rim_corr_FF.lib" ROUTING_LAYERS=M2-M7 \
+  ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_CONES)
+
+$(ECO_TOP)/final.stamp: $(ECO_CONES) FORCE
+	$(call top_stamp,$(ECO_CONES) $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/6_scan_stitch.chains.txt \
+	  $(ECO_BASE)/abstract/rim_corr_FF.lib $(TOP_CONSTRAINTS) flow/lib/flow.tcl flow/lib/scan_order.tcl flow/rim_corr/corners.tcl \
+	  flow/rim_top/clock_report.tcl flow/rim_top/scan_ports.tcl flow/rim_top/eco.tcl)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.stamp
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco-top"
+	@$(ECO_LAYOUT_ENV) $(LATE_PNR_RUN) flow/rim_top/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco.log; rm -f $@; exit 1; }
+	@grep -E "^eco (cells|nets|time)|^final eco_final (setup|hold)" $(ECO_LOGS)/eco.log
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(CORR_BUILD)/final.gds flow/rim_corr/stream.py
+	@python3 flow/rim_corr/stream.py $(KLAYOUT_TECH) $(ECO_TOP)/final.def $@ $(CELL_GDS) $(CORR_BUILD)/final.gds \
+	  > $(ECO_LOGS)/stream.log 2>&1 || { tail -20 $(ECO_LOGS)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_LOGS)/stream.log
+
+eco-top: $(ECO_TOP)/final.gds
+
+# Sign-off of the ECO, which needs 1.0's partition sign-off run. The configuration must end
+# with 1.0's feed points, and its [frozen] exceptions must be the cells that the ECO removed.
+ECO_SIGNOFF ?= build/signoff/rim_top_eco
+ECO_SIGNOFF_VARS = -D eco_src=$(ECO_SRC) -D top_build=$(ECO_TOP) -D base_build=$(ECO_BASE) \
+  -D corr_build=$(CORR_BUILD) -D corr_signoff=$(CORR_SIGNOFF)/report.json
+
+.PHONY: signoff-eco eco-check-config
+eco-check-config: $(ECO_TOP)/final.odb
+	@python3 -c "import sys; config = open('signoff/rim_top_eco.toml').read(); points = open('$(ECO_BASE)/2_grid.sources.toml').read(); \
+	  sys.exit(0 if config.endswith(points) else 'signoff/rim_top_eco.toml: the feed points differ from $(ECO_BASE)/2_grid.sources.toml')"
+	@python3 -c "import re, sys; config = open('signoff/rim_top_eco.toml').read(); \
+	  listed = sorted(re.findall(r'\"([^\"]+)\"', config.split('except = [')[1].split(']')[0])); \
+	  removed = sorted(open('$(ECO_TOP)/eco.removed.txt').read().split()); \
+	  sys.exit(0 if listed == removed else 'signoff/rim_top_eco.toml: [frozen] except lists %d cells, the ECO removed %d' % (len(listed), len(removed)))"
+
+signoff-eco: $(ECO_TOP)/final.gds eco-check-config
+	env -u LIBS signoff run signoff/rim_top_eco.toml $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF) -j $(THREADS) \
+	  $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
