@@ -296,13 +296,18 @@ include flow/rim_top/eco.mk
 # ---------------------------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout: both layouts to GDS, the sign-off command on
 # each, flat timing, the port budget split, the own checks with their fault runs, the scan
-# shift of both levels and the hand-off views. Not part of ci. Each level's sign-off is a
-# release run, which runs every check and passes only with nothing on the pending list.
+# shift of both levels and the hand-off views of release 1.0; then release 1.1's ECO on that
+# top, with its sign-off, flat timing, own checks, scan shift and hand-off views. Not part of
+# ci. Each sign-off is a release run, which runs every check and passes only with nothing on
+# the pending list.
 
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
   "CORR_VIEW=routed own-checks" "CORR_VIEW=routed own-checks-fault" "CORR_VIEW=routed scan-shift-top" \
-  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff" "CORR_VIEW=routed handoff-fault"
+  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff" "CORR_VIEW=routed handoff-fault" \
+  "CORR_VIEW=routed signoff-eco" "CORR_VIEW=routed flat-timing-eco" "CORR_VIEW=routed flat-timing-fault-eco" \
+  "CORR_VIEW=routed own-checks-eco" "CORR_VIEW=routed own-checks-fault-eco" "CORR_VIEW=routed scan-shift-eco" \
+  "CORR_VIEW=routed scan-shift-fault-eco" "CORR_VIEW=routed handoff-eco" "CORR_VIEW=routed handoff-fault-eco"
 signoff:
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
