@@ -87,6 +87,8 @@ set new_cells {}
 set deferred {}
 foreach cell $eco_cells {
   lassign $cell name master_name connections
+  # Bus bits in instance names are escaped in the database, as in the released registers' names.
+  set name [string map {[ \\[ ] \\]} $name]
   if {[regsub {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name {SDFH\1} twin]} { set master_name $twin }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { flow_fail "no master $master_name for $name" }
@@ -532,14 +534,17 @@ set worst [time_extracted eco]
 # Repair of what the ECO touched
 # Every released cell, every net that the ECO left alone and every clock and scan enable net
 # is dont_touch, so repair can only size new cells and buffer the new and rewired nets. The
-# margins are those of the routing stage.
+# flops that now follow a new flop in a chain stay free, since a buffer ahead of a cell's pin
+# needs that cell free; the check of released cells below catches any that repair resized.
+# The margins are those of the routing stage.
 if {$worst < 0} {
   set kept_cells {}
   foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend kept_cells $inst
-    }
+    if {[dict exists $new_names [$inst getName]]} continue
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL" && [dict exists $touched [[$scan_input getNet] getName]]} continue
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
   }
   set kept_nets {}
   foreach net [$block getNets] {
