@@ -226,7 +226,13 @@ Two copies in one SoC
 Each copy is complete in itself, with its own clocks, resets, APB port, streams, scan ports and supply feed. The block
 has no parameter, strap or identity input (each partition's ``part_id`` is tied inside), and nothing is shared between
 the copies, so the second carrier needs only a second instance of the same views. Both copies read the same ID
-(0x5249_4D01), so software tells them apart by their APB base addresses.
+(0x5249_4D01 in release 1.0, 0x5249_4D02 in release 1.1), so software tells them apart by their APB base addresses.
+
+From release 1.1 software also gives each copy its own TAG in the CARRIER register before it enables the copy, for
+example 0x01 for the first carrier and 0x02 for the second. Every report then carries its copy's TAG in bits 23:16 of
+its first beat, and the L1 controller, which receives the reports of both copies, checks each one against the carrier
+it expects. CARRIER reads 0 after a register reset, so software writes it again after every ``preset_n``, as it does
+the other settings. Nothing changes at the block's ports for this, because the TAG is programmed over APB.
 
 Hand-off views
 --------------
@@ -267,6 +273,27 @@ the commit and the check that each view passed.
 Shift mode has no Liberty model, so scan is timed with the netlist, both SPEF files and ``rim_top_shift.sdc``. The
 models leave out the false paths to ``scan_out`` and the hold cuts between the two clocks, so they can be tighter than
 the block. The SDC files set no clock latency and must be used with propagated clocks.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed top of release 1.0 that changes only the top's own logic. Integration replaces the
+views that hold that logic and keeps the others, which equal those of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Views
+     - Files
+   * - replaced
+     - ``rim_top.gds``, ``rim_top.v``, ``rim_top_SS.lib``, ``rim_top_TT.lib``, ``rim_top_FF.lib``, ``rim_top.spef``
+   * - kept
+     - ``rim_top.lef``, ``rim_top_pins.csv``, and the partition's views ``rim_corr.gds``, ``rim_corr.spef``,
+       ``rim_corr_pins.csv`` and ``rim_corr_budgets.csv``
+
+The outline, the pins and their order, the ports and the partitions do not change, so the SoC floorplan and its routing to
+the block stay as they are.
 
 Open items
 ----------

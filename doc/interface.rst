@@ -184,7 +184,10 @@ A report is one AXI4-Stream packet of ``1 + 2C`` beats.
      - report sequence number, 0 for the first report after a core reset, then counting modulo 256 over every report
        produced, including dropped ones
    * - 0
-     - ``23:11``
+     - ``23:16``
+     - TAG committed with the settings (release 1.1, see Operation). Release 1.0 sends 0.
+   * - 0
+     - ``15:11``
      - 0
    * - 0
      - ``10:0``
@@ -279,7 +282,8 @@ Registers
 ---------
 
 Registers are 32 bits on ``pclk``. Settings are held in ``pclk`` and are sent to the core as one bundle when the detector is
-enabled. Reserved bits read 0 and ignore writes.
+enabled. Reserved bits read 0 and ignore writes. Release 1.1 adds the CARRIER register and changes the ID, and every other
+register is as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +296,7 @@ enabled. Reserved bits read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x5249_4D01
+     - 0x5249_4D01 in release 1.0, 0x5249_4D02 in release 1.1
    * - 0x004
      - CAPABILITY
      - RO
@@ -331,6 +335,10 @@ enabled. Reserved bits read 0 and ignore writes.
      - RO
      - ``clk_core`` cycles of the last completed occasion, from its start to its last partial-sum write. It reads 0
        after either reset until an occasion completes.
+   * - 0x028
+     - CARRIER
+     - RW
+     - ``7:0`` TAG, reset 0. Release 1.1 only, unmapped in release 1.0.
    * - 0x800 + 8n
      - REPLICA_LO(n)
      - WO
@@ -344,7 +352,8 @@ An access completes with ``pslverr`` in these cases, and then changes nothing:
 
 * a write to a read-only or unmapped address, or a read of a write-only or unmapped address;
 * a write of CANDIDATES outside 1 to 8, or of OCCASIONS as 0;
-* a write of CANDIDATES, SCALE, OCCASIONS, THRESHOLD, REPLICA_LO or REPLICA_HI while the detector is enabled or busy;
+* a write of CANDIDATES, SCALE, OCCASIONS, THRESHOLD, CARRIER, REPLICA_LO or REPLICA_HI while the detector is enabled or
+  busy;
 * a write of CONTROL that sets ENABLE (writes 1 while it reads 0) while the detector is busy (still finishing after a disable), sets ENABLE and PROBE
   together, or changes PROBE while the detector is enabled or busy;
 * a write of CONTROL, CLEAR or REPLICA_HI while the core is in reset or not yet confirmed out of it (STATUS.CORE_RESET).
@@ -360,10 +369,10 @@ is in reset that copy reads CORE_RESET set and every other field 0.
 Operation
 ---------
 
-Writing CONTROL.ENABLE from 0 to 1 commits CANDIDATES, SCALE, OCCASIONS and THRESHOLD to the core. The detector is then
-enabled. The first window-start flag accepted while it is enabled and idle starts an accumulation of OCCASIONS windows.
-Each window of 767 samples (``W`` to ``W + 766``) is processed in one occasion, which starts a fixed number of cycles after
-the window's last sample is accepted. After the last occasion the top merges the eight partitions' results and sends the
+Writing CONTROL.ENABLE from 0 to 1 commits CANDIDATES, SCALE, OCCASIONS, THRESHOLD and CARRIER to the core. The detector
+is then enabled. The first window-start flag accepted while it is enabled and idle starts an accumulation of OCCASIONS
+windows. Each window of 767 samples (``W`` to ``W + 766``) is processed in one occasion, which starts a fixed number of
+cycles after the window's last sample is accepted. After the last occasion the top merges the eight partitions' results and sends the
 report. The detector is busy from the accepted flag until the report is in the report buffer (or dropped).
 
 A window-start flag is accepted only when no window is collecting samples or waiting for its occasion, and only while the
@@ -375,6 +384,11 @@ sample is stored as usual.
 
 Writing ENABLE to 0 disables the detector. A running accumulation still takes its remaining windows, runs its occasions and
 reports, and the detector becomes idle after that. Enabling again before it is idle is refused with ``pslverr``.
+
+Every report carries in beat 0 the TAG that was committed by the enable that started its accumulation. A new TAG therefore
+takes effect only after a disable, a write of CARRIER while the detector is idle, and a new enable. For example, with
+CARRIER at 0x5A when the detector is enabled, every report reads 0x5A in bits 23:16, even one that is still waiting for
+the consumer after software has committed another TAG.
 
 Fixed latencies
 ---------------
@@ -424,6 +438,12 @@ every synchronizer and handshake see it.
    * - ``preset_n``
      - Resets the registers to their reset values and also resets the core as ``rst_core_n`` does, so the core never runs
        on with settings that the registers no longer show.
+
+CARRIER is a setting like the others. It keeps its value through ``rst_core_n`` and returns to 0 with ``preset_n``. The
+TAG committed in the core returns to 0 after either reset, but no report can be made with it, because after either reset
+the detector stays disabled and any report left in the core is abandoned. The first report after a reset thus carries
+the TAG of the next enable: the value that CARRIER kept after a core reset, or 0 after a register reset unless software
+writes CARRIER again first.
 
 The logic behind a port is in reset from the synchronized reset on. ``s_axis_tready`` and ``m_axis_tvalid`` are low from
 the fifth ``clk_core`` edge after either reset falls until the core leaves reset, and no transfer is taken while the core

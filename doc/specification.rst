@@ -1086,3 +1086,22 @@ output beat as valid; the top-level testbench measures them so (the workload and
 section Top level count one edge later, at the edge where a bench first samples the beat. At four lanes an
 occasion is long enough for the next window to complete during it, and the report latency of that window then grows
 by the wait; at eight and sixteen lanes that cannot happen.
+
+Release 1.1
+-----------
+
+The SoC carries two copies of the block, one per carrier, and both send their reports to one L1 controller. A report of
+release 1.0 holds nothing that tells the two copies apart. Release 1.1 adds a carrier tag: software gives each copy a TAG
+of its own, every report carries it, and software checks each report against the carrier it expects, so a report from
+the wrong copy or from a copy that was programmed for the other carrier is caught.
+
+The tag is a setting like the others. The register CARRIER (0x028, bits 7:0) is held in ``pclk``, and a write to it is
+refused while the detector is enabled or busy. When ENABLE goes from 0 to 1 the sequencer commits it with the rest of the
+settings bundle, so it stays fixed for the whole accumulation. The committed tag is copied to the east end beside
+OCCASIONS (``tag_east``) and is loaded into the report buffer's header (``buffer_tag``) with the other header fields
+when a report moves into the buffer. Beat 0 carries it in bits 23:16, which were 0 in release 1.0, and bits 15:11 stay
+0. ID reads 0x5249_4D02.
+
+The change is made as an ECO on the routed top of release 1.0. It adds four 8-bit registers (CARRIER, the committed
+tag, its copy at the east end and the header field) and the clock gate of CARRIER, and no port. The partitions, the
+pins, the latencies and the timing of every report stay as in release 1.0.

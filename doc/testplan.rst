@@ -281,6 +281,58 @@ The sign-off runs the first six rows (``designs/rim_corr.json``), and the script
        and ``twoacc`` part 4 with a reset at tick 1,310
      - peaks at delays 0 and 448 and across partitions, two accumulations after a reset
 
+Release 1.1
+-----------
+
+The benches of release 1.1 are those above with one patch (``eco/bench.patch``), which ``make eco-source`` applies with
+the RTL patch to a copy of the tree under ``build/eco/src``. The sign-off of release 1.1 runs the top-level bench there
+with the same ten runs. The bench reads its cases from the tree that holds its own source file, so the copy's bench reads
+the copy's cases although the simulator starts in the project's root.
+
+The reference model puts the case's TAG into bits 23:16 of every header beat, and every case has a TAG of its own, none
+of them 0 (0xFF in ``saturate``, 0x01 in ``fourlane``). ``settings.hex`` holds it as a fifth line, so the partition
+bench reads five lines as well and ignores the last. The top-level bench writes CARRIER with the other settings of a
+case and checks beat 0 whole, so bits 23:16 must carry the TAG and bits 15:11 must read 0 in every report. A run that
+commits another TAG on purpose replaces bits 23:16 of the expected header with it. ID must read 0x5249_4D02. The
+model's own test adds a hand-computed header with TAG 0xA5, and one with every field at its largest value, where TAG
+must not reach bits 15:11 or the sequence number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks added in release 1.1
+   * - ``registers``
+     - CARRIER reads 0 after start-up, keeps bits 7:0 of a write of all ones, and is refused with ``pslverr`` and keeps
+       its value while the detector is enabled. Written during a core reset, it keeps the value after the release.
+       Address 0x028 leaves the list of unmapped addresses, and 0x030 joins it.
+   * - ``ring``
+     - With the detector enabled after the first report, a write of CARRIER is refused and the value stays. The
+       detector is then disabled, CARRIER is written with the inverse of the case's TAG and the detector enabled
+       again, and the second report must carry the new TAG.
+   * - ``lockout``
+     - CARRIER writes are refused while the detector is enabled and busy, and again while it is disabled and still
+       busy. CARRIER keeps its value, and the report carries the case's TAG.
+   * - ``overflow``
+     - After the second report is dropped, the detector is disabled, CARRIER is written with 0x3C and the detector
+       enabled, while the first report still waits for the consumer. That report must keep the case's TAG, and the
+       report after the overflow must carry 0x3C.
+   * - ``resets``
+     - CARRIER keeps the case's TAG through the core reset in mid-occasion, and the next report carries it. After the
+       register reset CARRIER reads 0, and the next accumulation is enabled without writing it, so its report must
+       carry TAG 0. CARRIER is written again before both resets, and reads 0 after them.
+   * - ``reset_sweep``, ``reset_random``
+     - Every check of the register defaults after a register reset includes CARRIER at 0.
+
+Three weaknesses of these checks are known. The sign-off draws the same mutants from the patched RTL as from release
+1.0's, and none of them falls in the tag's logic, so the mutant figures of release 1.1 say nothing about it. Of five
+faults put into the tag's path by hand, four fail the bench (CARRIER without its reset, CARRIER never refused, the tag
+never committed, one bit of ``tag_east`` stuck at 0), and one passes: the header built from ``tag_east`` in place of
+``buffer_tag``. The two differ only when a commit lands in the one cycle between a report's move into the buffer and
+its header's load into the output register, which no run times. The committed TAG's own reset to 0 cannot be seen at
+the ports, because no report can be made between a reset and the next commit, so a fault there is not caught either.
+
 Cases
 -----
 
@@ -329,8 +381,10 @@ lists the cases of the top-level runs and of the partition runs in the sign-off.
 Fault runs
 ----------
 
-``tests/run_bench_faults.sh`` shows that the reset checks of both benches can fail. It copies the RTL, applies one patch
-of ``tests/faults`` to the copy, runs the bench on it and passes only if the bench fails with the expected message.
+``tests/run_bench_faults.sh`` shows that the reset checks of both benches, and the tag check of release 1.1, can fail.
+It copies the RTL, applies one patch of ``tests/faults`` to the copy, runs the bench on it and passes only if the bench
+fails with the expected message. For release 1.1 it lays the patched copy with ``make eco-source``, runs the patched
+bench on that copy as it is, which must pass, and then on a second copy with the fault patch applied on top.
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +400,10 @@ of ``tests/faults`` to the copy, runs the bench on it and passes only if the ben
      - OCCASION_CYCLES powers up at 0 but keeps its count through a reset
      - top-level bench, run ``resets``, at the read of OCCASION_CYCLES (address 0x024) after the register reset
        between two occasions, which gives 4,155, the count of the occasion before
+   * - ``eco_tag_zero``
+     - release 1.1's report header sends 0 in bits 23:16 again, as release 1.0 did
+     - release 1.1's top-level bench, run ``ring``, at beat 0 of the first report (``beat 0 is 0101020100000064,
+       expected 0101020100a50064``)
 
 Mutants that no test reaches
 ----------------------------
