@@ -310,11 +310,17 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# Each leaf takes at most two new sinks while a leaf with fewer is left, so that no leaf's delay
+# grows much against the released flops on it.
+set leaf_loads {}
 proc nearest_leaf {leaves inst} {
   lassign [centre $inst] x y
+  set least_load [tcl::mathfunc::min {*}[lmap net $leaves { leaf_load $net }]]
+  set most_load [expr {max(2, $least_load + 1)}]
   set best ""
   set best_distance 0
   foreach net $leaves {
+    if {[leaf_load $net] >= $most_load} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       lassign [centre [$iterm getInst]] leaf_x leaf_y
@@ -325,7 +331,12 @@ proc nearest_leaf {leaves inst} {
       }
     }
   }
+  dict incr ::leaf_loads [$best getName]
   return $best
+}
+
+proc leaf_load {net} {
+  return [expr {[dict exists $::leaf_loads [$net getName]] ? [dict get $::leaf_loads [$net getName]] : 0}]
 }
 
 proc port_leaves {port} {
