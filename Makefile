@@ -85,7 +85,8 @@ ci: ci-function xcheck ci-proofs ci-corr signoff-early-corr ci-top
 ci-proofs: mutant-proofs mutant-proofs-fault
 	env -u LIBS tests/run_bench_faults.sh
 
-# Model, partition unit bench at 4, 8 and 16 lanes, and the sign-off's function checks of both levels
+# Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's function checks of both levels, and
+# those of release 1.1's top on the patched copy
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
 	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh
@@ -96,6 +97,8 @@ ci-function:
 	env -u LIBS tests/run_corr_tb.sh
 	env -u LIBS signoff run signoff/rim_corr.toml --only lock,design,bench,coverage --out build/ci/signoff_corr -j 4
 	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8
+	$(MAKE) --no-print-directory eco-source
+	env -u LIBS signoff run signoff/rim_top_eco.toml --only lock,design,bench,coverage --out build/ci/signoff_eco -j 8
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
 # Synthesis
