@@ -33,3 +33,25 @@ rim_top,synth_cells,19197
 rim_top,timed_endpoints,28882
 rim_top,wire_length_um,748700
 rim_top,xbar_latency_spread_cycles,0
+rim_top_eco,bench_lanes,16
+rim_top_eco,bench_occasion_cycles,32855
+rim_top_eco,bench_report_latency_cycles,32897
+rim_top_eco,bench_xbar_latency_max_cycles,8
+rim_top_eco,bench_xbar_latency_min_cycles,8
+rim_top_eco,bench_xbar_pairs,64
+rim_top_eco,cell_area_um2,4356.1
+rim_top_eco,core_area_um2,39922.3
+rim_top_eco,die_area_um2,153555
+rim_top_eco,excepted_endpoints,888
+rim_top_eco,exceptions,10
+rim_top_eco,hold_slack_ns,0.005361
+rim_top_eco,max_delays_ns,0.941
+rim_top_eco,occasion_excess_cycles,87
+rim_top_eco,period_ns,0.941
+rim_top_eco,power_mw,277.965
+rim_top_eco,report_excess_cycles,129
+rim_top_eco,setup_slack_ns,0.059556
+rim_top_eco,synth_cells,18877
+rim_top_eco,timed_endpoints,29012
+rim_top_eco,wire_length_um,754684
+rim_top_eco,xbar_latency_spread_cycles,0
