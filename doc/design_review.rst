@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by reviewers with no part in it. Each finding below came with a concrete failing
 case, was checked, and changed the plan. The last column names the test or run that shows the fix holds. The second table
-holds four further cases found by a later reading of the plan.
+holds four further cases found by a later reading of the plan, and the third the review of release 1.1's carrier tag.
 
 First review
 ------------
@@ -148,3 +148,54 @@ Second review
      - high
      - The 38-bit partition sum goes over ``pk_`` with its upper six bits in the delay word, and the merge keeps 41 bits.
      - Bench run ``saturate``: every entry saturated, the 41-bit sums and the threshold result checked against the model
+
+Release 1.1 review
+------------------
+
+The carrier tag's plan (the interface, the specification's section Release 1.1, the integration notes and the RTL
+patch) was read against the change's requirements by a reviewer with no part in it, who worked the cases through the
+patched RTL in simulation beside release 1.0. No fault was found in the RTL. The CARRIER crossing under the settings
+handshake, writes during and after either reset, a commit while a report waits for the consumer, probe responses, the
+register map and ``pslverr``, and the timing of every beat and APB completion came out as specified, and the only
+differences from release 1.0 were header bits 23:16 and the accesses to 0x028. The five findings were in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The SoC keeps release 1.0's scan patterns with release 1.1's netlist. The notes did not say whether the 32 new
+       flops were in the chains, so the patterns would unload shifted data or the tag path would go untested.
+     - medium
+     - The integration notes, section Scan, give the new chain lengths and ask for patterns from 1.1's netlist.
+     - ``make scan-shift-eco`` (110 chains, 48,571 flops)
+   * - T2
+     - The table of replaced and kept views left out the SDC files, the timing reports and the folder's README, and did
+       not say whether the constraints cover the new path from CARRIER into the core.
+     - medium
+     - Every hand-off file is in the table. The SDC files are written again from the same constraints, and the new
+       path is bounded like the other settings.
+     - ``make handoff-eco`` and its comparison with 1.0's views; sign-off checks ``crossings`` and ``constrained``
+       (eco-s1)
+   * - T3
+     - The integration notes gave only release 1.0's runs, so the clock reference, hold slack and power of 1.1 were
+       not known.
+     - low
+     - The notes name eco-r1 and eco-s1 and give 1.1's figures.
+     - eco-s1, ``make own-checks-eco``
+   * - T4
+     - The specification's report buffer header and its synthesis figures still read as release 1.0.
+     - low
+     - The header lists the TAG, and the synthesis figures are marked as release 1.0's.
+     - none needed
+   * - T5
+     - Software gives one copy TAG 0, which is also CARRIER's reset value. After ``preset_n`` the other copy is enabled
+       again without CARRIER being written, and its reports read as the first copy's.
+     - low
+     - The integration notes keep TAG 0 for neither copy, so that the L1 controller can refuse it.
+     - bench run ``resets`` (a report after ``preset_n`` carries TAG 0)

@@ -155,6 +155,10 @@ That makes 110 chains with 48,539 flops in the block, with the lengths of runs c
 copies of a partition chain share their ``scan_in``, they load the same pattern and unload it on eight separate
 ``scan_out`` pins.
 
+Release 1.1's 32 new flops are scan flops in chains of their own clock (run eco-r1). The ``pclk`` chain grows from 243
+to 251 flops, and the ``clk_core`` chains to ``scan_out`` 100, 102 and 105 from 453 to 461, which makes 48,571 flops in
+the block. Patterns must be generated again from release 1.1's netlist.
+
 The chains are stitched by placement before the clock tree is built. Once the tree exists, every chain is walked again
 leaf by leaf of the tree, keeping its flops and its length, so that fewer hops cross between leaves and need hold
 buffers. The order of the flops within a chain is therefore the one in the hand-off netlist (``rim_top.v``), not the one
@@ -229,7 +233,8 @@ the copies, so the second carrier needs only a second instance of the same views
 (0x5249_4D01 in release 1.0, 0x5249_4D02 in release 1.1), so software tells them apart by their APB base addresses.
 
 From release 1.1 software also gives each copy its own TAG in the CARRIER register before it enables the copy, for
-example 0x01 for the first carrier and 0x02 for the second. Every report then carries its copy's TAG in bits 23:16 of
+example 0x01 for the first carrier and 0x02 for the second. TAG 0 is CARRIER's reset value, so it should be given to
+neither copy, and the L1 controller can then refuse a report with TAG 0 as coming from a copy that was not programmed. Every report then carries its copy's TAG in bits 23:16 of
 its first beat, and the L1 controller, which receives the reports of both copies, checks each one against the carrier
 it expects. CARRIER reads 0 after a register reset, so software writes it again after every ``preset_n``, as it does
 the other settings. Nothing changes at the block's ports for this, because the TAG is programmed over APB.
@@ -287,13 +292,24 @@ views that hold that logic and keeps the others, which equal those of release 1.
    * - Views
      - Files
    * - replaced
-     - ``rim_top.gds``, ``rim_top.v``, ``rim_top_SS.lib``, ``rim_top_TT.lib``, ``rim_top_FF.lib``, ``rim_top.spef``
+     - ``rim_top.gds``, ``rim_top.v``, ``rim_top_SS.lib``, ``rim_top_TT.lib``, ``rim_top_FF.lib``, ``rim_top.spef``,
+       the ``timing/`` reports and the folder's ``README.rst``
+   * - written again, same constraints
+     - ``rim_top.sdc``, ``rim_top_shift.sdc``, whose reference registers are found again in release 1.1's netlist. The
+       new path from CARRIER into the core crosses from ``pclk`` to ``clk_core`` like the other settings and is bounded
+       by the same maximum delay between the clocks.
    * - kept
      - ``rim_top.lef``, ``rim_top_pins.csv``, and the partition's views ``rim_corr.gds``, ``rim_corr.spef``,
        ``rim_corr_pins.csv`` and ``rim_corr_budgets.csv``
 
 The outline, the pins and their order, the ports and the partitions do not change, so the SoC floorplan and its routing to
-the block stay as they are.
+the block stay as they are. ``make handoff-eco`` writes release 1.1's views to ``build/eco/handoff/rim_top`` with the
+same checks as release 1.0's, and fails unless each kept view equals release 1.0's byte for byte.
+
+Release 1.1's figures are from its ECO layout eco-r1 and its sign-off run eco-s1. The clock reference is unchanged: the
+5,002 port registers of the partitions and the centre have a mean insertion of 347.7, 260.3 and 211.7 ps at SS, TT and
+FF, as in release 1.0. The top has +59.6 ps of setup and +5.4 ps of hold slack, draws 277.97 mW at TT in the workload
+and drops 1.23% on VDD and 1.37% on VSS. Its synthesized logic is 18,877 cells, and 26,546 cells are placed.
 
 Open items
 ----------
@@ -312,3 +328,7 @@ Open items
   40.6 ps at the top (top-s4) and 37.8 ps in a partition (corr-s5).
 * The top's own logic is 19,197 cells (top-s4) against the estimate of 14,000 (see the Hinsdale-RIM specification,
   section Sizing).
+* Release 1.1 keeps these items. Its top has +5.4 ps of hold and 54.3 ps of clock-pin slew at TT, at CARRIER's flops
+  behind their own clock gate (run eco-s1). No mutant that the sign-off draws falls in the tag's logic, and one fault
+  put in by hand (the header built from the east copy of the tag) passes the bench (see the Hinsdale-RIM test plan,
+  section Release 1.1).

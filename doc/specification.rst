@@ -869,8 +869,8 @@ Report buffer and output
 The staging area has eight slots of 106 bits (flag, nine middle bits, 32 high bits, 64 low bits). A candidate fills
 slot ``k`` with detect, delay, peak and sum. A probe shifts its four echo words through every slot (status and
 latency, then word bits 31:0, 63:32 and 95:64), and slot ``r`` then holds requester ``r``'s response. The buffer holds
-a copy of the eight slots and a header (kind, ``C`` or the probe's bank, OCCASIONS, sequence number, ``W``), with a
-mask of the slots still to send.
+a copy of the eight slots and a header (kind, ``C`` or the probe's bank, OCCASIONS, sequence number, ``W``, and from
+release 1.1 the committed TAG), with a mask of the slots still to send.
 
 A complete report moves into the buffer when the buffer is free, and is dropped otherwise. The buffer is free from the
 cycle after the edge that accepts its last beat, so a report completing at that very edge is dropped. The sequence
@@ -1002,7 +1002,7 @@ between registers.
 Synthesis figures
 ~~~~~~~~~~~~~~~~~
 
-A quick synthesis of the top at eight lanes, with the partitions as black boxes, at the slow corner with LVT and SLVT
+These figures are release 1.0's. A quick synthesis of the top at eight lanes, with the partitions as black boxes, at the slow corner with LVT and SLVT
 cells, gives 18,153 cells, 6,102 of them registers, and 3,060 um2, with 38 clock gates. The clock of 941 ps is met by
 the synthesis estimate.
 

@@ -356,10 +356,47 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - corr-r4 and top-r6, func and shift, SS and FF
+   * - eco-x1
+     - ``rim_top`` 1.1
+     - ECO, sign-off without benches
+     - +59.6
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0
+     - first ECO on top-r6: GDS under the wrong name, 91 nets without parasitics (new register names)
+   * - eco-r1
+     - ``rim_top`` 1.1
+     - ECO, routed, GDS
+     - +58.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - on top-r6: 294 cells added (21 hold buffers), 110 removed, 0 moved
+   * - eco-s1
+     - ``rim_top`` 1.1
+     - sign-off, recording run, SIGNOFF PASS
+     - +59.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - eco-r1; 774 nets routed again; drop 1.23% VDD, 1.37% VSS
+   * - flat-5
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.4)
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - n/a
+     - corr-r4 and eco-r1, func and shift, SS and FF
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
 ``port_budgets_1.rst`` (budgets-1), ``corr_route_2.rst`` (corr-r2, corr-r3, corr-s3), ``top_route_2.rst`` (top-r2 to
 top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2, top-s3 and the own checks),
 ``top_ir_1.rst`` (ir-1), ``buffers_1.rst`` (top-x1 to top-x5, corr-r4, corr-x5, flat-3, top-r6, corr-v1, top-v1),
-``signoff_3.rst`` (release 1.0: corr-s5, top-s4, flat-4 and the own checks).
+``signoff_3.rst`` (release 1.0: corr-s5, top-s4, flat-4 and the own checks), ``eco_1.rst`` (release 1.1's ECO: eco-x1,
+eco-r1, eco-s1, flat-5).
