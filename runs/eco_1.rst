@@ -113,8 +113,8 @@ What failed on the way
 The clock-pin slew at TT is 54.3 ps of 60 at CARRIER's flops (40.6 ps in top-s4): the eight flops hang on their ICGx1
 gate with no buffer, since the larger gates are kept out of the flow. Flat timing of both levels gives the same worst
 setup and hold as release 1.0 (flat-5 against flat-4), the scan shift of all 110 chains passes with the 32 new flops
-among them, and the own checks of SLVT share, channels, summed drop and port clocks pass with the same figures as
-release 1.0's, each with its fault run.
+among them, and the own checks of SLVT share, channels, summed drop and port clocks pass, each with its fault run.
+Their figures are release 1.0's but for the SLVT share (top 0.92% against 0.93%, block 11.64% against 11.65%).
 
 Not reached: the sign-off's mutant draw has none in the tag's logic, and one fault put in by hand passes the bench (see
 the test plan, section Release 1.1).
