@@ -392,6 +392,51 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - corr-r4 and eco-r1, func and shift, SS and FF
+   * - corr-s6
+     - ``rim_corr``
+     - clean checkout, release, SIGNOFF PASS
+     - +4.9
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - corr-r4 rebuilt, commit 3a3e973
+   * - top-s5
+     - ``rim_top``
+     - clean checkout, release, SIGNOFF PASS
+     - +60.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - top-r6 rebuilt, commit 3a3e973
+   * - flat-6
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.4)
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - n/a
+     - corr-r4 and top-r6, commit 3a3e973
+   * - eco-s2
+     - ``rim_top`` 1.1
+     - clean checkout, release, SIGNOFF PASS
+     - +59.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - eco-r1 rebuilt on top-r6, commit 3a3e973
+   * - flat-7
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.4)
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - n/a
+     - corr-r4 and eco-r1, commit 3a3e973
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -399,4 +444,4 @@ Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``
 top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2, top-s3 and the own checks),
 ``top_ir_1.rst`` (ir-1), ``buffers_1.rst`` (top-x1 to top-x5, corr-r4, corr-x5, flat-3, top-r6, corr-v1, top-v1),
 ``signoff_3.rst`` (release 1.0: corr-s5, top-s4, flat-4 and the own checks), ``eco_1.rst`` (release 1.1's ECO: eco-x1,
-eco-r1, eco-s1, flat-5).
+eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6, eco-s2, flat-7 and the own checks).
