@@ -255,10 +255,11 @@ signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
 
 FLAT_BUILD := build/flat
 FLAT_TOP ?= build/route_top
+FLAT_PARTITION ?= $(CORR_BUILD)
 FLAT_RUN := $(firstword $(PNR_RUN)) -threads 1 -exit
 FLAT_ENV := FLAT_TOOL=$(firstword $(PNR_RUN)) FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_DIR=$(FLAT_TOP) \
-  FLAT_PARTITION_DIR=$(CORR_BUILD)
-FLAT_INPUTS := $(CORR_BUILD)/final.v $(CORR_BUILD)/final.spef $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef \
+  FLAT_PARTITION_DIR=$(FLAT_PARTITION)
+FLAT_INPUTS := $(FLAT_PARTITION)/final.v $(FLAT_PARTITION)/final.spef $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef \
   $(TOP_CONSTRAINTS)
 
 # Four sessions of one thread each run side by side.
@@ -283,38 +284,61 @@ port-budgets: scripts/port_budgets.tcl $(FLAT_INPUTS) $(CORR_CONSTRAINTS)
 # that must fail
 .PHONY: scan-shift-top scan-shift-fault-top
 SCAN_TOP_INPUTS := $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
-  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-top: $(SCAN_TOP_INPUTS)
 	scripts/scan_shift.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt build/scan_shift_top/final \
-	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+	  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-fault-top: $(SCAN_TOP_INPUTS)
 	scripts/scan_shift_fault.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
-	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+	  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 
 include flow/checks.mk
 include flow/handoff.mk
 include tests/equiv/equiv.mk
 include flow/rim_top/eco.mk
+include flow/spares.mk
+include flow/spares_checks.mk
+include flow/power.mk
 
 # ---------------------------------------------------------------------------------------------
-# Sign-off of every level from a clean checkout: both layouts to GDS, the sign-off command on
-# each, flat timing, the port budget split, the own checks with their fault runs, the scan
-# shift of both levels and the hand-off views of release 1.0; then release 1.1's ECO on that
-# top, with its sign-off, flat timing, own checks, scan shift and hand-off views. Not part of
-# ci. Each sign-off is a release run, which runs every check and passes only with nothing on
-# the pending list.
+# Sign-off from a clean checkout. Not part of ci. Each sign-off is a release run, which runs
+# every check and passes only with nothing on the pending list.
+#
+# make signoff signs off the newest release, 1.2. It rebuilds release 1.0's partition and
+# release 1.1's top, which must equal the released databases, adds the spare cells at both
+# levels and signs off both, with flat timing, the own checks, the scan shift of both levels,
+# the hand-off views and the power by class, each with its fault run.
+#
+# make signoff-all signs off every release in turn: release 1.0's two levels to GDS with flat
+# timing, the port budget split, the own checks, the scan shift and the hand-off views; release
+# 1.1's ECO on that top with the same checks; and then release 1.2 as above.
 
-.PHONY: signoff
-SIGNOFF_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
+.PHONY: signoff signoff-all
+RELEASE_1_0_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
   "CORR_VIEW=routed own-checks" "CORR_VIEW=routed own-checks-fault" "CORR_VIEW=routed scan-shift-top" \
-  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff" "CORR_VIEW=routed handoff-fault" \
-  "CORR_VIEW=routed signoff-eco" "CORR_VIEW=routed flat-timing-eco" "CORR_VIEW=routed flat-timing-fault-eco" \
+  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff" "CORR_VIEW=routed handoff-fault"
+RELEASE_1_1_STEPS := "CORR_VIEW=routed signoff-eco" "CORR_VIEW=routed flat-timing-eco" "CORR_VIEW=routed flat-timing-fault-eco" \
   "CORR_VIEW=routed own-checks-eco" "CORR_VIEW=routed own-checks-fault-eco" "CORR_VIEW=routed scan-shift-eco" \
   "CORR_VIEW=routed scan-shift-fault-eco" "CORR_VIEW=routed handoff-eco" "CORR_VIEW=routed handoff-fault-eco"
-signoff:
+RELEASE_1_2_STEPS := "CORR_VIEW=routed check-released" "CORR_VIEW=routed check-released-fault" \
+  "CORR_VIEW=routed signoff-corr-spare" "CORR_VIEW=routed scan-shift-corr-spare" \
+  "CORR_VIEW=routed scan-shift-fault-corr-spare" "CORR_VIEW=routed signoff-top-spare" \
+  "CORR_VIEW=routed flat-timing-spare" "CORR_VIEW=routed flat-timing-fault-spare" \
+  "CORR_VIEW=routed own-checks-spare" "CORR_VIEW=routed own-checks-fault-spare" "CORR_VIEW=routed scan-shift-spare" \
+  "CORR_VIEW=routed scan-shift-fault-spare" "CORR_VIEW=routed handoff-spare" "CORR_VIEW=routed handoff-fault-spare" \
+  "CORR_VIEW=routed power-classes-spare" "CORR_VIEW=routed power-classes-fault-spare"
+
+define run_steps
 	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 	  echo "==== make $$step"; \
 	  $(MAKE) --no-print-directory SIGNOFF_RELEASE=--release $$step || { echo "==== make $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
+endef
+
+signoff:
+	$(call run_steps,$(RELEASE_1_2_STEPS))
+
+signoff-all:
+	$(call run_steps,$(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS))

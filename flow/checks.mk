@@ -8,7 +8,7 @@ TOP_SIGNOFF ?= build/signoff/rim_top
 SIGNOFF_CORR_REPORT = $(CORR_SIGNOFF)/report.json
 SIGNOFF_TOP_REPORT = $(TOP_SIGNOFF)/report.json
 PORT_CLOCK_CORNERS := ss tt ff
-OWN_CHECKS_ENV = OWN_CHECKS_BUILD=$(OWN_CHECKS_BUILD) CORR_BUILD=$(CORR_BUILD) FLAT_TOP=$(FLAT_TOP) \
+OWN_CHECKS_ENV = OWN_CHECKS_BUILD=$(OWN_CHECKS_BUILD) CORR_BUILD=$(FLAT_PARTITION) FLAT_TOP=$(FLAT_TOP) \
   CORR_NETLIST=$(NETLIST) CHECK_LEFS="$(SC_LEFS) $(MACRO_LEFS)" FLAT_RUN="$(FLAT_RUN)" \
   SIGNOFF_CORR_REPORT=$(SIGNOFF_CORR_REPORT)
 
@@ -22,11 +22,11 @@ own-checks:
 
 check-vt:
 	@mkdir -p $(OWN_CHECKS_BUILD)
-	python3 scripts/check_vt_share.py $(CORR_BUILD)/final.v $(FLAT_TOP)/final.v | tee $(OWN_CHECKS_BUILD)/vt.log
+	python3 scripts/check_vt_share.py $(FLAT_PARTITION)/final.v $(FLAT_TOP)/final.v | tee $(OWN_CHECKS_BUILD)/vt.log
 
 check-utilization:
 	@mkdir -p $(OWN_CHECKS_BUILD)
-	python3 scripts/check_utilization.py $(NETLIST) $(CORR_BUILD)/final.def $(SC_LEFS) $(MACRO_LEFS) \
+	python3 scripts/check_utilization.py $(NETLIST) $(FLAT_PARTITION)/final.def $(SC_LEFS) $(MACRO_LEFS) \
 	  | tee $(OWN_CHECKS_BUILD)/utilization.log
 
 check-channels:
@@ -45,7 +45,7 @@ check-port-clock:
 	for corner in $(PORT_CLOCK_CORNERS); do \
 	  log=$(OWN_CHECKS_BUILD)/port_clock/$$corner.log; \
 	  echo "port clock $$corner: log in $$log"; \
-	  PORT_CLOCK_CORNER=$$corner PORT_CLOCK_BUILD=$(OWN_CHECKS_BUILD)/port_clock FLAT_PARTITION_DIR=$(CORR_BUILD) \
+	  PORT_CLOCK_CORNER=$$corner PORT_CLOCK_BUILD=$(OWN_CHECKS_BUILD)/port_clock FLAT_PARTITION_DIR=$(FLAT_PARTITION) \
 	    FLAT_TOP_DIR=$(FLAT_TOP) $(FLAT_RUN) scripts/port_clock.tcl > $$log 2>&1 || status=1; \
 	  grep "^port clock" $$log || status=1; \
 	done; \
