@@ -70,9 +70,26 @@ scan_width() {
   sed -nE "/^\s*$1\s*\[[0-9]+:0\]\s*$2;/ { s/.*\[([0-9]+):0\].*/\1/p; q }" "$3"
 }
 
-# Flops are counted in the first module of a file only.
+# Flops are counted in the first module of a file only. An idle spare flop, whose clock pin is
+# on its cluster's tie net, stays out of the chains by design and is counted apart; a spare
+# flop that a fix has put to use counts like any other.
+count_flops_of_kind() {
+  awk -v kind="$2" '
+    /^[[:space:]]*endmodule/ { exit }
+    /^[[:space:]]*SDFH[A-Za-z0-9]*_ASAP7_75t_S?L[[:space:]]/ { inside = 1; name = $2; text = "" }
+    inside { text = text $0 }
+    inside && /\);[[:space:]]*$/ {
+      idle = name ~ /^spare_c[0-9][0-9]_/ && text ~ /\.CLK\(spare_c[0-9][0-9]_(lo|hi)\)/
+      if ((kind == "idle") == idle) count++
+      inside = 0
+    }
+    END { print count + 0 }' "$1"
+}
 count_flops() {
-  awk '/^[[:space:]]*endmodule/ { exit } /^[[:space:]]*SDFH[A-Za-z0-9]*_ASAP7_75t_S?L[[:space:]]/ { count++ } END { print count + 0 }' "$1"
+  count_flops_of_kind "$1" chained
+}
+count_spare_flops() {
+  count_flops_of_kind "$1" idle
 }
 
 # Every instance of a module from the partition netlist is a copy of the partition.
@@ -142,13 +159,16 @@ if [ $level = top ]; then
   flops=$(count_flops "$netlist")
   [ "$flops" -eq "$top_flops" ] || fail "$flops scan flops in $netlist, $top_flops in its chains"
   echo "netlist $netlist: $copies partitions of $partition_flops scan flops in $partition_count chains," \
-    "$top_flops own scan flops in $top_chains chains, $scan_inputs scan inputs, $scan_outputs scan outputs"
+    "$top_flops own scan flops in $top_chains chains, $scan_inputs scan inputs, $scan_outputs scan outputs;" \
+    "spare flops outside the chains: $(count_spare_flops "$partition_netlist") a partition," \
+    "$(count_spare_flops "$netlist") at the top"
   defines=-DRIM_TOP
   time_limit=1800
 else
   flops=$(count_flops "$netlist")
   [ "$flops" -eq "$partition_flops" ] || fail "$flops scan flops in the netlist, $partition_flops in the chains"
-  echo "netlist $netlist: $flops scan flops, $partition_count chains"
+  echo "netlist $netlist: $flops scan flops, $partition_count chains; spare flops outside the chains:" \
+    "$(count_spare_flops "$netlist")"
   defines=
   time_limit=240
 fi

@@ -54,7 +54,8 @@ def reconnect(text, cell, pin, net):
 
 def skip_flop(text):
     flops = cells(text, r"SDFH\w*_ASAP7_75t_S?L")
-    driver = {pins(flop)["QN"]: flop for flop in flops}
+    # Spare flops leave QN open.
+    driver = {pins(flop)["QN"]: flop for flop in flops if "QN" in pins(flop)}
     candidates = [flop for flop in flops if driver.get(pins(flop)["SI"]) not in (None, flop)]
     cell = candidates[len(candidates) // 2]
     skipped = driver[pins(cell)["SI"]]
