@@ -86,7 +86,7 @@ ci-proofs: mutant-proofs mutant-proofs-fault
 	env -u LIBS tests/run_bench_faults.sh
 
 # Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's function checks of both levels, and
-# those of release 1.1's top on the patched copy
+# those of release 1.1's top on the patched copy; release 1.2's configurations are read but not run
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
 	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh
@@ -99,6 +99,7 @@ ci-function:
 	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8
 	$(MAKE) --no-print-directory eco-source
 	env -u LIBS signoff run signoff/rim_top_eco.toml --only lock,design,bench,coverage --out build/ci/signoff_eco -j 8
+	for config in rim_corr_spare rim_top_spare rim_top_trial; do signoff validate signoff/$$config.toml || exit 1; done
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
 # Synthesis
@@ -299,6 +300,7 @@ include flow/rim_top/eco.mk
 include flow/spares.mk
 include flow/spares_checks.mk
 include flow/power.mk
+include flow/rim_top/trial.mk
 
 # ---------------------------------------------------------------------------------------------
 # Sign-off from a clean checkout. Not part of ci. Each sign-off is a release run, which runs
