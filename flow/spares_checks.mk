@@ -54,8 +54,8 @@ spare-maps: $(SPARE_IMAGES)/rim_corr_spares.png $(SPARE_IMAGES)/rim_top_spares.p
 
 $(SPARE_IMAGES)/rim_corr_spares.png: $(SPARE_CORR_DEF)
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< --lef $(SPARE_CORR_LEFS) --note "$(SPARE_NOTE), partition" -o $@
+	python3 scripts/spare_map.py $< --lef $(SPARE_CORR_LEFS) --note "$(SPARE_NOTE), partition, run $(SPARE_CORR_RUN)" -o $@
 
 $(SPARE_IMAGES)/rim_top_spares.png: $(SPARE_TOP_DEF)
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< --lef $(SPARE_TOP_LEFS) --note "$(SPARE_NOTE), top" -o $@
+	python3 scripts/spare_map.py $< --lef $(SPARE_TOP_LEFS) --note "$(SPARE_NOTE), top, run $(SPARE_TOP_RUN)" -o $@
