@@ -198,13 +198,18 @@ Power and drop
    :widths: 28 18 18 18 18
 
    * - Figure
-     - Partition (corr-s5)
-     - Top (top-s4)
+     - Partition (spare-corr-s1)
+     - Top (spare-top-s1)
      - Sum
      - Limit
-   * - Power at TT, workload
+   * - Power at TT, workload, each SRAM once
+     - 24.02 mW each
+     - 205.77 mW for the block
+     -
+     -
+   * - Power as the sign-off gives it
      - 33.04 mW each
-     - 277.9 mW for the block
+     - 277.97 mW for the block
      -
      -
    * - Static drop, VDD
@@ -218,11 +223,54 @@ Power and drop
      - 1.67%
      - 1% in a partition, 2% at the top, 3% in all
 
-The block's power is that of the bench run ``workload`` at TT, with each of the eight partitions counted at the
-33.04 mW of its own workload run. The activity comes from a simulation without cell delays, so glitch power is left out.
-The partition's drop is measured from its own M6 supply pins and the top's from the feed points above, and the two add.
-Power and drop rest on the abstract SRAM models (4 mW per 256x128 and 2.5 mW per 256x64) and are estimates until the
-SRAMs are characterized.
+The block's power is that of the bench run ``workload`` at TT, with each of the eight partitions counted at the power
+of its own workload run. The activity comes from a simulation without cell delays, so glitch power is left out. The
+figure to plan with is the first row. The sign-off adds the specification's figure for each SRAM (4 mW for a 256x128,
+2.5 mW for a 256x64) to the power that the SRAM's abstract Liberty view gives it, about 3 mW each, mostly internal
+power at its clock pin, so it counts every SRAM twice: 18.03 mW of SRAM power in a partition for the 9.0 mW specified.
+``make power-classes`` reads the sign-off's per-instance power report, reproduces its figures to 1 nW, and counts each
+SRAM once at the specification's figure. The drop was judged at the sign-off's higher power, which is conservative.
+
+.. list-table:: Power by class at TT, each SRAM once (release 1.2, spare-corr-s1 and spare-top-s1)
+   :header-rows: 1
+
+   * - Class
+     - Partition
+     - Top's own logic
+     - Block
+   * - SRAMs, at the specification's figure
+     - 9.00 mW
+     - 0
+     - 72.00 mW
+   * - Clock network (tree buffers, clock gates, clock nets)
+     - 2.47 mW
+     - 2.65 mW
+     - 22.42 mW
+   * - Flops
+     - 6.78 mW
+     - 5.70 mW
+     - 59.91 mW
+   * - Hold buffers
+     - 0.35 mW
+     - 0.03 mW
+     - 2.82 mW
+   * - Other logic
+     - 5.42 mW
+     - 5.23 mW
+     - 48.61 mW
+   * - Spare cells (leakage only)
+     - under 0.01 mW
+     - under 0.01 mW
+     - under 0.01 mW
+   * - Total
+     - 24.02 mW
+     - 13.62 mW
+     - 205.77 mW
+
+Release 1.1 gives the same classes to 0.01 mW but the spares (205.76 mW for the block, runs corr-s6 and eco-s2), and
+release 1.0 gives 205.74 mW (corr-s6 and top-s5). The partition's drop is measured from its own M6 supply pins and the
+top's from the feed points above, and the two add. Power and drop rest on the abstract SRAM models and are estimates
+until the SRAMs are characterized.
 
 Two copies in one SoC
 ---------------------
@@ -311,6 +359,47 @@ Release 1.1's figures are from its ECO layout eco-r1 and its sign-off run eco-s1
 FF, as in release 1.0. The top has +59.6 ps of setup and +5.4 ps of hold slack, draws 277.97 mW at TT in the workload
 and drops 1.23% on VDD and 1.37% on VSS. Its synthesized logic is 18,877 cells, and 26,546 cells are placed.
 
+Release 1.2
+-----------
+
+Release 1.2 adds clusters of spare cells to both levels for fixes in metal only, and changes no function, port, pin or
+released cell. The partition holds 10 clusters (250 cells) and the top 19 (475 cells), each of the same 25 LVT cells
+(four scan flops, a clock gate, inverters and buffers in two sizes, NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2 and its own
+tie cells). Every placed standard cell lies within 19.2 um of a spare in a partition and within 32.6 um at the top. The
+spares are tied, off the clock tree and outside the scan chains, and carry dont_touch. The hand-off lists each one
+(``rim_corr_spares.csv``, ``rim_top_spares.csv``: instance, cell, lower-left corner in um, orientation, cluster), and
+``doc/images/rim_corr_spares.png`` and ``doc/images/rim_top_spares.png`` show where they are. A partition's spares
+appear in each of ``u_corr0`` to ``u_corr7`` under the same names.
+
+Because the partition's layout changed, integration now replaces the partition's views as well as the top's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Views
+     - Files
+   * - replaced
+     - ``rim_top.gds``, ``rim_corr.gds``, ``rim_top.v``, ``rim_top.spef``, ``rim_corr.spef``, ``rim_top_SS.lib``,
+       ``rim_top_TT.lib``, ``rim_top_FF.lib``, the ``timing/`` reports and the folder's ``README.rst``
+   * - written again, same constraints
+     - ``rim_top.sdc``, ``rim_top_shift.sdc``
+   * - new
+     - ``rim_corr_spares.csv``, ``rim_top_spares.csv``
+   * - kept
+     - ``rim_top.lef``, ``rim_top_pins.csv``, ``rim_corr_pins.csv`` and ``rim_corr_budgets.csv``, equal to release
+       1.0's byte for byte
+
+``make handoff-spare`` writes release 1.2's views to ``build/spare/handoff/rim_top`` with the same checks as before, and
+fails unless each kept view equals release 1.0's and the partition's LEF equals release 1.0's. Release 1.2's timing
+is that of release 1.1 within 0.4 ps: +59.8 ps of setup and +5.4 ps of hold at the top (spare-top-s1), +4.8 ps and
++4.1 ps in a partition (spare-corr-s1), and +19.4 ps and +5.2 ps in flat timing of both levels (flat-8).
+
+A fix after the masks starts from ``flow/rim_top/trial.tcl``, which made a trial change on a copy of release 1.2 in
+metal only (see the Hinsdale-RIM specification, section Trial on release 1.2: STATUS.ERROR). It rewires the spares of
+the cluster nearest the logic, hangs a used spare flop on a leaf of its clock and puts it into a chain of that clock,
+and reroutes only the changed nets. A fix changes the chain list, and its own hand-off says so.
+
 Open items
 ----------
 
@@ -332,3 +421,8 @@ Open items
   behind their own clock gate (run eco-s1). No mutant that the sign-off draws falls in the tag's logic, and one fault
   put in by hand (the header built from the east copy of the tag) passes the bench (see the Hinsdale-RIM test plan,
   section Release 1.1).
+* Release 1.2 keeps these items. The sign-off's power counts each SRAM twice (see Power and drop); the figures to plan
+  with are those with each SRAM counted once. The spare stages never needed their repair step, so their rule of
+  repairing only what they touched is untried, and a spare cell's own faults are not testable by scan until a fix uses
+  it. The trial's sign-off ran the logic and timing groups only, and its goals were compared by hand, because the
+  locked limits add goals on the bench's figures that a partial run does not give.

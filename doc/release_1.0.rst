@@ -100,3 +100,12 @@ is the agreement of the clock reference at the block's ports. The others are sev
 proved), two sequencer lines that sixteen lanes cannot reach, the thin hold slack after the buffer fixes, the partition's
 0 ps input hold budgets and the hold buffers they take, the absence of a clock-pin slew limit of the project's own, and
 the top's logic above its cell estimate.
+
+Erratum
+-------
+
+The power figure above counts each SRAM twice. The sign-off adds the specification's figure for an SRAM (4 mW for a
+256x128, 2.5 mW for a 256x64) to the power that the SRAM's own Liberty view gives, about 3 mW each, so a partition shows
+18.0 mW of SRAM power for 9.0 mW specified. With every SRAM counted once at the specification's figure, a partition
+draws 24.02 mW and the block 205.74 mW at TT in the workload (from runs corr-s6 and top-s5, see the Hinsdale-RIM 1.2
+release note). The drop was judged at the higher power, which is conservative.

@@ -110,3 +110,12 @@ Release 1.0's open items stand (see the Hinsdale-RIM integration notes, section 
 weaknesses of its checks, listed in the test plan: the sign-off draws no mutant in the tag's logic, a header built from
 the east copy of the tag in place of the buffered one passes the bench, and the committed tag's own reset cannot be
 seen at the ports.
+
+Erratum
+-------
+
+The power figure above counts each SRAM twice. The sign-off adds the specification's figure for an SRAM (4 mW for a
+256x128, 2.5 mW for a 256x64) to the power that the SRAM's own Liberty view gives, about 3 mW each, so a partition shows
+18.0 mW of SRAM power for 9.0 mW specified. With every SRAM counted once at the specification's figure, a partition
+draws 24.02 mW and the block 205.76 mW at TT in the workload (from runs corr-s6 and eco-s2, see the Hinsdale-RIM 1.2
+release note). The drop was judged at the higher power, which is conservative.

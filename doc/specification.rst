@@ -1105,3 +1105,142 @@ when a report moves into the buffer. Beat 0 carries it in bits 23:16, which were
 The change is made as an ECO on the routed top of release 1.0. It adds four 8-bit registers (CARRIER, the committed
 tag, its copy at the east end and the header field) and the clock gate of CARRIER, and no port. The partitions, the
 pins, the latencies and the timing of every report stay as in release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.1 is with chip integration, and neither level holds a spare cell. A logic fault found after the masks are made
+would then need every layer again. Release 1.2 adds clusters of spare cells to the released layouts of both levels, so
+that a small fix can be made by changing metal and vias only. Function, ports, outline, pins and every released cell
+stay as in release 1.1, and the partition views are written again from the partition with its spares.
+
+Spare cells
+~~~~~~~~~~~
+
+We choose the spare kinds from the fixes that a block like this needs after silicon and from the cells that both
+netlists already use. Most fixes are a missing term in an enable or a decode, an inverted condition, or a state bit
+that the RTL forgot (a sticky flag, a delayed strobe). The netlists are mostly SDFHx1 flops, INVx1, BUFx2, NAND2x1,
+NOR2x1, AOI21x1 and the AO/OA families, with 100 ICGx1 clock gates in each partition and 59 at the top. Every cluster
+holds the same 25 LVT cells:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - What a fix uses it for
+   * - Scan flop
+     - SDFHx1_ASAP7_75t_L
+     - 4
+     - a new state bit, a delayed or sticky signal
+   * - Clock gate
+     - ICGx1_ASAP7_75t_L
+     - 1
+     - a register of its own with an enable, as every setting register has
+   * - Inverter
+     - INVx1_ASAP7_75t_L, INVx4_ASAP7_75t_L
+     - 2, 1
+     - an inverted condition, a stronger driver
+   * - Buffer
+     - BUFx2_ASAP7_75t_L, BUFx6f_ASAP7_75t_L
+     - 2, 1
+     - a hold delay, a long or heavy net
+   * - NAND2, NOR2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 3, 3
+     - a missing term in an enable or a decode
+   * - AOI21, OAI21
+     - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - 2, 2
+     - set and clear terms of a state bit, a mux leg
+   * - XOR2, XNOR2
+     - XOR2x1_ASAP7_75t_L, XNOR2x1_ASAP7_75t_L
+     - 1, 1
+     - a compare, a parity or an edge detect
+   * - Tie cells
+     - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 1, 1
+     - the cluster's own constants
+
+The flops are the design's own scan flop, which has no reset pin. Every register of the design takes its reset as a
+synchronized level on its data input (see Resets), so a spare flop takes its reset as a data term through the cluster's
+AOI or OAI gates. All spares
+are LVT, like the design's flops and most of its logic, so that a fix has the same leakage and the SLVT share does not
+move.
+
+Each cluster makes up about 1% of the cells that it serves. A fix should find a cluster close to the logic it joins, so
+every placed standard cell of a level (fill and tap cells aside) must lie within 30 um of a spare cell in the partition
+and within 40 um at the top, where the wires are longer and less dense. We count from 1% of the level's placed cells (25
+cells a cluster), and at least 9 clusters in the partition and 12 at the top. The places are planned on the released
+layout: the count starts there and grows by one until every cell lies within the limit less 3 um of a cluster centre,
+which leaves room for the cluster's own spread. Each centre is found by a few Lloyd rounds and then pulled towards its
+farthest cell, and finally set on the nearest placed cell, so that a cluster always lands among rows and never on an
+SRAM or a partition. At the top, two clusters are fixed: one at the centroid of the ``pclk`` register file (``u_regs``)
+and one at that of the report (``u_report``), since register and report fixes are the most likely there.
+
+.. list-table:: Spare clusters (plans from corr-r4 and eco-r1)
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Clusters
+     - Spare cells
+     - Share
+     - Farthest cell from a cluster centre
+   * - ``rim_corr``
+     - 24,538
+     - 10
+     - 250
+     - 1.0%
+     - 20.7 um (limit 30 um)
+   * - ``rim_top``
+     - 26,546
+     - 19
+     - 475
+     - 1.8%
+     - 36.3 um (limit 40 um)
+
+The partition needs no more than its 1% count. The top needs nearly twice that, because its own logic lies in a spine
+510 um long and about 70 um high and in the channels beside it, and a 40 um reach covers only about 65 um of such a
+strip with two rows of clusters. The clusters go into free sites with every released cell locked, and the fill around
+them is taken out and put back afterwards.
+
+Every spare input is tied to its own cluster's tie cells: the NAND2 inputs high and all others low, clock pins
+included, so that each cluster offers both constants and nothing toggles. Outputs are left open. The spares carry
+dont_touch in the database, so that no later repair sizes or removes them. Spare flops and the spare clock gate are off
+the clock tree and outside the scan chains. A fix that uses a spare flop puts its clock pin on a leaf of its own clock's
+tree and the flop into a chain of that clock, in the fix's own ECO, so that full scan of the functional flops stands
+before and after the fix.
+
+Trial on release 1.2: STATUS.ERROR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds clusters of spare cells to the top. To see that a functional change can be made in them with metal
+alone, we try one small change on 1.2's routed top. It is not released, so the interface document, the ID and the
+benches stay as in release 1.1.
+
+The trial gives STATUS a sticky ERROR bit. It is set at the ``pclk`` edge that completes an access with ``pslverr``,
+and only the register reset clears it, so software can see whether any access was refused since ``preset_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Register
+     - Bits
+     - Contents
+   * - STATUS (0x00C)
+     - ``24`` ERROR
+     - set by an access that completes with ``pslverr``, cleared by ``preset_n`` only, reset 0
+
+The interface requires STATUS to read 0 apart from CORE_RESET while the core is in reset. ERROR is not cleared by a
+core reset, so the trial breaks that rule once an access has been refused. The benches of release 1.1 check it and the
+reserved bits, and fail on the trial's RTL, so the trial is judged by equivalence and timing alone.
+
+The change is ``eco/trial.patch``, applied after release 1.1's patch. In gates it is one flop and three gates, which
+read only each other and nets that the routed top already has. The flop's next state is AOI21 of its own QN, the QN of
+``apb_pslverr`` and the register reset. Bit 24 of ``apb_prdata``, which was tied low, becomes NOR2 of the flop's QN and
+the inverted STATUS read strobe, the net that also gates IGNORED into bits 23:16. The flop hangs on a ``pclk`` leaf and
+joins the ``pclk`` scan chain. All four cells are spare cells of the cluster beside the register file, so no cell is
+added, moved or resized.

@@ -333,6 +333,29 @@ never committed, one bit of ``tag_east`` stuck at 0), and one passes: the header
 its header's load into the output register, which no run times. The committed TAG's own reset to 0 cannot be seen at
 the ports, because no report can be made between a reset and the next commit, so a fault there is not caught either.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no function. Its benches, model and cases are release 1.1's, and the sign-off runs them on both
+levels' final netlists with the spare cells (gatesim) and proves each netlist equal to its synthesized one (equiv),
+which the spares cannot change because no functional net reaches them.
+
+The spare flops and spare clock gates sit outside the scan chains, with every input tied to their cluster's tie cells
+and their outputs open. They have no function, so no pattern needs to reach them, and a fault inside a spare cannot
+change the block's behaviour until a fix connects it. Every functional flop stays in its chain: the spare stages add no
+functional flop and touch no scan net, and the scan shift simulation of release 1.2 flushes every chain on the netlists
+with spares (the partition's 12 chains, and all 110 block chains with 48,571 flops). Full scan of the functional flops
+therefore stands. A fix that uses a spare flop puts it into a chain of its own clock in that fix's own ECO, and its
+chain list replaces the released one, as the trial change on a copy of release 1.2 shows (see the Hinsdale-RIM
+specification, section Release 1.2).
+
+The spare check (``make check-spares-corr``, ``make check-spares-top``) reads each level's final DEF and fails unless
+every cluster holds its 25 cells, every spare input is on its cluster's tie net, no spare output is loaded, the level has
+at least its planned count of clusters and every placed standard cell lies within 30 um (partition) or 40 um (top) of a
+spare. At the top it also needs a cluster within 40 um of the centroids of ``u_regs`` and ``u_report``. Its fault run
+(``make check-spares-fault``) removes the cluster that serves the most cells, moves one spare input onto a functional
+net and removes a tie cell, and each copy must fail.
+
 Cases
 -----
 

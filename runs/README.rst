@@ -437,6 +437,69 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - corr-r4 and eco-r1, commit 3a3e973
+   * - spare-corr-r1
+     - ``rim_corr`` 1.2
+     - spare cells on corr-r4, routed, extracted
+     - +4.9
+     - 0
+     - +5.3 (FF)
+     - n/a
+     - 0
+     - 250 spares in 10 clusters, 24,788 cells, 4,105 um2
+   * - spare-corr-s1
+     - ``rim_corr`` 1.2
+     - SIGNOFF PASS, recorded
+     - +4.8
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 250 added, 38 nets routed again
+   * - spare-top-r1
+     - ``rim_top`` 1.2
+     - spare cells on eco-r1, routed, extracted
+     - +58.5
+     - 0
+     - +5.8 (FF)
+     - n/a
+     - 0
+     - 475 spares in 19 clusters, 27,021 cells, 4,425 um2
+   * - spare-top-s1
+     - ``rim_top`` 1.2
+     - SIGNOFF PASS, recorded
+     - +59.8
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 475 added, 64 nets routed again
+   * - flat-8
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.4)
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - n/a
+     - spare-corr-r1 and spare-top-r1
+   * - trial-r1
+     - ``rim_top`` trial
+     - spare cells rewired on release 1.2's top, routed, extracted
+     - 0 (worst +58.5)
+     - 0
+     - +5.8 (FF)
+     - n/a
+     - 0
+     - four spare cells used, 12 nets routed again, no cell changed
+   * - trial-s1
+     - ``rim_top`` trial
+     - sign-off of logic and timing, SIGNOFF PARTIAL
+     - +59.8
+     - 0
+     - +5.4 (FF)
+     - n/a
+     - n/a
+     - trial-r1 on release 1.2's top
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -444,4 +507,6 @@ Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``
 top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s4, top-s2, top-s3 and the own checks),
 ``top_ir_1.rst`` (ir-1), ``buffers_1.rst`` (top-x1 to top-x5, corr-r4, corr-x5, flat-3, top-r6, corr-v1, top-v1),
 ``signoff_3.rst`` (release 1.0: corr-s5, top-s4, flat-4 and the own checks), ``eco_1.rst`` (release 1.1's ECO: eco-x1,
-eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6, eco-s2, flat-7 and the own checks).
+eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6, eco-s2, flat-7 and the own checks),
+``spares_1.rst`` (release 1.2's spare cells: spare-corr-r1, spare-corr-s1, spare-top-r1, spare-top-s1, flat-8),
+``trial_1.rst`` (trial on release 1.2: trial-x1, trial-r1, trial-s1).

@@ -11,6 +11,18 @@ rim_corr,setup_slack_ns,0.004927
 rim_corr,synth_cells,22163
 rim_corr,timed_endpoints,22216
 rim_corr,wire_length_um,137322
+rim_corr_spare,cell_area_um2,4105.44
+rim_corr_spare,core_area_um2,12453.3
+rim_corr_spare,die_area_um2,12944.2
+rim_corr_spare,excepted_endpoints,0
+rim_corr_spare,exceptions,2
+rim_corr_spare,hold_slack_ns,0.004148
+rim_corr_spare,period_ns,0.941
+rim_corr_spare,power_mw,33.0444
+rim_corr_spare,setup_slack_ns,0.004764
+rim_corr_spare,synth_cells,22163
+rim_corr_spare,timed_endpoints,22216
+rim_corr_spare,wire_length_um,137613
 rim_top,bench_lanes,16
 rim_top,bench_occasion_cycles,32855
 rim_top,bench_report_latency_cycles,32897
@@ -55,3 +67,25 @@ rim_top_eco,synth_cells,18877
 rim_top_eco,timed_endpoints,29012
 rim_top_eco,wire_length_um,754684
 rim_top_eco,xbar_latency_spread_cycles,0
+rim_top_spare,bench_lanes,16
+rim_top_spare,bench_occasion_cycles,32855
+rim_top_spare,bench_report_latency_cycles,32897
+rim_top_spare,bench_xbar_latency_max_cycles,8
+rim_top_spare,bench_xbar_latency_min_cycles,8
+rim_top_spare,bench_xbar_pairs,64
+rim_top_spare,cell_area_um2,4424.8
+rim_top_spare,core_area_um2,39922.3
+rim_top_spare,die_area_um2,153555
+rim_top_spare,excepted_endpoints,888
+rim_top_spare,exceptions,10
+rim_top_spare,hold_slack_ns,0.005398
+rim_top_spare,max_delays_ns,0.941
+rim_top_spare,occasion_excess_cycles,87
+rim_top_spare,period_ns,0.941
+rim_top_spare,power_mw,277.975
+rim_top_spare,report_excess_cycles,129
+rim_top_spare,setup_slack_ns,0.059814
+rim_top_spare,synth_cells,18877
+rim_top_spare,timed_endpoints,29012
+rim_top_spare,wire_length_um,755166
+rim_top_spare,xbar_latency_spread_cycles,0
