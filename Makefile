@@ -229,6 +229,10 @@ $(CORR_BUILD)/final.gds: $(CORR_BUILD)/final.odb flow/rim_corr/stream.py
 	  > $(CORR_LOGS)/stream.log 2>&1 || { tail -20 $(CORR_LOGS)/stream.log; rm -f $@; exit 1; }
 	@tail -1 $(CORR_LOGS)/stream.log
 
+# The final stage writes the netlist and the extracted parasitics beside the database.
+$(CORR_BUILD)/final.spef $(CORR_BUILD)/final.v: $(CORR_BUILD)/final.odb
+	@test -f $@
+
 cts-corr: $(CORR_BUILD)/8_cts.odb
 	@grep -E "^(tree|repaired) " $(CORR_LOGS)/8_cts.log
 route-corr: $(CORR_BUILD)/9_route.odb

@@ -156,6 +156,10 @@ $(eval $(call top_late_stage,9_cts,cts))
 $(eval $(call top_late_stage,10_route,route))
 $(eval $(call top_late_stage,final,final))
 
+# The final stage writes the netlist and the extracted parasitics beside the database.
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	@test -f $@
+
 # GDS of the top with the routed partition's GDS merged in
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CORR_BUILD)/final.gds flow/rim_corr/stream.py
 	@$(TOP_ENV) python3 flow/rim_corr/stream.py $(KLAYOUT_TECH) $(TOP_BUILD)/final.def $@ $(CELL_GDS) $(CORR_BUILD)/final.gds \
