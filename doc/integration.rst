@@ -228,6 +228,9 @@ of its own workload run. The activity comes from a simulation without cell delay
 figure to plan with is the first row. The sign-off adds the specification's figure for each SRAM (4 mW for a 256x128,
 2.5 mW for a 256x64) to the power that the SRAM's abstract Liberty view gives it, about 3 mW each, mostly internal
 power at its clock pin, so it counts every SRAM twice: 18.03 mW of SRAM power in a partition for the 9.0 mW specified.
+The sign-off's per-instance report of a partition (spare-corr-s1) gives the three SRAMs 9.03 mW of their own: 8.57 mW
+internal (2.86 mW each, whatever the size), 0.39 mW leakage and 0.07 mW for the read-data nets that they drive. The
+other 9.0 mW is the specification's figure added on top.
 ``make power-classes`` reads the sign-off's per-instance power report, reproduces its figures to 1 nW, and counts each
 SRAM once at the specification's figure. The drop was judged at the sign-off's higher power, which is conservative.
 

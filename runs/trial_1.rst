@@ -159,6 +159,16 @@ What failed on the way
   routing comparison exited 1 on an unknown via name and on a cut-off DEF. With the NOR2's second input on the QN of
   ``apb_pslverr``, the sign-off's equivalence failed at ``u_regs.apb_prdata[24]``.
 
+``make trial-top`` then writes the trial's chain list from release 1.1's and the stage's hookup record
+(``trial.hookups.txt``), with the ``pclk`` chain one flop longer, and ``make scan-shift-trial`` flushes every block
+chain through the trial's netlist::
+
+    netlist build/trial/final.v: 8 partitions of 5301 scan flops in 12 chains, 6164 own scan flops in 14 chains, 26 scan
+    inputs, 110 scan outputs; spare flops outside the chains: 40 a partition, 75 at the top
+    SCAN SHIFT PASS: 110 chains, 48572 flops, 564 edges
+
+A second run of the stage and its sign-off in the project's own build folder gave the same twelve nets, the same
+``[frozen]`` figures and the same slacks (trial-s1 above).
+
 Not checked: the benches and gate-level runs (release 1.1's benches read STATUS bits 31:24 as reserved), the layout
-and deck groups, flat timing and the scan shift of the longer ``pclk`` chain. The stage writes no new chain list, only
-the hookup in ``trial.hookups.txt``.
+and deck groups, and flat timing.
