@@ -68,14 +68,15 @@ $(SPARE_VIEWS)/rim_corr_%.lib: $(SPARE_VIEWS).stamp
 $(SPARE_VIEWS)/rim_corr.lef: $(SPARE_VIEWS)/rim_corr_SS.lib
 	@test -f $@
 
-views-spare: $(SPARE_VIEWS)/rim_corr.lef $(foreach corner,$(CORNERS),$(SPARE_VIEWS)/rim_corr_$(corner).lib)
+SPARE_VIEW_FILES := $(SPARE_VIEWS)/rim_corr.lef $(foreach corner,$(CORNERS),$(SPARE_VIEWS)/rim_corr_$(corner).lib)
+views-spare: $(SPARE_VIEW_FILES)
 
 # Top
 SPARE_TOP_ENV = $(ECO_ENV) BLOCK_BUILD=$(SPARE_TOP) LIBS="$(CELL_LIBS) $(SPARE_VIEWS)/rim_corr_SS.lib" \
   FAST_LIBS="$(FAST_CELL_LIBS) $(SPARE_VIEWS)/rim_corr_FF.lib" MACRO_LEFS=$(SPARE_VIEWS)/rim_corr.lef \
   ROUTING_LAYERS=M2-M7 SPARE_BASE=$(SPARE_TOP_BASE) SPARE_PLAN=$(SPARE_TOP)/plan.txt
 
-$(SPARE_TOP)/final.stamp: $(SPARE_TOP_BASE)/final.odb $(SPARE_VIEWS)/rim_corr_FF.lib FORCE
+$(SPARE_TOP)/final.stamp: $(SPARE_TOP_BASE)/final.odb $(SPARE_VIEW_FILES) FORCE
 	$(call top_stamp,$(SPARE_TOP_BASE)/final.def $(SPARE_TOP_BASE)/final.spef $(SPARE_VIEWS)/rim_corr_SS.lib \
 	  $(SPARE_VIEWS)/rim_corr_FF.lib $(TOP_CONSTRAINTS) flow/lib/flow.tcl flow/lib/spares.tcl flow/lib/spare_plan.py \
 	  flow/rim_corr/corners.tcl flow/rim_top/clock_report.tcl flow/rim_top/spares.tcl)
