@@ -13,6 +13,11 @@ bit, not released) was made in four spare cells and twelve rerouted nets without
 passed the sign-off's equivalence, ``[frozen]`` and timing checks (``runs/trial_1.rst``). The release also corrects the
 block's power, which the sign-off gives with each SRAM counted twice.
 
+Its figures were made by ``make signoff`` on a clean checkout of commit ``ee47064``. That run rebuilt release 1.0's
+partition and release 1.1's top, found both equal to the released databases, added the spares and signed off both
+levels as release runs, with flat timing, the own checks, the scan shift, the hand-off views and the power by class
+(``runs/signoff_5.rst``).
+
 Sign-off
 --------
 
@@ -28,19 +33,20 @@ Sign-off
      - Static drop, VDD / VSS
    * - ``rim_corr``
      - spare-corr-r1 on corr-r4
-     - spare-corr-s1
-     - SIGNOFF PASS
+     - spare-corr-s2
+     - SIGNOFF PASS, release run
      - +4.8 ps, +4.1 ps
      - 0.35% / 0.30% of 1%
    * - ``rim_top``
      - spare-top-r1 on eco-r1
-     - spare-top-s1
-     - SIGNOFF PASS
+     - spare-top-s2
+     - SIGNOFF PASS, release run
      - +59.8 ps, +5.4 ps
      - 1.23% / 1.37% of 2%
 
 The slacks are the worst over both modes and the SS, TT and FF corners. Flat timing of both levels gives +19.4 ps of
-setup and +5.2 ps of hold (flat-8), as in release 1.1. Each configuration's ``[frozen]`` table holds the ports, pins,
+setup and +5.2 ps of hold (flat-9), as in release 1.1. The recording runs spare-corr-s1 and spare-top-s1 gave the
+same figures. Each configuration's ``[frozen]`` table holds the ports, pins,
 pin order, outline and placement of its start, and its targets were set from the plan before the run:
 
 .. list-table::
@@ -48,9 +54,9 @@ pin order, outline and placement of its start, and its targets were set from the
 
    * - Figure
      - ``rim_corr`` target
-     - spare-corr-s1
+     - spare-corr-s2
      - ``rim_top`` target
-     - spare-top-s1
+     - spare-top-s2
    * - Cells added
      - at most 250
      - 250

@@ -482,6 +482,33 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - spare-corr-r1 and spare-top-r1
+   * - spare-corr-s2
+     - ``rim_corr`` 1.2
+     - clean checkout, release, SIGNOFF PASS
+     - +4.8
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - spare-corr-r1 rebuilt on corr-r4, commit ee47064
+   * - spare-top-s2
+     - ``rim_top`` 1.2
+     - clean checkout, release, SIGNOFF PASS
+     - +59.8
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - spare-top-r1 rebuilt on eco-r1, commit ee47064
+   * - flat-9
+     - both, flat
+     - routed, extracted
+     - 0 (worst +19.4)
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - n/a
+     - spare-corr-r1 and spare-top-r1, commit ee47064
    * - trial-r1
      - ``rim_top`` trial
      - spare cells rewired on release 1.2's top, routed, extracted
@@ -509,4 +536,5 @@ top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s
 ``signoff_3.rst`` (release 1.0: corr-s5, top-s4, flat-4 and the own checks), ``eco_1.rst`` (release 1.1's ECO: eco-x1,
 eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6, eco-s2, flat-7 and the own checks),
 ``spares_1.rst`` (release 1.2's spare cells: spare-corr-r1, spare-corr-s1, spare-top-r1, spare-top-s1, flat-8),
+``signoff_5.rst`` (release 1.2: spare-corr-s2, spare-top-s2, flat-9 and the own checks),
 ``trial_1.rst`` (trial on release 1.2: trial-x1, trial-r1, trial-s1).
