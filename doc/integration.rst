@@ -234,44 +234,52 @@ other 9.0 mW is the specification's figure added on top.
 ``make power-classes`` reads the sign-off's per-instance power report, reproduces its figures to 1 nW, and counts each
 SRAM once at the specification's figure. The drop was judged at the sign-off's higher power, which is conservative.
 
-.. list-table:: Power by class at TT, each SRAM once (release 1.2, spare-corr-s1 and spare-top-s1)
+.. list-table:: Power by class at TT, each SRAM once (release 1.2 from spare-corr-s1 and spare-top-s1, release 1.1 from corr-s6 and eco-s2)
    :header-rows: 1
 
    * - Class
      - Partition
-     - Top's own logic
-     - Block
+     - Top's own logic, 1.2
+     - Block, 1.2
+     - Block, 1.1
    * - SRAMs, at the specification's figure
      - 9.00 mW
      - 0
+     - 72.00 mW
      - 72.00 mW
    * - Clock network (tree buffers, clock gates, clock nets)
      - 2.47 mW
      - 2.65 mW
      - 22.42 mW
+     - 22.42 mW
    * - Flops
      - 6.78 mW
      - 5.70 mW
+     - 59.91 mW
      - 59.91 mW
    * - Hold buffers
      - 0.35 mW
      - 0.03 mW
      - 2.82 mW
+     - 2.82 mW
    * - Other logic
      - 5.42 mW
      - 5.23 mW
+     - 48.61 mW
      - 48.61 mW
    * - Spare cells (leakage only)
      - under 0.01 mW
      - under 0.01 mW
      - under 0.01 mW
+     - none
    * - Total
      - 24.02 mW
      - 13.62 mW
      - 205.77 mW
+     - 205.76 mW
 
-Release 1.1 gives the same classes to 0.01 mW but the spares (205.76 mW for the block, runs corr-s6 and eco-s2), and
-release 1.0 gives 205.74 mW (corr-s6 and top-s5). The partition's drop is measured from its own M6 supply pins and the
+The partition's figures are the same in both releases to 0.01 mW. Release 1.0 gives 205.74 mW for the block (corr-s6
+and top-s5). The partition's drop is measured from its own M6 supply pins and the
 top's from the feed points above, and the two add. Power and drop rest on the abstract SRAM models and are estimates
 until the SRAMs are characterized.
 

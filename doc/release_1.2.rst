@@ -76,7 +76,7 @@ pin order, outline and placement of its start, and its targets were set from the
 Every placed standard cell lies within 19.2 um of a spare in the partition (limit 30 um) and within 32.6 um at the top
 (limit 40 um), and the top has a cluster beside the ``pclk`` register file and one beside the report (own check
 ``make check-spares-corr check-spares-top``). The maps are ``doc/images/rim_corr_spares.png`` and
-``doc/images/rim_top_spares.png``.
+``doc/images/rim_top_spares.png``, and ``doc/spares/`` holds copies of the hand-off's spare lists.
 
 Power
 -----

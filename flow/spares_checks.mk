@@ -59,3 +59,14 @@ $(SPARE_IMAGES)/rim_corr_spares.png: $(SPARE_CORR_DEF)
 $(SPARE_IMAGES)/rim_top_spares.png: $(SPARE_TOP_DEF)
 	@mkdir -p $(@D)
 	python3 scripts/spare_map.py $< --lef $(SPARE_TOP_LEFS) --note "$(SPARE_NOTE), top, run $(SPARE_TOP_RUN)" -o $@
+
+# Copies of the lists for the documents, each with a first line that names its source
+SPARE_DOC := doc/spares
+
+.PHONY: spare-lists-doc
+spare-lists-doc: spare-lists
+	@mkdir -p $(SPARE_DOC)
+	{ echo "# written by make spare-lists-doc (scripts/spare_list.py) from the layout of run $(SPARE_CORR_RUN)"; \
+	  cat $(SPARE_CHECKS)/rim_corr_spares.csv; } > $(SPARE_DOC)/rim_corr_spares.csv
+	{ echo "# written by make spare-lists-doc (scripts/spare_list.py) from the layout of run $(SPARE_TOP_RUN)"; \
+	  cat $(SPARE_CHECKS)/rim_top_spares.csv; } > $(SPARE_DOC)/rim_top_spares.csv
