@@ -3,7 +3,8 @@ Release 1.2 sign-off
 
 ``make signoff`` ran on a clean checkout of commit ``ee47064`` (a clone with its own empty build folder). It rebuilt
 release 1.0's partition and release 1.1's top and checked them against ``runs/released.sha256``: both DEFs and both
-netlists equalled those of corr-r4 and eco-r1, and a changed copy failed the check as it must. It then added the spare
+netlists equalled those of corr-r4 and eco-r1, and a changed copy failed the check as it must. The checksums were taken
+from the databases that the release runs corr-s6 and eco-s2 had signed off, before the spare stages were written. It then added the spare
 cells at both levels, which gave layouts spare-corr-r1 and spare-top-r1 again byte for byte, and signed off both as
 release runs (spare-corr-s2 and spare-top-s2), with flat timing (flat-9), the own checks, the scan shift of both levels,
 the hand-off views with the spare lists and the power by class, each with its fault runs. Every step passed, and the
