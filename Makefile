@@ -1,5 +1,6 @@
 # Hinsdale-RIM: synthesis and layout of the correlator partition (tools in tools/)
 include tools/tools.mk
+include flow/grade_vars.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -38,8 +39,8 @@ CORR_BUILD ?= build/rim_corr
 CORR_SIGNOFF ?= build/signoff/rim_corr
 CORR_RTL ?= rtl/rim_pkg.sv rtl/rim_clock_gate.sv rtl/rim_sram_256x128.sv rtl/rim_sram_256x64.sv \
   $(filter-out rtl/rim_corr.sv,$(wildcard rtl/rim_corr_*.sv)) rtl/rim_corr.sv
-CORR_SDC := constraints/rim_corr_func.sdc
-CORR_CONSTRAINTS := constraints/rim_corr_func.sdc constraints/rim_corr_shift.sdc constraints/rim_corr_ports.sdc
+CORR_SDC ?= constraints/rim_corr_func.sdc
+CORR_CONSTRAINTS ?= constraints/rim_corr_func.sdc constraints/rim_corr_shift.sdc constraints/rim_corr_ports.sdc
 CORR_LAYERS := M2-M6
 CORR_UTILIZATION := 0.50
 # Core width of the frozen outline, sized for that utilization at RTL freeze
@@ -305,6 +306,7 @@ include flow/spares.mk
 include flow/spares_checks.mk
 include flow/power.mk
 include flow/rim_top/trial.mk
+include flow/grade.mk
 
 # ---------------------------------------------------------------------------------------------
 # Sign-off from a clean checkout. Not part of ci. Each sign-off is a release run, which runs

@@ -51,7 +51,8 @@ set_output_delay {*}$register_arrival -min 0 [get_ports "scan_out\[$last_output\
 # rst_core_n and preset_n are asynchronous and each enters a two-flop synchronizer in every
 # domain that it resets. Bound them to one clk_core period, so that all of those
 # synchronizers see an edge in the same cycle, and cut hold, which has no edge to refer to.
-set crossing_bound 941
+# A grade's mode file may set its own bound; release 1.0's is one period at 1.0625 GHz.
+if {![info exists crossing_bound]} { set crossing_bound 941 }
 set resets [get_ports {rst_core_n preset_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

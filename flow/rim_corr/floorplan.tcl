@@ -57,8 +57,11 @@ set core_height [expr {ceil(($column + $port_strip) / $row_height) * $row_height
 # The outline was sized at RTL freeze for the utilization and is fixed since (see the
 # specification, section RTL freeze), so that a change of netlist moves no pin or strap.
 set core_width [setting CORE_WIDTH]
+# A grade built on this outline may fill it a little more than the netlist that sized it
+# (FILL_BAND, in the grade's settings); release 1.0 keeps to one point.
+set band [expr {[info exists ::env(FILL_BAND)] ? $::env(FILL_BAND) : 0.01}]
 set fill [expr {$area / ($core_width * $core_height)}]
-if {abs($fill - $utilization) > 0.01} {
+if {abs($fill - $utilization) > $band} {
   flow_fail [format "cells and SRAMs fill %.1f%% of the frozen core, not %.0f%%" [expr {100 * $fill}] [expr {100 * $utilization}]]
 }
 set die_width [expr {$core_width + 2 * $margin}]

@@ -6,8 +6,8 @@ TOP_BUILD ?= $(if $(filter routed,$(CORR_VIEW)),build/route_top,build/rim_top)
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_THREADS := 4
 TOP_RTL ?= rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv rtl/rim_corr%.sv rtl/rim_sram_%.sv,$(sort $(wildcard rtl/rim_*.sv)))
-TOP_SDC := constraints/rim_top_func.sdc
-TOP_CONSTRAINTS := constraints/rim_top_func.sdc constraints/rim_top_shift.sdc constraints/rim_top_ports.sdc
+TOP_SDC ?= constraints/rim_top_func.sdc
+TOP_CONSTRAINTS ?= constraints/rim_top_func.sdc constraints/rim_top_shift.sdc constraints/rim_top_ports.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/rim_top.v
 
 # The partition's commands run at the top's thread count

@@ -1,0 +1,46 @@
+# Release 2.0, the 1.2 GHz grade: sources (the variables are in flow/grade_vars.mk)
+
+ifeq ($(GRADE),1200)
+.PHONY: grade-source
+
+# Release 1.1's patched copy with the grade's files laid over it; the design descriptions get
+# the grade's period. Laid anew whenever a patch, a copied file or a grade file changes.
+$(GRADE_SRC).stamp: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $$(find $(ECO_SRC) rtl_1200 designs -type f | sort) flow/grade.mk; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -d $(GRADE_SRC); then rm $@.new; else mv $@.new $@; fi
+
+GRADE_PERIOD_EDITS := -e 's,"(period|target)_ns": 0\.941,"\1_ns": 0.833,'
+
+$(GRADE_SRC)/applied: $(GRADE_SRC).stamp
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)/designs
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(GRADE_SRC)/
+	if compgen -G 'rtl_1200/*.sv' > /dev/null; then cp rtl_1200/*.sv $(GRADE_SRC)/rtl/; fi
+	sed -E -e 's#"$(ECO_SRC)/#"$(GRADE_SRC)/#' $(GRADE_PERIOD_EDITS) \
+	  -e 's#constraints/rim_top_func\.sdc#constraints/rim_top_func_1200.sdc#' $(ECO_SRC)/design.json > $(GRADE_SRC)/design.json
+	sed -E -e 's#"(rtl|tb|model|tests/cases)/#"$(GRADE_SRC)/\1/#' -e 's#"tests/cases"#"$(GRADE_SRC)/tests/cases"#' $(GRADE_PERIOD_EDITS) \
+	  -e 's#constraints/rim_corr_func\.sdc#constraints/rim_corr_func_1200.sdc#' designs/rim_corr.json > $(GRADE_SRC)/designs/rim_corr.json
+	grep -q '"period_ns": 0.833' $(GRADE_SRC)/design.json && grep -q '"period_ns": 0.833' $(GRADE_SRC)/designs/rim_corr.json
+	touch $@
+
+grade-source: $(GRADE_SRC)/applied
+
+# Each synthesis reads the grade's sources.
+$(SYNTH_DIR).stamp $(TOP_BUILD)/synth.stamp: $(GRADE_SRC)/applied
+endif
+
+# Setup slack of every endpoint at the slow corner, counted by class (scripts/endpoint_classes.py):
+# make GRADE=1200 endpoint-classes ENDPOINT_STAGE=7_place|final
+ENDPOINT_STAGE ?= 7_place
+ENDPOINT_BUILD := $(GRADE_BUILD)/endpoints
+.PHONY: endpoint-classes
+endpoint-classes: $(CORR_BUILD)/$(ENDPOINT_STAGE).odb $(TOP_BUILD)/$(ENDPOINT_STAGE).odb scripts/endpoint_slack.tcl scripts/endpoint_classes.py
+	@mkdir -p $(ENDPOINT_BUILD)
+	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_OUT=$(ENDPOINT_BUILD)/rim_corr_$(ENDPOINT_STAGE).tsv \
+	  $(PNR_RUN) scripts/endpoint_slack.tcl > $(ENDPOINT_BUILD)/rim_corr_$(ENDPOINT_STAGE).log 2>&1 \
+	  || { tail -20 $(ENDPOINT_BUILD)/rim_corr_$(ENDPOINT_STAGE).log; exit 1; }
+	$(TOP_LATE_ENV) ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_OUT=$(ENDPOINT_BUILD)/rim_top_$(ENDPOINT_STAGE).tsv \
+	  $(TOP_PNR_RUN) scripts/endpoint_slack.tcl > $(ENDPOINT_BUILD)/rim_top_$(ENDPOINT_STAGE).log 2>&1 \
+	  || { tail -20 $(ENDPOINT_BUILD)/rim_top_$(ENDPOINT_STAGE).log; exit 1; }
+	python3 scripts/endpoint_classes.py --period 833 $(ENDPOINT_BUILD)/rim_corr_$(ENDPOINT_STAGE).tsv \
+	  $(ENDPOINT_BUILD)/rim_top_$(ENDPOINT_STAGE).tsv | tee $(ENDPOINT_BUILD)/classes_$(ENDPOINT_STAGE).txt

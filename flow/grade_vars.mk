@@ -1,0 +1,29 @@
+# Release 2.0, the 1.2 GHz grade: make GRADE=1200 TARGET builds and checks the grade with the
+# same targets as release 1.0, in folders of its own, from the grade's sources and constraints.
+# Without GRADE every target is release 1.0's, 1.1's or 1.2's as before.
+
+GRADE ?=
+ifeq ($(GRADE),1200)
+GRADE_BUILD := build/g1200
+# Release 1.1's RTL, bench, model and cases (release 1.0's with eco/rtl.patch and eco/bench.patch),
+# with the grade's own versions of the files in rtl_1200/ laid over them
+GRADE_SRC := $(GRADE_BUILD)/src
+CORR_BUILD := $(GRADE_BUILD)/rim_corr
+CORR_SIGNOFF := $(GRADE_BUILD)/signoff/rim_corr
+CORR_SDC := constraints/rim_corr_func_1200.sdc
+CORR_CONSTRAINTS := constraints/rim_corr_func_1200.sdc constraints/rim_corr_shift.sdc constraints/rim_corr_ports.sdc
+GRADE_RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv rtl_1200/*.sv)))
+CORR_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv rim_clock_gate.sv rim_sram_256x128.sv rim_sram_256x64.sv \
+  $(filter-out rim_corr.sv,$(filter rim_corr_%.sv,$(GRADE_RTL_NAMES))) rim_corr.sv)
+# The outline is release 1.0's, sized at its RTL freeze for 50% of that netlist; the grade's
+# netlist, sized for the shorter period, may fill up to two points more of it.
+export FILL_BAND := 0.02
+CORR_VIEW ?= placed
+TOP_BUILD := $(if $(filter routed,$(CORR_VIEW)),$(GRADE_BUILD)/route_top,$(GRADE_BUILD)/rim_top)
+TOP_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv \
+  $(filter-out rim_pkg.sv rim_corr%.sv rim_sram_%.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES))))
+TOP_SDC := constraints/rim_top_func_1200.sdc
+TOP_CONSTRAINTS := constraints/rim_top_func_1200.sdc constraints/rim_top_shift_1200.sdc constraints/rim_top_ports.sdc
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE): the only grade besides release 1.0's is 1200)
+endif
