@@ -25,6 +25,12 @@ $(GRADE_SRC)/applied: $(GRADE_SRC).stamp
 
 grade-source: $(GRADE_SRC)/applied
 
+# Release 1.0's pin plan, written from its routed top (make CORR_VIEW=routed final-top) and kept in
+# the repository, so that the grade needs no build of release 1.0
+.PHONY: pin-plan-1.0
+pin-plan-1.0:
+	python3 scripts/pin_plan.py build/route_top/final.def $(PIN_PLAN)
+
 # Each synthesis reads the grade's sources.
 $(SYNTH_DIR).stamp $(TOP_BUILD)/synth.stamp: $(GRADE_SRC)/applied
 endif

@@ -52,30 +52,51 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $placed} { flow_fail "port [$bterm getName] has no place in the pin plan" }
 }
 
-# Clock
-# clk_core enters at the middle of the centre channel, where its trunk rises to the spine centre.
-set layer [[ord::get_db_tech] findLayer M5]
-set pitch [microns [$layer getPitch]]
-set middle [expr {([lindex $centre_channel 0] + [lindex $centre_channel 1]) / 2}]
-set middle [expr {0.012 + round(($middle - 0.012) / $pitch) * $pitch}]
-place_pin -pin_name clk_core -layer M5 -location [list $middle 0] -pin_size [list [microns [$layer getWidth]] 0.384] \
-  -force_to_die_boundary
+# A grade on release 1.0's outline takes every pin from 1.0's plan, so that it drops into the
+# same place in the SoC floorplan.
+if {[info exists ::env(PIN_PLAN)]} {
+  set tech [ord::get_db_tech]
+  set handle [open $::env(PIN_PLAN)]
+  set planned 0
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { flow_fail "the pin plan names $name, which is not a port" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+    # The database calls a DEF's FIXED status FIRM
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr planned
+  }
+  close $handle
+  puts "pins from the plan: $planned"
+} else {
+  # Clock
+  # clk_core enters at the middle of the centre channel, where its trunk rises to the spine centre.
+  set layer [[ord::get_db_tech] findLayer M5]
+  set pitch [microns [$layer getPitch]]
+  set middle [expr {([lindex $centre_channel 0] + [lindex $centre_channel 1]) / 2}]
+  set middle [expr {0.012 + round(($middle - 0.012) / $pitch) * $pitch}]
+  place_pin -pin_name clk_core -layer M5 -location [list $middle 0] -pin_size [list [microns [$layer getWidth]] 0.384] \
+    -force_to_die_boundary
 
-# Regions
-# Edge pins stay 2 um clear of the partitions, so their wires turn into the spine or the
-# channel without running along a partition's edge.
-set clear 2.0
-proc span {edge range} {
-  lassign $range from to
-  return [format "%s:%.3f-%.3f" $edge [expr {$from + $::clear}] [expr {$to - $::clear}]]
+  # Regions
+  # Edge pins stay 2 um clear of the partitions, so their wires turn into the spine or the
+  # channel without running along a partition's edge.
+  set clear 2.0
+  proc span {edge range} {
+    lassign $range from to
+    return [format "%s:%.3f-%.3f" $edge [expr {$from + $::clear}] [expr {$to - $::clear}]]
+  }
+  set spine [list $spine_bottom $spine_top]
+  set_io_pin_constraint -pin_names $samples -region [span left $spine]
+  set_io_pin_constraint -pin_names $reports -region [span right $spine]
+  set_io_pin_constraint -pin_names $registers -region [span bottom $centre_channel]
+  set_io_pin_constraint -pin_names $west_scan -region [span bottom $west_channel]
+  set_io_pin_constraint -pin_names $east_scan -region [span bottom $east_channel]
+  place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 }
-set spine [list $spine_bottom $spine_top]
-set_io_pin_constraint -pin_names $samples -region [span left $spine]
-set_io_pin_constraint -pin_names $reports -region [span right $spine]
-set_io_pin_constraint -pin_names $registers -region [span bottom $centre_channel]
-set_io_pin_constraint -pin_names $west_scan -region [span bottom $west_channel]
-set_io_pin_constraint -pin_names $east_scan -region [span bottom $east_channel]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

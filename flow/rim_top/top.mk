@@ -102,7 +102,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
 endef
 $(eval $(call top_stage,1_floorplan,floorplan))
 $(eval $(call top_stage,2_grid,grid))
-$(eval $(call top_stage,3_pins,pins))
+$(eval $(call top_stage,3_pins,pins,$(PIN_PLAN)))
 $(eval $(call top_stage,4_scan_swap,scan_swap))
 $(eval $(call top_stage,5_global_place,place))
 $(eval $(call top_stage,6_scan_stitch,scan_stitch))
