@@ -259,12 +259,12 @@ signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
 
 .PHONY: flat-timing flat-timing-fault
 
-FLAT_BUILD := build/flat
+FLAT_BUILD ?= build/flat
 FLAT_TOP ?= build/route_top
 FLAT_PARTITION ?= $(CORR_BUILD)
 FLAT_RUN := $(firstword $(PNR_RUN)) -threads 1 -exit
 FLAT_ENV := FLAT_TOOL=$(firstword $(PNR_RUN)) FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_DIR=$(FLAT_TOP) \
-  FLAT_PARTITION_DIR=$(FLAT_PARTITION)
+  FLAT_PARTITION_DIR=$(FLAT_PARTITION) FLAT_SDC_SUFFIX=$(FLAT_SDC_SUFFIX)
 FLAT_INPUTS := $(FLAT_PARTITION)/final.v $(FLAT_PARTITION)/final.spef $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef \
   $(TOP_CONSTRAINTS)
 
@@ -279,10 +279,11 @@ flat-timing-fault: scripts/flat_timing.tcl scripts/flat_timing_fault.sh $(FLAT_I
 # Partition port budgets from flat timing: each port's slack alone and flat, then the split
 # that gives both levels the same margin (run once to set the budgets, and after as a check)
 .PHONY: port-budgets
-PORT_BUDGET_BUILD := build/port_budgets
+PORT_BUDGET_BUILD ?= build/port_budgets
+PORT_BUDGET_SCENES ?= alone flat split
 port-budgets: scripts/port_budgets.tcl $(FLAT_INPUTS) $(CORR_CONSTRAINTS)
 	mkdir -p $(PORT_BUDGET_BUILD)
-	for scene in alone flat split; do \
+	for scene in $(PORT_BUDGET_SCENES); do \
 	  $(FLAT_ENV) PORT_BUDGET_BUILD=$(PORT_BUDGET_BUILD) PORT_BUDGET_SCENE=$$scene $(FLAT_RUN) scripts/port_budgets.tcl; \
 	done 2>&1 | tee $(PORT_BUDGET_BUILD)/port_budgets.log
 

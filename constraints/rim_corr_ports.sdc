@@ -7,10 +7,15 @@
 
 set outside [expr {$clock_period - $inside}]
 
-# A mode may give a port group its own budget in outside_of(GROUP).
+# A mode may give a port group its own budget in outside_of(GROUP), and an input group the
+# earliest time at which its data can change in early_of(GROUP); without one that is 0 ps.
 proc outside {group} {
     if {[info exists ::outside_of($group)]} { return $::outside_of($group) }
     return $::outside
+}
+proc early {group} {
+    if {[info exists ::early_of($group)]} { return $::early_of($group) }
+    return 0
 }
 
 # Drivers and loads
@@ -22,31 +27,31 @@ set core_arrival [at_mean_arrival clk_core]
 
 # Clock and reset
 set_input_delay {*}$core_arrival -max [outside rst_n] [get_ports rst_n]
-set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
+set_input_delay {*}$core_arrival -min [early rst_n] [get_ports rst_n]
 
 # Partition index, tied at the top
 set_input_delay {*}$core_arrival -max [outside part_id] [get_ports part_id*]
-set_input_delay {*}$core_arrival -min 0 [get_ports part_id*]
+set_input_delay {*}$core_arrival -min [early part_id] [get_ports part_id*]
 
 # Crossbar requests and read data
 set_output_delay {*}$core_arrival -max [outside xrq] [get_ports {xrq_valid xrq_bank* xrq_addr*}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {xrq_valid xrq_bank* xrq_addr*}]
 set_input_delay {*}$core_arrival -max [outside xrd] [get_ports {xrd_valid xrd_data*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {xrd_valid xrd_data*}]
+set_input_delay {*}$core_arrival -min [early xrd] [get_ports {xrd_valid xrd_data*}]
 
 # Bank requests and bank data
 set_input_delay {*}$core_arrival -max [outside xbq] [get_ports {xbq_valid xbq_addr*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {xbq_valid xbq_addr*}]
+set_input_delay {*}$core_arrival -min [early xbq] [get_ports {xbq_valid xbq_addr*}]
 set_output_delay {*}$core_arrival -max [outside xbd] [get_ports {xbd_valid xbd_data*}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {xbd_valid xbd_data*}]
 
 # Load bus
 set_input_delay {*}$core_arrival -max [outside ld] [get_ports ld_*]
-set_input_delay {*}$core_arrival -min 0 [get_ports ld_*]
+set_input_delay {*}$core_arrival -min [early ld] [get_ports ld_*]
 
 # Sequencer and settings
 set_input_delay {*}$core_arrival -max [outside seq] [get_ports {seq_* cfg_*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {seq_* cfg_*}]
+set_input_delay {*}$core_arrival -min [early seq] [get_ports {seq_* cfg_*}]
 
 # Results
 set_output_delay {*}$core_arrival -max [outside pk] [get_ports pk_*]

@@ -18,12 +18,21 @@ CORR_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv rim_clock_gate.sv rim_sram_
 # The outline is release 1.0's, sized at its RTL freeze for 50% of that netlist; the grade's
 # netlist, sized for the shorter period, may fill up to two points more of it.
 export FILL_BAND := 0.02
+# The block's pins, as release 1.0's routed top placed them
+export PIN_PLAN := flow/rim_top/pins_release_1.0.csv
 CORR_VIEW ?= placed
 TOP_BUILD := $(if $(filter routed,$(CORR_VIEW)),$(GRADE_BUILD)/route_top,$(GRADE_BUILD)/rim_top)
 TOP_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv \
   $(filter-out rim_pkg.sv rim_corr%.sv rim_sram_%.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES))))
 TOP_SDC := constraints/rim_top_func_1200.sdc
 TOP_CONSTRAINTS := constraints/rim_top_func_1200.sdc constraints/rim_top_shift_1200.sdc constraints/rim_top_ports.sdc
+
+# Flat timing and the port budget split of the grade, hold budgets included
+FLAT_TOP := $(GRADE_BUILD)/route_top
+FLAT_BUILD := $(GRADE_BUILD)/flat
+FLAT_SDC_SUFFIX := _1200
+PORT_BUDGET_BUILD := $(GRADE_BUILD)/port_budgets
+PORT_BUDGET_SCENES := alone flat split alone_hold flat_hold split_hold
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE): the only grade besides release 1.0's is 1200)
 endif

@@ -86,7 +86,8 @@ set partition_dir [setting FLAT_PARTITION_DIR build/rim_corr]
 set top_dir [setting FLAT_TOP_DIR build/route_top]
 set partitions {u_corr0 u_corr1 u_corr2 u_corr3 u_corr4 u_corr5 u_corr6 u_corr7}
 set left_out [setting FLAT_SKIP_SPEF ""]
-set sdc constraints/rim_top_$mode.sdc
+# FLAT_SDC_SUFFIX picks a grade's constraints, such as rim_top_func_1200.sdc.
+set sdc constraints/rim_top_$mode[setting FLAT_SDC_SUFFIX ""].sdc
 
 set inputs [list $sdc $partition_dir/final.v $top_dir/final.v $top_dir/final.spef $partition_dir/final.spef {*}$libraries]
 foreach path $inputs {

@@ -4,6 +4,8 @@
 # port's setup slack; PORT_BUDGET_SCENE=flat times the routed top flat with its eight partitions
 # and writes the worst setup slack through each partition pin over the eight copies. With both
 # files present, PORT_BUDGET_SCENE=split prints the balanced budget of each port group.
+# The scenes alone_hold, flat_hold and split_hold do the same for the inputs' hold budgets at FF.
+# FLAT_SDC_SUFFIX picks a grade's constraints (rim_corr_func$suffix.sdc, rim_top_func$suffix.sdc).
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
@@ -14,8 +16,8 @@ proc setting {name default} {
 }
 
 # Unconstrained pins give no number, and count as untimed.
-proc slack_of {object} {
-    set value [get_property $object slack_max]
+proc slack_of {object {side max}} {
+    set value [get_property $object slack_$side]
     if {![string is double -strict $value] || abs($value) > 1e20} { return 1e30 }
     return [expr {$value * 1.0}]
 }
@@ -30,6 +32,9 @@ set scene [setting PORT_BUDGET_SCENE split]
 set partition_dir [setting FLAT_PARTITION_DIR build/rim_corr]
 set top_dir [setting FLAT_TOP_DIR build/route_top]
 set partitions {u_corr0 u_corr1 u_corr2 u_corr3 u_corr4 u_corr5 u_corr6 u_corr7}
+set suffix [setting FLAT_SDC_SUFFIX ""]
+set corr_sdc constraints/rim_corr_func$suffix.sdc
+set top_sdc constraints/rim_top_func$suffix.sdc
 file mkdir $build
 
 # Port groups, as the partition's port constraints name them
@@ -43,6 +48,56 @@ set groups {
     ld ld_* in
     seq {seq_* cfg_*} in
     pk pk_* out
+}
+
+# Hold split
+# An input's data changes no earlier than its hold budget after the partition's mean clock
+# arrival. Flat, the top's register, its clock-to-output and wire put the earliest change at
+# budget + flat - alone. The new budget of a group is half the earliest change of any port in
+# any copy, so both levels keep the same hold margin, as the setup split does.
+if {$scene eq "split_hold"} {
+    foreach scene_name {alone_hold flat_hold} {
+        set path [file join $build $scene_name.slack]
+        if {![file readable $path]} { fail "missing $path" }
+        set channel [open $path]
+        foreach line [split [read $channel] \n] {
+            if {$line eq ""} continue
+            set fields [expr {$scene_name eq "alone_hold" ? 3 : 2}]
+            if {[llength $line] != $fields || ![string is double [lindex $line 1]]} { fail "unparsed line '$line' in $path" }
+            set slack($scene_name,[lindex $line 0]) [lindex $line 1]
+            if {$scene_name eq "alone_hold"} { set budget_of([lindex $line 0]) [lindex $line 2] }
+        }
+        close $channel
+    }
+    puts [format "%-8s %6s %9s %9s %9s %8s" group ports "earliest" "budget" "margin" change]
+    foreach {group pattern direction} $groups {
+        if {$direction ne "in"} continue
+        set earliest {}
+        set budgets {}
+        set ports 0
+        foreach name [array names slack alone_hold,*] {
+            set port [string range $name 11 end]
+            set base [regsub {\[\d+\]$} $port ""]
+            set match 0
+            foreach item $pattern { if {[string match $item $base] || [string match $item $port]} { set match 1 } }
+            if {!$match} continue
+            if {![info exists slack(flat_hold,$port)]} { fail "no flat hold slack for $port" }
+            incr ports
+            lappend budgets $budget_of($port)
+            if {$slack(alone_hold,$port) > 1e5 || $slack(flat_hold,$port) > 1e5} continue
+            lappend earliest [expr {$budget_of($port) + $slack(flat_hold,$port) - $slack(alone_hold,$port)}]
+        }
+        if {$ports == 0} { fail "group $group matches no port" }
+        set old [tcl::mathfunc::max {*}$budgets]
+        if {![llength $earliest]} {
+            puts [format "%-8s %6d %9s %9s %9s %8s" $group $ports - $old - "none, untimed"]
+            continue
+        }
+        set first [tcl::mathfunc::min {*}$earliest]
+        set budget [expr {max(0, int(floor($first / 2.0)))}]
+        puts [format "%-8s %6d %9.1f %9d %9.1f %+8d" $group $ports $first $budget [expr {$first - $budget}] [expr {$budget - $old}]]
+    }
+    exit 0
 }
 
 # Split
@@ -103,15 +158,18 @@ if {$scene eq "split"} {
 }
 
 # Libraries
+# Setup at SS, hold at FF
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner [expr {[string match *_hold $scene] ? "FF" : "SS"}]
+set side [expr {[string match *_hold $scene] ? "min" : "max"}]
 set libraries {}
 foreach vt {LVT SLVT} {
     lappend libraries \
-        $library_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $library_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $library_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        $library_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $library_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        $library_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        $library_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 lappend libraries $library_dir/fakeram_256x128.lib $library_dir/fakeram_256x64.lib
 foreach path $libraries {
@@ -122,29 +180,31 @@ foreach path $libraries {
 # Slack of every partition port, alone or flat
 set ::clock_tree_built 1
 set output [open [file join $build $scene.slack.new] w]
-if {$scene eq "alone"} {
-    foreach path [list $partition_dir/final.v $partition_dir/final.spef constraints/rim_corr_func.sdc] {
+if {$scene in {alone alone_hold}} {
+    foreach path [list $partition_dir/final.v $partition_dir/final.spef $corr_sdc] {
         if {![file readable $path]} { fail "missing $path" }
     }
     read_verilog $partition_dir/final.v
     link_design rim_corr
     read_spef $partition_dir/final.spef
-    source constraints/rim_corr_func.sdc
+    source $corr_sdc
     set_propagated_clock [all_clocks]
     foreach port [get_ports *] {
         set name [get_full_name $port]
         if {$name eq "clk_core"} continue
-        set budget $::outside
+        set budget [expr {$side eq "max" ? $::outside : 0}]
         foreach {group pattern direction} $groups {
             foreach item $pattern {
-                if {[string match $item [regsub {\[\d+\]$} $name ""]]} { set budget [outside $group] }
+                if {[string match $item [regsub {\[\d+\]$} $name ""]]} {
+                    set budget [expr {$side eq "max" ? [outside $group] : [early $group]}]
+                }
             }
         }
-        puts $output [list $name [slack_of $port] $budget]
+        puts $output [list $name [slack_of $port $side] $budget]
     }
-} elseif {$scene eq "flat"} {
+} elseif {$scene in {flat flat_hold}} {
     foreach path [list $partition_dir/final.v $partition_dir/final.spef $top_dir/final.v $top_dir/final.spef \
-                      constraints/rim_top_func.sdc] {
+                      $top_sdc] {
         if {![file readable $path]} { fail "missing $path" }
     }
     read_verilog $partition_dir/final.v
@@ -152,14 +212,14 @@ if {$scene eq "alone"} {
     link_design rim_top
     read_spef $top_dir/final.spef
     foreach instance $partitions { read_spef -path $instance $partition_dir/final.spef }
-    source constraints/rim_top_func.sdc
+    source $top_sdc
     set_propagated_clock [all_clocks]
     foreach pin [get_pins u_corr0/*] {
         set port [string range [get_full_name $pin] 8 end]
         if {$port eq "clk_core"} continue
         set worst 1e30
         foreach instance $partitions {
-            set value [slack_of [get_pins $instance/$port]]
+            set value [slack_of [get_pins $instance/$port] $side]
             if {$value < $worst} { set worst $value }
         }
         puts $output [list $port $worst]
