@@ -21,19 +21,29 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports scan_en]
 
 # Ports
-# Each crossing loses 108 ps against the 1.0625 GHz grade. Release 1.0's split (run budgets-1)
-# gave the top's wires and the partition the same margin on each group; the grade keeps that
-# rule and takes half of the 108 ps from each side, so every group's outside time is 54 ps
-# shorter. Ports without a group of their own (the tied partition index) keep 170 ps inside.
+# The first budgets took half of the 108 ps that the shorter period costs from each side of
+# release 1.0's split. Flat timing of the grade's first layouts (run g1200-b1) then showed the
+# top's wires using 346 to 453 ps, and each group was moved halfway between what the top uses
+# and what the partition gives. An input's data changes no earlier than early_of after the
+# mean clock arrival: half of the earliest change that flat timing found at FF in any copy,
+# in place of 0 ps, so the partition needs no hold buffers for time that the top already gives.
+# Ports without a group of their own (the tied partition index) keep 170 ps inside.
 set inside 170
 array set outside_of {
-    rst_n 595
-    xrq 622
-    xrd 620
-    xbq 621
-    xbd 603
-    ld 630
-    seq 628
-    pk 555
+    rst_n 529
+    xrq 528
+    xrd 525
+    xbq 534
+    xbd 515
+    ld 545
+    seq 544
+    pk 481
+}
+array set early_of {
+    rst_n 48
+    xrd 18
+    xbq 28
+    ld 20
+    seq 25
 }
 source constraints/rim_corr_ports.sdc

@@ -24,49 +24,49 @@ sdc = ["constraints/rim_corr_shift.sdc"]
 
 # Port budgets
 # Every port meets a port register inside, and each crossing to the spine centre closes in one
-# cycle. Each group's outside time is release 1.0's (run budgets-1) less half of the 108 ps
-# that the shorter period takes, so the top's wires and the partition lose the same; other
-# ports keep 170 ps inside (constraints of the grade's functional mode).
+# cycle. Flat timing of the grade's first layouts (run g1200-b1) set each group halfway between
+# what the top's wires use and what the partition gives, and each input group's earliest change
+# at half of the earliest that flat timing found at FF. Other ports keep 170 ps inside.
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.595]
+input_ns = [0.048, 0.529]
 
 [[timing.port]]
 name = ["xrq_valid", "xrq_bank*", "xrq_addr*"]
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.528]
 
 [[timing.port]]
 name = ["xrd_valid", "xrd_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.018, 0.525]
 
 [[timing.port]]
 name = ["xbq_valid", "xbq_addr*"]
 modes = ["func"]
-input_ns = [0.0, 0.621]
+input_ns = [0.028, 0.534]
 
 [[timing.port]]
 name = ["xbd_valid", "xbd_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.603]
+output_ns = [0.0, 0.515]
 
 [[timing.port]]
 name = ["ld_*"]
 modes = ["func"]
-input_ns = [0.0, 0.630]
+input_ns = [0.020, 0.545]
 
 [[timing.port]]
 name = ["seq_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.628]
+input_ns = [0.025, 0.544]
 
 [[timing.port]]
 name = ["pk_*"]
 modes = ["func"]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.481]
 
 [[timing.port]]
 name = "*"
