@@ -37,6 +37,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL*
 # Correlator partition
 CORR_BUILD ?= build/rim_corr
 CORR_SIGNOFF ?= build/signoff/rim_corr
+CORR_CONFIG ?= signoff/rim_corr.toml
 CORR_RTL ?= rtl/rim_pkg.sv rtl/rim_clock_gate.sv rtl/rim_sram_256x128.sv rtl/rim_sram_256x64.sv \
   $(filter-out rtl/rim_corr.sv,$(wildcard rtl/rim_corr_*.sv)) rtl/rim_corr.sv
 CORR_SDC ?= constraints/rim_corr_func.sdc
@@ -173,7 +174,7 @@ image-corr: $(CORR_BUILD)/7_place.odb
 
 # Constraints and taps against the sign-off's limits, before routing
 signoff-early-corr: $(CORR_BUILD)/7_place.odb
-	signoff run signoff/rim_corr.toml --early $(CORR_BUILD)/7_place.def --out build/signoff_early_corr \
+	signoff run $(CORR_CONFIG) --early $(CORR_BUILD)/7_place.def --out $(dir $(CORR_BUILD))signoff_early_corr \
 	  -D build=$(CORR_BUILD) -j $(THREADS)
 
 clean-corr:
@@ -243,15 +244,16 @@ final-corr: $(CORR_BUILD)/final.gds
 
 # Scan shift through every chain of the routed partition, and its fault run that must fail
 .PHONY: scan-shift-corr scan-shift-fault-corr
+SCAN_SHIFT_BUILD ?= build/scan_shift
 scan-shift-corr: $(CORR_BUILD)/final.odb
-	scripts/scan_shift.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt build/scan_shift/final
+	scripts/scan_shift.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt $(SCAN_SHIFT_BUILD)/final
 scan-shift-fault-corr: $(CORR_BUILD)/final.odb
 	scripts/scan_shift_fault.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 
 # Sign-off of the partition: the routed layout, the sign-off command and the own scan checks
 .PHONY: signoff-corr
 signoff-corr: final-corr scan-shift-corr scan-shift-fault-corr
-	env -u LIBS signoff run signoff/rim_corr.toml -D build=$(CORR_BUILD) --out $(CORR_SIGNOFF) -j $(THREADS) \
+	env -u LIBS signoff run $(CORR_CONFIG) -D build=$(CORR_BUILD) --out $(CORR_SIGNOFF) -j $(THREADS) \
 	  $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------------------------
@@ -293,7 +295,7 @@ port-budgets: scripts/port_budgets.tcl $(FLAT_INPUTS) $(CORR_CONSTRAINTS)
 SCAN_TOP_INPUTS := $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
   $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-top: $(SCAN_TOP_INPUTS)
-	scripts/scan_shift.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt build/scan_shift_top/final \
+	scripts/scan_shift.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt $(SCAN_SHIFT_BUILD)_top/final \
 	  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-fault-top: $(SCAN_TOP_INPUTS)
 	scripts/scan_shift_fault.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \

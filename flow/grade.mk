@@ -25,11 +25,35 @@ $(GRADE_SRC)/applied: $(GRADE_SRC).stamp
 
 grade-source: $(GRADE_SRC)/applied
 
+# Release 1.0's synthesized partition, which sized the outline that the grade keeps
+$(UTILIZATION_NETLIST): FORCE
+	$(MAKE) --no-print-directory GRADE= synth-corr
+
 # Release 1.0's pin plan, written from its routed top (make CORR_VIEW=routed final-top) and kept in
 # the repository, so that the grade needs no build of release 1.0
 .PHONY: pin-plan-1.0
 pin-plan-1.0:
 	python3 scripts/pin_plan.py build/route_top/final.def $(PIN_PLAN)
+
+# Outline, pins and pin order
+# The grade's block LEF and pin orders and its partition LEF must equal release 1.0's. The sums are
+# taken once from release 1.0's hand-off folder and routed partition views, and kept in runs/.
+VIEWS_1_0_SUMS := runs/views_1.0.sha256
+SAME_VIEWS = rim_top.lef=$(HANDOFF)/rim_top.lef rim_top_pins.csv=$(HANDOFF)/rim_top_pins.csv \
+  rim_corr_pins.csv=$(HANDOFF)/rim_corr_pins.csv rim_corr.lef=$(FLAT_TOP)/abstract/rim_corr.lef
+.PHONY: views-1.0-sums check-same-views check-same-views-fault
+views-1.0-sums:
+	{ echo "# SHA-256 of release 1.0's views that the 1.2 GHz grade must equal, written by make views-1.0-sums from"; \
+	  echo "# release 1.0's hand-off (make CORR_VIEW=routed handoff) and routed partition views; do not edit"; \
+	  for view in rim_top.lef rim_top_pins.csv rim_corr_pins.csv; do \
+	    echo "$$(sha256sum build/handoff/rim_top/$$view | cut -d' ' -f1)  $$view"; done; \
+	  echo "$$(sha256sum build/route_top/abstract/rim_corr.lef | cut -d' ' -f1)  rim_corr.lef"; } > $(VIEWS_1_0_SUMS)
+
+check-same-views: $(HANDOFF)/README.rst
+	python3 scripts/check_same_views.py --sums $(VIEWS_1_0_SUMS) $(SAME_VIEWS)
+
+check-same-views-fault: $(HANDOFF)/README.rst
+	python3 scripts/check_same_views.py --fault --sums $(VIEWS_1_0_SUMS) $(SAME_VIEWS)
 
 # Each synthesis reads the grade's sources.
 $(SYNTH_DIR).stamp $(TOP_BUILD)/synth.stamp: $(GRADE_SRC)/applied

@@ -10,6 +10,7 @@ GRADE_BUILD := build/g1200
 GRADE_SRC := $(GRADE_BUILD)/src
 CORR_BUILD := $(GRADE_BUILD)/rim_corr
 CORR_SIGNOFF := $(GRADE_BUILD)/signoff/rim_corr
+CORR_CONFIG := signoff/rim_corr_1200.toml
 CORR_SDC := constraints/rim_corr_func_1200.sdc
 CORR_CONSTRAINTS := constraints/rim_corr_func_1200.sdc constraints/rim_corr_shift.sdc constraints/rim_corr_ports.sdc
 GRADE_RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv rtl_1200/*.sv)))
@@ -25,6 +26,8 @@ TOP_BUILD := $(if $(filter routed,$(CORR_VIEW)),$(GRADE_BUILD)/route_top,$(GRADE
 TOP_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv \
   $(filter-out rim_pkg.sv rim_corr%.sv rim_sram_%.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES))))
 TOP_SDC := constraints/rim_top_func_1200.sdc
+TOP_CONFIG := signoff/rim_top_1200.toml
+TOP_SIGNOFF := $(GRADE_BUILD)/signoff/rim_top
 TOP_CONSTRAINTS := constraints/rim_top_func_1200.sdc constraints/rim_top_shift_1200.sdc constraints/rim_top_ports.sdc
 
 # Flat timing and the port budget split of the grade, hold budgets included
@@ -33,6 +36,21 @@ FLAT_BUILD := $(GRADE_BUILD)/flat
 FLAT_SDC_SUFFIX := _1200
 PORT_BUDGET_BUILD := $(GRADE_BUILD)/port_budgets
 PORT_BUDGET_SCENES := alone flat split alone_hold flat_hold split_hold
+SCAN_SHIFT_BUILD := $(GRADE_BUILD)/scan_shift
+OWN_CHECKS_BUILD := $(GRADE_BUILD)/own_checks
+UTILIZATION_NETLIST := build/rim_corr/synth/rim_corr.v
+
+# Power by class, every SRAM counted once
+POWER_BUILD := $(GRADE_BUILD)/power
+POWER_CORR_SIGNOFF := $(CORR_SIGNOFF)
+POWER_TOP_SIGNOFF := $(TOP_SIGNOFF)
+POWER_CORR_LIMITS := signoff/rim_corr_1200.limits.toml
+POWER_TOP_LIMITS := signoff/rim_top_1200.limits.toml
+
+# Hand-off views of the grade, from the grade's sources
+HANDOFF := $(GRADE_BUILD)/handoff/rim_top
+HANDOFF_RTL := $(GRADE_SRC)/rtl/rim_pkg.sv $(addprefix $(GRADE_SRC)/rtl/,$(filter-out rim_pkg.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES)))) \
+  $(sort $(wildcard models/*.sv))
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE): the only grade besides release 1.0's is 1200)
 endif

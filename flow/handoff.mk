@@ -10,7 +10,7 @@ HANDOFF_PARTITION ?= $(FLAT_PARTITION)
 HANDOFF_COPIES := 8
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_RTL := rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv,$(sort $(wildcard rtl/rim_*.sv))) $(sort $(wildcard models/*.sv))
+HANDOFF_RTL ?= rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv,$(sort $(wildcard rtl/rim_*.sv))) $(sort $(wildcard models/*.sv))
 HANDOFF_SESSION := flow/lib/flow.tcl flow/handoff/session.tcl
 
 # The runs that built the sources, named in the generated README and timing reports
@@ -30,7 +30,7 @@ HANDOFF_SLOT_FF := 1
 HANDOFF_SLOT_func := 2
 HANDOFF_SLOT_shift := 1
 handoff_flat = flock $(HANDOFF_WORK)/flat_$(HANDOFF_SLOT_$(1)).lock $(HANDOFF_PNR_RUN)
-HANDOFF_ENV := HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) PARTITION_MODULE=rim_corr SETRC=$(SETRC)
+HANDOFF_ENV := HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) PARTITION_MODULE=rim_corr SETRC=$(SETRC) FLAT_SDC_SUFFIX=$(FLAT_SDC_SUFFIX)
 
 HANDOFF_TIMING := $(HANDOFF)/timing
 HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/timing_$(mode)_$(corner).rpt))
@@ -138,12 +138,12 @@ $(HANDOFF_WORK)/sdc_%.stamp: $(HANDOFF_BLOCK) FORCE
 	  flow/handoff/sdc_timing.tcl,$*)
 
 $(HANDOFF_WORK)/sdc_%_SS.txt: $(HANDOFF_WORK)/sdc_%.stamp
-	$(call handoff_run,sdc_$*_signoff,$(HANDOFF_ENV) SDC=constraints/rim_top_$*.sdc RECORD=$@ LIBS="$(call corner_libs,SS)" \
+	$(call handoff_run,sdc_$*_signoff,$(HANDOFF_ENV) SDC=constraints/rim_top_$*$(FLAT_SDC_SUFFIX).sdc RECORD=$@ LIBS="$(call corner_libs,SS)" \
 	  $(call handoff_flat,$*) flow/handoff/sdc_timing.tcl)
 
 define handoff_sdc
 $(HANDOFF)/$(2): $(HANDOFF_WORK)/sdc_$(1)_SS.txt flow/handoff/sdc.py
-	$$(call handoff_run,sdc_$(1),python3 flow/handoff/sdc.py --mode-sdc constraints/rim_top_$(1).sdc --record $$< \
+	$$(call handoff_run,sdc_$(1),python3 flow/handoff/sdc.py --mode-sdc constraints/rim_top_$(1)$(FLAT_SDC_SUFFIX).sdc --record $$< \
 	  --corner SS --output $$@ \
 	  && $(HANDOFF_ENV) SDC=$$@ RECORD=$(HANDOFF_WORK)/check_$(1)_SS.txt LIBS="$$(call corner_libs,SS)" \
 	  $$(call handoff_flat,$(1)) flow/handoff/sdc_timing.tcl \
@@ -158,7 +158,7 @@ $(HANDOFF_WORK)/budgets.stamp: $(HANDOFF_WORK)/rim_corr.ports.json FORCE
 
 $(HANDOFF)/rim_corr_budgets.csv: $(HANDOFF_WORK)/budgets.stamp
 	$(call handoff_run,budgets,python3 flow/handoff/budgets.py --ports $(HANDOFF_WORK)/rim_corr.ports.json --output $@ \
-	  constraints/rim_corr_func.sdc constraints/rim_corr_shift.sdc)
+	  $(CORR_SDC) constraints/rim_corr_shift.sdc)
 
 # Pin order of both levels
 $(HANDOFF_WORK)/pins_rim_top.stamp: $(HANDOFF_WORK)/rim_top.ports.json FORCE

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${OWN_CHECKS_BUILD:-build/own_checks}/fault
 partition=${CORR_BUILD:-build/rim_corr}
 top=${FLAT_TOP:-build/route_top}
-netlist=${CORR_NETLIST:-$partition/synth/rim_corr.v}
+netlist=${UTILIZATION_NETLIST:-${CORR_NETLIST:-$partition/synth/rim_corr.v}}
 lefs=${CHECK_LEFS:?CHECK_LEFS must list the cell and SRAM LEFs}
 flat_run=${FLAT_RUN:?FLAT_RUN must give the timing command}
 corr_report=${SIGNOFF_CORR_REPORT:-build/signoff/rim_corr/report.json}

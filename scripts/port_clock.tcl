@@ -54,7 +54,8 @@ foreach vt {LVT SLVT} {
 # The SRAM views are in ns and pF, so they are read after the cells, which set ps and fF.
 # They have one corner only.
 lappend libraries $library_dir/fakeram_256x128.lib $library_dir/fakeram_256x64.lib
-set sdc constraints/rim_top_func.sdc
+# A grade's constraints carry its suffix, such as rim_top_func_1200.sdc.
+set sdc constraints/rim_top_func[expr {[info exists ::env(FLAT_SDC_SUFFIX)] ? $::env(FLAT_SDC_SUFFIX) : ""}].sdc
 foreach path [list $sdc $partition_dir/final.v $partition_dir/final.spef $top_dir/final.v $top_dir/final.spef {*}$libraries] {
     if {![file readable $path]} { give_up "missing $path" }
 }

@@ -6,7 +6,7 @@ set mode [setting MODE]
 set corner [setting CORNER]
 set partition [setting PARTITION_MODULE]
 set report_file [setting REPORT]
-set sdc constraints/rim_top_$mode.sdc
+set sdc constraints/rim_top_$mode[expr {[info exists ::env(FLAT_SDC_SUFFIX)] ? $::env(FLAT_SDC_SUFFIX) : ""}].sdc
 set budgets_file $out/${partition}_budgets.csv
 
 load_block $out $partition

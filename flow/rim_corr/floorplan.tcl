@@ -61,6 +61,7 @@ set core_width [setting CORE_WIDTH]
 # (FILL_BAND, in the grade's settings); release 1.0 keeps to one point.
 set band [expr {[info exists ::env(FILL_BAND)] ? $::env(FILL_BAND) : 0.01}]
 set fill [expr {$area / ($core_width * $core_height)}]
+puts [format "cells and SRAMs fill %.2f%% of the frozen core" [expr {100 * $fill}]]
 if {abs($fill - $utilization) > $band} {
   flow_fail [format "cells and SRAMs fill %.1f%% of the frozen core, not %.0f%%" [expr {100 * $fill}] [expr {100 * $utilization}]]
 }

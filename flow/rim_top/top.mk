@@ -9,6 +9,8 @@ TOP_RTL ?= rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv rtl/rim_corr%.sv rtl/rim_s
 TOP_SDC ?= constraints/rim_top_func.sdc
 TOP_CONSTRAINTS ?= constraints/rim_top_func.sdc constraints/rim_top_shift.sdc constraints/rim_top_ports.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/rim_top.v
+TOP_CONFIG ?= signoff/rim_top.toml
+TOP_SIGNOFF ?= build/signoff/rim_top
 
 # The partition's commands run at the top's thread count
 TOP_PNR_RUN = $(subst -threads $(THREADS),-threads $(TOP_THREADS),$(PNR_RUN))
@@ -123,7 +125,7 @@ image-top: $(TOP_BUILD)/8_route_estimate.odb
 
 # Constraints and taps against the sign-off's limits, before routing
 early-top: $(TOP_BUILD)/7_place.odb $(CORR_VIEWS)
-	signoff run signoff/rim_top.toml --early $(TOP_BUILD)/7_place.def --out build/signoff_early_top \
+	signoff run $(TOP_CONFIG) --early $(TOP_BUILD)/7_place.def --out $(dir $(TOP_BUILD))signoff_early_top \
 	  -D top_build=$(TOP_BUILD) -j $(TOP_THREADS)
 
 clean-top:
@@ -183,13 +185,13 @@ image-routed-top: $(TOP_BUILD)/final.odb
 # Whole sign-off of the routed top, which needs the routed partition's own sign-off run. The
 # configuration must end with the feed points that the grid stage wrote for this outline.
 signoff-top: $(TOP_BUILD)/final.gds $(CORR_VIEWS)
-	@python3 -c "import sys; config = open('signoff/rim_top.toml').read(); points = open('$(TOP_BUILD)/2_grid.sources.toml').read(); \
-	  sys.exit(0 if config.endswith(points) else 'signoff/rim_top.toml: the feed points differ from $(TOP_BUILD)/2_grid.sources.toml')"
-	env -u LIBS signoff run signoff/rim_top.toml -D top_build=$(TOP_BUILD) -D corr_build=$(CORR_BUILD) \
-	  -D corr_signoff=$(CORR_SIGNOFF)/report.json --out build/signoff/rim_top -j $(THREADS) \
+	@python3 -c "import sys; config = open('$(TOP_CONFIG)').read(); points = open('$(TOP_BUILD)/2_grid.sources.toml').read(); \
+	  sys.exit(0 if config.endswith(points) else '$(TOP_CONFIG): the feed points differ from $(TOP_BUILD)/2_grid.sources.toml')"
+	env -u LIBS signoff run $(TOP_CONFIG) -D top_build=$(TOP_BUILD) -D corr_build=$(CORR_BUILD) \
+	  -D corr_signoff=$(CORR_SIGNOFF)/report.json --out $(TOP_SIGNOFF) -j $(THREADS) \
 	  $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 
 # Layout checks of the sign-off on the final top
 signoff-layout-top: $(TOP_BUILD)/final.odb
-	signoff run signoff/rim_top.toml --only slack,electrical,clocks,routing,placement --out $(TOP_BUILD)/signoff_layout \
+	signoff run $(TOP_CONFIG) --only slack,electrical,clocks,routing,placement --out $(TOP_BUILD)/signoff_layout \
 	  -D top_build=$(TOP_BUILD) -j 6
