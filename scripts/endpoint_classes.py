@@ -12,6 +12,7 @@ import sys
 
 # Classes, first match wins: (level, class, pattern on the endpoint's name)
 CLASSES = [
+    ("rim_corr", "scan hops (SI pins)", r"/SI$"),
     ("rim_corr", "lane product and accumulate", r"\.u_lane\."),
     ("rim_corr", "SRAM reads and writes", r"u_macro/|^u_(bank|replica|update)\."),
     ("rim_corr", "power sum and local search", r"^u_(magnitude|search)\."),
@@ -19,6 +20,7 @@ CLASSES = [
     ("rim_corr", "taps and peak readout", r"^u_(taps|readout)\.|^pk_"),
     ("rim_corr", "clock gate enables", r"/ENA$"),
     ("rim_corr", "scan ports", r"^scan_"),
+    ("rim_top", "scan hops (SI pins)", r"/SI$"),
     ("rim_top", "crossbar across the spine", r"^u_xbar\.|^u_corr\d/"),
     ("rim_top", "sequencer", r"^u_sequencer\."),
     ("rim_top", "merge and threshold", r"^u_merge\."),
