@@ -166,11 +166,19 @@ equiv-corr: $(CORR_BUILD)/7_place.odb
 	  || { tail -5 $(CORR_LOGS)/equiv.log; exit 1; }
 	@tail -1 $(CORR_LOGS)/equiv.log
 
+# Pictures
+# Renders and their logs go to IMAGE_WORK, never into the build that they are drawn from.
+IMAGES ?= doc/images
+IMAGE_WORK ?= build/images
+IMAGE_RENDER = QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_WORK) timeout 1200 openroad -exit -no_splash
+
 # Picture of the placed partition
 image-corr: $(CORR_BUILD)/7_place.odb
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/rim_corr/image.tcl > $(CORR_LOGS)/image.log 2>&1
-	python3 scripts/png_palette.py $(CORR_BUILD)/7_place.png doc/images/rim_corr_placed.png
+	@mkdir -p $(IMAGES) $(IMAGE_WORK)
+	@$(IMAGE_RENDER) flow/rim_corr/image.tcl > $(IMAGE_WORK)/rim_corr_placed.log 2>&1 \
+	  || { tail -20 $(IMAGE_WORK)/rim_corr_placed.log; exit 1; }
+	python3 scripts/png_palette.py $(IMAGE_WORK)/rim_corr_placed.png $(IMAGES)/rim_corr_placed.png \
+	  --key flow/rim_corr/image.key --note "rim_corr after placement, $(CORR_BUILD)/7_place.def"
 
 # Constraints and taps against the sign-off's limits, before routing
 signoff-early-corr: $(CORR_BUILD)/7_place.odb

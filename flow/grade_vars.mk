@@ -51,6 +51,10 @@ POWER_TOP_LIMITS := signoff/rim_top_1200.limits.toml
 HANDOFF := $(GRADE_BUILD)/handoff/rim_top
 HANDOFF_RTL := $(GRADE_SRC)/rtl/rim_pkg.sv $(addprefix $(GRADE_SRC)/rtl/,$(filter-out rim_pkg.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES)))) \
   $(sort $(wildcard models/*.sv))
+
+# The grade's pictures stay beside its builds, so that they never overwrite the release's in doc/images.
+IMAGES := $(GRADE_BUILD)/images
+IMAGE_WORK := $(GRADE_BUILD)/images/work
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE): the only grade besides release 1.0's is 1200)
 endif

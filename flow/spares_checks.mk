@@ -5,7 +5,7 @@
 SPARE_CORR_DEF ?= build/spare/corr/final.def
 SPARE_TOP_DEF ?= build/spare/top/final.def
 SPARE_CHECKS ?= build/spare/checks
-SPARE_IMAGES ?= doc/images
+SPARE_IMAGES ?= $(IMAGES)
 SPARE_NOTE ?= Hinsdale-RIM release 1.2
 # The spares leave the partition's outline and pins alone, so the released abstract serves the top.
 SPARE_CORR_ABSTRACT ?= $(FLAT_TOP)/abstract/rim_corr.lef

@@ -2,12 +2,12 @@
 """Map of an ECO on the top: the released cells, the cells that it added and those it removed."""
 import argparse
 import re
-import struct
 import sys
-import zlib
 from pathlib import Path
 
 import numpy
+
+import legend
 
 PIXELS_PER_UM = 2.5
 PALETTE = [(255, 255, 255), (200, 200, 200), (120, 120, 120), (0, 0, 0), (220, 30, 30), (30, 80, 220)]
@@ -36,19 +36,6 @@ def read_size(lef, macro):
     if not found:
         sys.exit(f"{lef}: no size for {macro}")
     return float(found.group(1)), float(found.group(2))
-
-
-def write_png(path, image, note):
-    def chunk(kind, body):
-        return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body))
-    rows, columns = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(rows))
-    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n"
-                           + chunk(b"IHDR", struct.pack(">IIBBBBB", columns, rows, 8, 3, 0, 0, 0))
-                           + chunk(b"PLTE", bytes(value for colour in PALETTE for value in colour))
-                           + chunk(b"tEXt", b"Comment\x00" + note.encode())
-                           + chunk(b"IDAT", zlib.compress(raw, 9))
-                           + chunk(b"IEND", b""))
 
 
 def main():
@@ -96,7 +83,14 @@ def main():
         mark(*eco[name][1:], ADDED, 2)
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = OUTLINE
 
-    write_png(arguments.output, image, arguments.note)
+    keys = [legend.Key("fill", PARTITION, "rim_corr partitions", OUTLINE),
+            legend.Key("dot", RELEASED, "released cells that the ECO kept, one pixel each"),
+            legend.Key("square", ADDED, f"{len(added)} cells added by the ECO"),
+            legend.Key("square", REMOVED, f"{len(removed)} released cells that it removed")]
+    key_strip = legend.strip(columns, keys, WHITE, OUTLINE, arguments.note, legend.text_size(columns))
+    image = numpy.vstack([image, key_strip])
+
+    legend.write_png(arguments.output, image, PALETTE, arguments.note)
     print(f"eco map: {len(added)} cells added (red), {len(removed)} removed (blue), {arguments.output}")
 
 

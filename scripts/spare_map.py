@@ -1,60 +1,16 @@
 #!/usr/bin/env python3
 """Map of the spare clusters of a routed level, with the radius that each cluster serves."""
 import argparse
-import struct
 import sys
-import zlib
-from pathlib import Path
 
 import numpy
 
+import legend
 import spare_def
 
 WIDTH_PIXELS = 1200
-TITLE_PIXELS = 30
 PALETTE = [(255, 255, 255), (215, 215, 215), (140, 140, 140), (0, 0, 0), (220, 30, 30), (30, 80, 220)]
 WHITE, PARTITION, RELEASED, OUTLINE, SPARE, RADIUS = range(len(PALETTE))
-
-# 5 x 7 glyphs, one byte for each column, lowest bit at the top
-FONT = {
-    "A": "7e1111117e", "B": "7f49494936", "C": "3e41414122", "D": "7f4141221c", "E": "7f49494941",
-    "F": "7f09090901", "G": "3e4149497a", "H": "7f0808087f", "I": "00417f4100", "J": "2040413f01",
-    "K": "7f08142241", "L": "7f40404040", "M": "7f020c027f", "N": "7f0408107f", "O": "3e4141413e",
-    "P": "7f09090906", "Q": "3e4151215e", "R": "7f09192946", "S": "4649494931", "T": "01017f0101",
-    "U": "3f4040403f", "V": "1f2040201f", "W": "3f4038403f", "X": "6314081463", "Y": "0708700807",
-    "Z": "6151494543", "0": "3e5149453e", "1": "00427f4000", "2": "4261514946", "3": "2141454b31",
-    "4": "1814127f10", "5": "2745454539", "6": "3c4a494930", "7": "0171090503", "8": "3649494936",
-    "9": "064949291e", " ": "0000000000", ".": "0060600000", ",": "0050300000", ":": "0036360000",
-    "-": "0808080808", "/": "2010080402", "(": "001c224100", ")": "0041221c00", "_": "4040404040",
-    "%": "2313086462", "=": "1414141414", "+": "08083e0808", "'": "0005030000", "?": "0201510906",
-    "#": "147f147f14", "<": "0814224100", ">": "0041221408",
-}
-
-
-def write_png(path, image, note):
-    def chunk(kind, body):
-        return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body))
-    rows, columns = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(rows))
-    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n"
-                           + chunk(b"IHDR", struct.pack(">IIBBBBB", columns, rows, 8, 3, 0, 0, 0))
-                           + chunk(b"PLTE", bytes(value for colour in PALETTE for value in colour))
-                           + chunk(b"tEXt", b"Comment\x00" + note.encode("latin-1", "replace"))
-                           + chunk(b"IDAT", zlib.compress(raw, 9))
-                           + chunk(b"IEND", b""))
-
-
-def draw_text(image, text, row, column, size):
-    for character in text.upper():
-        glyph = bytes.fromhex(FONT.get(character, FONT["?"]))
-        for offset, bits in enumerate(glyph):
-            for line in range(7):
-                if bits >> line & 1:
-                    top, left = row + line * size, column + offset * size
-                    image[top:top + size, left:left + size] = OUTLINE
-        column += 6 * size
-        if column + 6 * size > image.shape[1]:
-            break
 
 
 def main():
@@ -94,8 +50,7 @@ def main():
     left, bottom, right, top = (value / layout.scale for value in layout.die)
     scale = WIDTH_PIXELS / (right - left)
     columns, rows = WIDTH_PIXELS + 1, int((top - bottom) * scale) + 1
-    image = numpy.full((rows + TITLE_PIXELS, columns), WHITE, dtype=numpy.uint8)
-    plot = image[TITLE_PIXELS:]
+    plot = numpy.full((rows, columns), WHITE, dtype=numpy.uint8)
 
     def pixel(x, y):
         return (min(rows - 1, max(0, int((top - y) * scale))), min(columns - 1, max(0, int((x - left) * scale))))
@@ -126,13 +81,17 @@ def main():
              ((xs[inside] - left) * scale).astype(int).clip(0, columns - 1)] = RADIUS
     plot[0, :] = plot[-1, :] = plot[:, 0] = plot[:, -1] = OUTLINE
 
-    # Title
+    # Title and key
     title = (f"{layout.design} spares, {len(clusters)} clusters, worst cell {distance.max():.1f} um "
              f"from a spare" + (f", {arguments.note}" if arguments.note else ""))
-    size = 2 if len(title) * 12 <= columns - 16 else 1
-    draw_text(image, title, (TITLE_PIXELS - 7 * size) // 2, 8, size)
+    macros = ", ".join(sorted({master for _, master, *_ in layout.blocks}))
+    keys = [legend.Key("fill", PARTITION, f"macros ({macros})", OUTLINE)] if macros else []
+    keys += [legend.Key("fill", RELEASED, "standard cells"),
+             legend.Key("fill", SPARE, f"spare cells, {spare_def.CLUSTER_SIZE} to a cluster"),
+             legend.Key("ring", RADIUS, "reach of a cluster, out to the farthest cell that it serves")]
+    image = numpy.vstack([plot, legend.strip(columns, keys, WHITE, OUTLINE, title, legend.text_size(columns))])
 
-    write_png(arguments.output, image, title)
+    legend.write_png(arguments.output, image, PALETTE, title)
     print(f"spare map: {len(spares)} spares in {len(clusters)} clusters (red), served radius "
           f"{min(radius for _, radius in circles):.1f} to {max(radius for _, radius in circles):.1f} um "
           f"(blue), {arguments.output}")

@@ -8,4 +8,4 @@ set hidden {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins Misc
   Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/V1 Layers/V2 Layers/V3}
 set options {}
 foreach control $hidden { lappend options -display_option [list $control false] }
-save_image -width 800 {*}$options [stage_file 7_place png]
+save_image -width 800 {*}$options [setting IMAGE_DIR]/rim_corr_placed.png

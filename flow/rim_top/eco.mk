@@ -141,7 +141,7 @@ handoff-fault-eco: handoff-eco
 # Map of the ECO: cells added in red, removed in blue
 .PHONY: image-eco
 image-eco: $(ECO_TOP)/final.odb
-	@mkdir -p doc/images
+	@mkdir -p $(IMAGES)
 	python3 scripts/eco_map.py --released $(ECO_BASE)/final.def --eco $(ECO_TOP)/final.def \
 	  --lef $(ECO_BASE)/abstract/rim_corr.lef --note "Hinsdale-RIM release 1.1 ECO on the top, run $(ECO_RUN)" \
-	  doc/images/rim_top_eco.png
+	  $(IMAGES)/rim_top_eco.png

@@ -15,7 +15,13 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Misc/Instances/Pins Misc/Regions} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1200 {*}$hidden -display_option {{Heat Maps/Placement Density} true} doc/images/rim_top_placed.png
+set density [list {*}$hidden -display_option {{Heat Maps/Placement Density} true}]
+save_image -width 1200 {*}$density [setting IMAGE_DIR]/rim_top_placed.png
+
+# OpenROAD draws a heat map's legend over the layout, so it goes into a second render, from
+# which the key strip takes it.
+gui::set_heatmap Placement ShowLegend 1
+save_image -width 1200 {*}$density [setting IMAGE_DIR]/rim_top_placed_scale.png
 
 # Congestion
 # The placed design's global routes do not load here, so the picture is drawn from a global
@@ -35,5 +41,8 @@ set middle [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set bottom [expr {[microns [tcl::mathfunc::max {*}$spine_bottom]] - 10}]
 set top [expr {[microns [tcl::mathfunc::min {*}$spine_top]] + 10}]
 set half_width [expr {($top - $bottom) * 0.9}]
-save_image -area [list [expr {$middle - $half_width}] $bottom [expr {$middle + $half_width}] $top] -width 560 \
-  {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} doc/images/rim_top_congestion.png
+set area [list [expr {$middle - $half_width}] $bottom [expr {$middle + $half_width}] $top]
+set congestion [list {*}$hidden -display_option {{Heat Maps/Routing Congestion} true}]
+save_image -area $area -width 560 {*}$congestion [setting IMAGE_DIR]/rim_top_congestion.png
+gui::set_heatmap Routing ShowLegend 1
+save_image -area $area -width 560 {*}$congestion [setting IMAGE_DIR]/rim_top_congestion_scale.png

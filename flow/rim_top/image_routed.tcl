@@ -10,4 +10,4 @@ set hidden {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins Misc
   {Instances/Physical/Fill cell} Layers/M1 Layers/V1}
 set options {}
 foreach control $hidden { lappend options -display_option [list $control false] }
-save_image -width 1400 {*}$options [stage_file final png]
+save_image -width 1400 {*}$options [setting IMAGE_DIR]/rim_top_routed.png

@@ -119,9 +119,15 @@ congestion-top: $(TOP_BUILD)/8_route_estimate.odb
 
 # Pictures of the placed top and of the congestion at the spine's centre
 image-top: $(TOP_BUILD)/8_route_estimate.odb
-	@mkdir -p doc/images
-	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen timeout 1200 openroad -exit -no_splash -threads $(TOP_THREADS) flow/rim_top/image.tcl \
-	  > $(TOP_LOGS)/image.log 2>&1 || { tail -20 $(TOP_LOGS)/image.log; exit 1; }
+	@mkdir -p $(IMAGES) $(IMAGE_WORK)
+	@$(TOP_ENV) $(IMAGE_RENDER) -threads $(TOP_THREADS) flow/rim_top/image.tcl \
+	  > $(IMAGE_WORK)/rim_top_placed.log 2>&1 || { tail -20 $(IMAGE_WORK)/rim_top_placed.log; exit 1; }
+	python3 scripts/png_palette.py $(IMAGE_WORK)/rim_top_placed.png $(IMAGES)/rim_top_placed.png --levels 6 \
+	  --scale $(IMAGE_WORK)/rim_top_placed_scale.png --key flow/rim_top/image_placed.key \
+	  --note "rim_top after placement, $(TOP_BUILD)/7_place.def"
+	python3 scripts/png_palette.py $(IMAGE_WORK)/rim_top_congestion.png $(IMAGES)/rim_top_congestion.png --levels 6 \
+	  --scale $(IMAGE_WORK)/rim_top_congestion_scale.png --key flow/rim_top/image_congestion.key \
+	  --note "rim_top at the spine's centre, global route on M2-M7 of $(TOP_BUILD)/7_place.def"
 
 # Constraints and taps against the sign-off's limits, before routing
 early-top: $(TOP_BUILD)/7_place.odb $(CORR_VIEWS)
@@ -177,10 +183,11 @@ final-top: $(TOP_BUILD)/final.gds
 
 # Picture of the routed top
 image-routed-top: $(TOP_BUILD)/final.odb
-	@mkdir -p doc/images
-	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen timeout 1200 openroad -exit -no_splash -threads $(TOP_THREADS) \
-	  flow/rim_top/image_routed.tcl > $(TOP_LOGS)/image_routed.log 2>&1 || { tail -20 $(TOP_LOGS)/image_routed.log; exit 1; }
-	python3 scripts/png_palette.py $(TOP_BUILD)/final.png doc/images/rim_top_routed.png
+	@mkdir -p $(IMAGES) $(IMAGE_WORK)
+	@$(TOP_ENV) $(IMAGE_RENDER) -threads $(TOP_THREADS) flow/rim_top/image_routed.tcl \
+	  > $(IMAGE_WORK)/rim_top_routed.log 2>&1 || { tail -20 $(IMAGE_WORK)/rim_top_routed.log; exit 1; }
+	python3 scripts/png_palette.py $(IMAGE_WORK)/rim_top_routed.png $(IMAGES)/rim_top_routed.png \
+	  --key flow/rim_top/image_routed.key --note "rim_top routed, $(TOP_BUILD)/final.def"
 
 # Whole sign-off of the routed top, which needs the routed partition's own sign-off run. The
 # configuration must end with the feed points that the grid stage wrote for this outline.
