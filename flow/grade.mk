@@ -74,3 +74,4 @@ endpoint-classes: $(CORR_BUILD)/$(ENDPOINT_STAGE).odb $(TOP_BUILD)/$(ENDPOINT_ST
 	  || { tail -20 $(ENDPOINT_BUILD)/rim_top_$(ENDPOINT_STAGE).log; exit 1; }
 	python3 scripts/endpoint_classes.py --period 833 $(ENDPOINT_BUILD)/rim_corr_$(ENDPOINT_STAGE).tsv \
 	  $(ENDPOINT_BUILD)/rim_top_$(ENDPOINT_STAGE).tsv | tee $(ENDPOINT_BUILD)/classes_$(ENDPOINT_STAGE).txt
+include flow/grade_spares.mk

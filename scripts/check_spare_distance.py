@@ -94,6 +94,9 @@ def main():
                     "the centre of the cell to the centre of the nearest spare cell of any cluster, in um. "
                     "Fill (FILLER*), tap (TAPCELL*) and DECAP* cells, the spares, macros and partitions are "
                     "not served.")
+    parser.add_argument("--reach-to", choices=["any", "logic"], default="any",
+                        help="spare cells that a distance is measured to: any, the tie cells included (the "
+                             "default), or logic, every spare but the TIEHI and TIELO cells")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and partition LEFs")
     parser.add_argument("--limit", type=float, required=True, help="largest distance allowed, um")
@@ -137,7 +140,8 @@ def main():
     passed &= report("clusters", count_problem, f"{len(clusters)} clusters (at least {arguments.min_clusters})")
 
     # Distance
-    spares = list(layout.spares.values())
+    spares = [spare for spare in layout.spares.values()
+              if arguments.reach_to == "any" or spare.kind not in spare_def.TIES]
     if not spares or not len(layout.names):
         report("distance", [f"{len(layout.names)} cells and {len(spares)} spares, nothing to measure"], "")
         print(f"spares {design}: FAIL")
@@ -150,6 +154,8 @@ def main():
     line = (f"{len(layout.names)} cells checked, worst {layout.names[worst]} ({layout.masters[worst]}) at "
             f"{distance[worst]:.2f} um from {spares[index[worst]].name}, cluster c{served_by[worst]:02d} "
             f"(at most {arguments.limit:g})")
+    if arguments.reach_to == "logic":
+        line += ", measured to logic spares"
     far = int((distance > arguments.limit).sum())
     if far:
         line += f", {far} cells beyond"

@@ -1,10 +1,16 @@
 #!/usr/bin/env bash
-# The spare check must pass on a level's DEF and fail on three damaged copies of it
+# The spare check must pass on a level's DEF and fail on three damaged copies of it, and on
+# a fourth when the reach is measured to logic spares
 set -u
 cd "$(dirname "$0")/.."
 
-if [ $# -lt 4 ]; then
-    echo "usage: check_spare_distance_fault.sh DEF LEF... LIMIT MIN_CLUSTERS"
+reach=any
+if [ "${1:-}" = "--reach-to" ]; then
+    reach=${2:-}
+    shift 2 || true
+fi
+if [ $# -lt 4 ] || { [ "$reach" != any ] && [ "$reach" != logic ]; }; then
+    echo "usage: check_spare_distance_fault.sh [--reach-to any|logic] DEF LEF... LIMIT MIN_CLUSTERS"
     exit 2
 fi
 arguments=("$@")
@@ -23,7 +29,8 @@ rm -rf "$build"
 mkdir -p "$build"
 
 check() {
-    python3 scripts/check_spare_distance.py "$1" --lef "${lefs[@]}" --limit "$limit" --min-clusters "$minimum"
+    python3 scripts/check_spare_distance.py "$1" --lef "${lefs[@]}" --limit "$limit" --min-clusters "$minimum" \
+        --reach-to "$reach"
 }
 
 # Clean copy
@@ -65,4 +72,11 @@ busiest=$(awk '/^c[0-9][0-9] / { if ($2 > most) { most = $2; name = substr($1, 2
 expect_failure drop_cluster '^spares (composition|clusters|distance): .* FAIL$' drop-cluster "$busiest"
 expect_failure move_input '^spares ties: spare_c00_nand2_0/A is on .* FAIL$' move-input spare_c00_nand2_0 A
 expect_failure drop_tie '^spares composition: c00 has no tielo FAIL$' drop-tie spare_c00_tielo
+
+# Every logic spare piled onto one cluster, with the tie cells left in place, which only a
+# reach measured to logic spares sees
+if [ "$reach" = logic ]; then
+    expect_failure move_logic '^spares distance: .* measured to logic spares, [0-9]+ cells beyond FAIL$' \
+        move-logic "$busiest"
+fi
 exit $status

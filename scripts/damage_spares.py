@@ -2,7 +2,10 @@
 """Copy a DEF with its spares damaged, as a bad input for the spare check."""
 import argparse
 import os
+import re
 import sys
+
+PLACEMENT = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 
 
 def statements(path):
@@ -29,15 +32,27 @@ def statements(path):
 def main():
     parser = argparse.ArgumentParser(
         description="Damage one of: drop-cluster NN (its cells and tie nets), move-input INSTANCE PIN (to the "
-                    "first functional net) or drop-tie INSTANCE (the cell and its connection).")
+                    "first functional net), drop-tie INSTANCE (the cell and its connection) or move-logic NN "
+                    "(every spare but the tie cells onto the tie-low cell of cluster NN).")
     parser.add_argument("source")
     parser.add_argument("copy")
-    parser.add_argument("damage", choices=["drop-cluster", "move-input", "drop-tie"])
+    parser.add_argument("damage", choices=["drop-cluster", "move-input", "drop-tie", "move-logic"])
     parser.add_argument("targets", nargs="+")
     arguments = parser.parse_args()
 
     connection = None
-    if arguments.damage == "drop-cluster":
+    moved_prefix, target = None, None
+    if arguments.damage == "move-logic":
+        moved_prefix = "spare_c"
+        anchor = f"spare_c{arguments.targets[0]}_tielo"
+        for line, section, name in statements(arguments.source):
+            found = PLACEMENT.search(line)
+            if section == "COMPONENTS" and name == anchor and found:
+                target = found.group(2), found.group(3)
+                break
+        if target is None:
+            sys.exit(f"{arguments.source}: no placed {anchor}")
+    elif arguments.damage == "drop-cluster":
         prefix = f"spare_c{arguments.targets[0]}_"
     elif arguments.damage == "drop-tie":
         instance = arguments.targets[0]
@@ -68,6 +83,10 @@ def main():
             elif section in removed and name in removed[section]:
                 changed += 1
                 continue
+            elif section == "COMPONENTS" and moved_prefix and name and name.startswith(moved_prefix) \
+                    and not name.endswith(("_tiehi", "_tielo")) and PLACEMENT.search(line):
+                line = PLACEMENT.sub(lambda found: f"+ {found.group(1)} ( {target[0]} {target[1]} )", line, 1)
+                changed += 1
             elif section == "NETS" and connection:
                 if connection in line:
                     line = line.replace(" " + connection if " " + connection in line else connection, "", 1)
@@ -81,6 +100,9 @@ def main():
     if not changed or arguments.damage == "move-input" and moved_to is None:
         os.remove(arguments.copy)
         sys.exit(f"{arguments.source}: nothing to damage for {arguments.damage} {' '.join(arguments.targets)}")
+    if moved_prefix:
+        print(f"{arguments.copy}: {changed} spares moved onto {anchor} at ({target[0]}, {target[1]})")
+        return
     detail = f", {connection} moved to net {moved_to}" if moved_to else ""
     print(f"{arguments.copy}: {len(removed['COMPONENTS'])} components and {len(removed['NETS'])} nets "
           f"removed{detail}")

@@ -39,7 +39,8 @@ proc scan_leaf {flop} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
-proc reorder_scan_chains {report_file} {
+# Flops named in the dict skipped (spares) stay out of the chains.
+proc reorder_scan_chains {report_file {skipped {}}} {
   set block [ord::get_db_block]
 
   # Chains as stitched
@@ -47,6 +48,7 @@ proc reorder_scan_chains {report_file} {
   set heads {}
   set passed_all {}
   foreach flop [instances_of SDF*] {
+    if {[dict exists $skipped [$flop getName]]} continue
     lassign [scan_trace_back [$flop findITerm SI]] kind source inversions passed
     if {$inversions % 2} { flow_fail "the scan input of [$flop getName] passes an odd number of inverters" }
     foreach inst $passed { lappend passed_all [$inst getName] }

@@ -213,3 +213,101 @@ proc add_spares {plan_file top_layer clock_layers} {
   puts "spare tie nets: $tie_nets"
   puts "spare time: [expr {[clock seconds] - $started}] s"
 }
+
+# Clusters placed in the flow
+# The plan is made on the stage's own legal placement, written to a DEF for the planner and
+# dropped afterwards.
+proc plan_spare_clusters {stage} {
+  set placed [stage_file $stage unspared.def]
+  set plan [stage_file $stage spare_plan.txt]
+  write_def $placed
+  set arguments [list $placed --lef {*}[setting SC_LEFS] --limit [setting SPARE_REACH] \
+    --min-clusters [setting SPARE_MIN_CLUSTERS] -o $plan]
+  if {[info exists ::env(SPARE_BESIDE)]} { lappend arguments --beside {*}[setting SPARE_BESIDE] }
+  if {[catch {exec python3 flow/lib/spare_plan.py {*}$arguments 2>@1} output]} {
+    flow_fail "no spare plan: $output"
+  }
+  puts $output
+  file delete $placed
+  return $plan
+}
+
+proc place_spare_clusters {plan_file} {
+  set block [ord::get_db_block]
+  set plan [read_spare_plan $plan_file]
+  set spare_names {}
+  set spares {}
+  foreach entry $plan {
+    lassign $entry cluster x y
+    set cells [create_spare_cluster $cluster]
+    clear_spare_window $x $y $cells
+    foreach inst $cells {
+      dict set spare_names [$inst getName] $cluster
+      lappend spares $inst
+    }
+  }
+  place_spares $spare_names
+  check_placement -verbose
+  global_connect
+
+  # Kept from repair
+  # The tie nets are kept too, so that no repair splits them or buffers their loads.
+  foreach inst $spares { $inst setDoNotTouch 1 }
+  foreach entry $plan {
+    foreach side {hi lo} { [$block findNet [lindex $entry 0]_$side] setDoNotTouch 1 }
+  }
+
+  # Figures
+  set served 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [dict exists $spare_names [$inst getName]]} continue
+    incr served
+  }
+  set places {}
+  foreach entry $plan { dict set places [lindex $entry 0] [lrange $entry 1 2] }
+  set spread 0.0
+  foreach inst $spares {
+    lassign [dict get $places [dict get $spare_names [$inst getName]]] x y
+    set box [$inst getBBox]
+    set spread [expr {max($spread, hypot([microns [$box xCenter]] - $x, [microns [$box yCenter]] - $y))}]
+  }
+  puts [format "spare cells: %d in %d clusters, %.2f%% of %d placed cells" [llength $spares] [llength $plan] \
+    [expr {100.0 * [llength $spares] / $served}] $served]
+  puts [format "spare spread: every cell within %.1f um of its cluster's planned place" $spread]
+  return $spares
+}
+
+# Spare cells of a database that the flow placed, by name
+proc spare_cell_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]] && [$inst isDoNotTouch]} { dict set names [$inst getName] 1 }
+  }
+  return $names
+}
+
+# Every endpoint timed but the spares' own
+# The spare flops' clock pins sit on a tie net, so the timer lists them as unclocked. Any
+# other pin that the check lists, or a warning with no pin, stops the flow.
+proc check_constrained_but_spares {} {
+  with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
+  }
+  set lines [split $report \n]
+  lappend lines ""
+  set loose {}
+  set warning ""
+  set listed 0
+  foreach line $lines {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      incr listed
+      if {![string match spare_c* $name]} { lappend loose $name }
+      continue
+    }
+    if {$warning ne "" && !$listed} { lappend loose $warning }
+    set warning [string trim $line]
+    set listed 0
+  }
+  if {[llength $loose]} { flow_fail "some endpoints or ports are not constrained: [join $loose {, }]" }
+}

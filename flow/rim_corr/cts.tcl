@@ -4,6 +4,16 @@ source flow/rim_corr/corners.tcl
 open_corners 7_place
 set block [ord::get_db_block]
 
+# Spare cells
+# With the grade's SPARE_REACH the placement stage added spare clusters. Their flops have no
+# clock and no place in a chain, so they are left out of the mean arrival (the timer gives
+# them -INF), the scan order and the check of timed endpoints.
+set spare_names {}
+if {[info exists ::env(SPARE_REACH)]} {
+  source flow/lib/spares.tcl
+  set spare_names [spare_cell_names]
+}
+
 # SRAM clock pins off the clock net
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the
 # registers around them. The three clock pins are taken off for the build and joined to the
@@ -61,7 +71,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set late {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $spare_names [get_full_name $cell]]} continue
+  if {[string match SDFH* [get_property $cell ref_name]]} {
     lappend late [get_property $pin arrival_max]
   }
 }
@@ -119,7 +131,7 @@ detailed_placement
 
 # Scan order within the tree's leaves
 source flow/lib/scan_order.tcl
-reorder_scan_chains [stage_file 8_cts chains.txt]
+reorder_scan_chains [stage_file 8_cts chains.txt] $spare_names
 detailed_placement
 
 # Constraints again, with port budgets from the built tree
@@ -139,7 +151,11 @@ repair_hold 6
 detailed_placement
 check_placement -verbose
 
-check_constrained
+if {[dict size $spare_names]} {
+  check_constrained_but_spares
+} else {
+  check_constrained
+}
 estimate_parasitics -placement
 report_corners 8_cts repaired
 

@@ -6,6 +6,15 @@ source flow/rim_top/clock_report.tcl
 open_corners 7_place
 set block [ord::get_db_block]
 
+# Spare cells
+# With the grade's SPARE_REACH the placement stage added spare clusters, whose flops stay
+# out of the scan order.
+set spare_names {}
+if {[info exists ::env(SPARE_REACH)]} {
+  source flow/lib/spares.tcl
+  set spare_names [spare_cell_names]
+}
+
 # Port buffers
 # Setup repair at placement can take out the buffer of a port on a tight path (it did so at
 # m_axis_tready), and sign-off wants a buffer at every port that switches. Such a port gets a
@@ -111,7 +120,7 @@ detailed_placement
 
 # Scan order within the tree's leaves
 source flow/lib/scan_order.tcl
-reorder_scan_chains [stage_file 9_cts chains.txt]
+reorder_scan_chains [stage_file 9_cts chains.txt] $spare_names
 detailed_placement
 
 # Constraints again, with port budgets from the built tree

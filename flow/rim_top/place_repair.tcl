@@ -43,5 +43,13 @@ report_placed_timing 7_place
 source flow/rim_top/crossings.tcl
 report_crossings [stage_file 7_place crossings.rpt]
 
+# Spare clusters, with the grade's SPARE_REACH only
+# The chains are stitched by now and the spares' clock pins are tied, which keeps the spare
+# flops out of scan and off the clock tree.
+if {[info exists ::env(SPARE_REACH)]} {
+  source flow/lib/spares.tcl
+  place_spare_clusters [plan_spare_clusters 7_place]
+}
+
 save_stage 7_place
 write_verilog [stage_file 7_place v]
