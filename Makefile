@@ -323,14 +323,17 @@ include flow/grade.mk
 # Sign-off from a clean checkout. Not part of ci. Each sign-off is a release run, which runs
 # every check and passes only with nothing on the pending list.
 #
-# make signoff signs off the newest release, 1.2. It rebuilds release 1.0's partition and
-# release 1.1's top, which must equal the released databases, adds the spare cells at both
-# levels and signs off both, with flat timing, the own checks, the scan shift of both levels,
-# the hand-off views and the power by class, each with its fault run.
+# make signoff signs off the newest release, 2.0, the 1.2 GHz grade. It builds both levels of the
+# grade to GDS in build/g1200 and signs off both, with flat timing, the port budget split, the
+# scan shift of both levels, the hand-off views, the own checks (spare reach and the views that
+# must equal release 1.0's among them) and the power by class, each with its fault run.
 #
 # make signoff-all signs off every release in turn: release 1.0's two levels to GDS with flat
 # timing, the port budget split, the own checks, the scan shift and the hand-off views; release
-# 1.1's ECO on that top with the same checks; and then release 1.2 as above.
+# 1.1's ECO on that top with the same checks; release 1.2, which rebuilds release 1.0's partition
+# and release 1.1's top to their released checksums and adds the spare cells at both levels, with
+# its sign-offs, flat timing, own checks, scan shift, hand-off views and power by class; and then
+# release 2.0 as above.
 
 .PHONY: signoff signoff-all
 RELEASE_1_0_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
@@ -346,6 +349,10 @@ RELEASE_1_2_STEPS := "CORR_VIEW=routed check-released" "CORR_VIEW=routed check-r
   "CORR_VIEW=routed own-checks-spare" "CORR_VIEW=routed own-checks-fault-spare" "CORR_VIEW=routed scan-shift-spare" \
   "CORR_VIEW=routed scan-shift-fault-spare" "CORR_VIEW=routed handoff-spare" "CORR_VIEW=routed handoff-fault-spare" \
   "CORR_VIEW=routed power-classes-spare" "CORR_VIEW=routed power-classes-fault-spare"
+G := GRADE=1200 CORR_VIEW=routed
+RELEASE_2_0_STEPS := "GRADE=1200 signoff-corr" "$(G) signoff-top" "$(G) flat-timing" "$(G) flat-timing-fault" \
+  "$(G) port-budgets" "$(G) scan-shift-top" "$(G) scan-shift-fault-top" "$(G) handoff-grade" "$(G) handoff-fault-grade" \
+  "$(G) own-checks-grade" "$(G) own-checks-fault-grade" "$(G) power-classes" "$(G) power-classes-fault"
 
 define run_steps
 	@status=0; \
@@ -357,7 +364,7 @@ define run_steps
 endef
 
 signoff:
-	$(call run_steps,$(RELEASE_1_2_STEPS))
+	$(call run_steps,$(RELEASE_2_0_STEPS))
 
 signoff-all:
-	$(call run_steps,$(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS))
+	$(call run_steps,$(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_2_0_STEPS))

@@ -55,6 +55,37 @@ check-same-views: $(HANDOFF)/README.rst
 check-same-views-fault: $(HANDOFF)/README.rst
 	python3 scripts/check_same_views.py --fault --sums $(VIEWS_1_0_SUMS) $(SAME_VIEWS)
 
+# Checks of the grade beyond release 1.0's own checks: the spare clusters' reach and the views that
+# must equal release 1.0's, each with its fault run
+.PHONY: own-checks-grade own-checks-fault-grade handoff-grade handoff-fault-grade spare-maps-grade
+own-checks-grade: $(TOP_BUILD)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-spares-corr-grade check-spares-top-grade || status=1; \
+	$(MAKE) --no-print-directory check-same-views || status=1; \
+	exit $$status
+
+own-checks-fault-grade: $(TOP_BUILD)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-fault || status=1; \
+	$(MAKE) --no-print-directory check-spares-fault-corr-grade check-spares-fault-top-grade || status=1; \
+	$(MAKE) --no-print-directory check-same-views-fault || status=1; \
+	exit $$status
+
+# Hand-off views with the spare lists of both levels
+GRADE_SPARE_VARS = SPARE_CORR_DEF=$(CORR_BUILD)/final.def SPARE_TOP_DEF=$(TOP_BUILD)/final.def \
+  SPARE_CORR_ABSTRACT=$(TOP_BUILD)/abstract/rim_corr.lef
+handoff-grade: $(TOP_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_CHECKS=$(HANDOFF) spare-lists
+
+handoff-fault-grade: handoff-grade
+	$(MAKE) --no-print-directory handoff-fault
+
+spare-maps-grade: $(TOP_BUILD)/final.odb
+	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_IMAGES=$(IMAGES) SPARE_NOTE="Hinsdale-RIM release 2.0" \
+	  SPARE_CORR_RUN=$(HANDOFF_CORR_RUN) SPARE_TOP_RUN=$(HANDOFF_TOP_RUN) spare-maps
+
 # Each synthesis reads the grade's sources.
 $(SYNTH_DIR).stamp $(TOP_BUILD)/synth.stamp: $(GRADE_SRC)/applied
 endif

@@ -51,6 +51,10 @@ POWER_TOP_LIMITS := signoff/rim_top_1200.limits.toml
 HANDOFF := $(GRADE_BUILD)/handoff/rim_top
 HANDOFF_RTL := $(GRADE_SRC)/rtl/rim_pkg.sv $(addprefix $(GRADE_SRC)/rtl/,$(filter-out rim_pkg.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES)))) \
   $(sort $(wildcard models/*.sv))
+HANDOFF_TOP_RUN := g1200-r3
+HANDOFF_CORR_RUN := g1200-r3
+HANDOFF_TOP_SIGNOFF_RUN := g1200-top-s1
+HANDOFF_CORR_SIGNOFF_RUN := g1200-corr-s1
 
 # The grade's pictures stay beside its builds, so that they never overwrite the release's in doc/images.
 IMAGES := $(GRADE_BUILD)/images
