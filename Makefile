@@ -88,7 +88,8 @@ ci-proofs: mutant-proofs mutant-proofs-fault
 	env -u LIBS tests/run_bench_faults.sh
 
 # Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's function checks of both levels, and
-# those of release 1.1's top on the patched copy; release 1.2's configurations are read but not run
+# those of release 1.1's top on the patched copy; release 1.2's configurations are read but not run, and
+# the 1.2 GHz grade's are held to their locked limits and sources (its RTL and benches are release 1.1's)
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
 	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh
@@ -102,6 +103,9 @@ ci-function:
 	$(MAKE) --no-print-directory eco-source
 	env -u LIBS signoff run signoff/rim_top_eco.toml --only lock,design,bench,coverage --out build/ci/signoff_eco -j 8
 	for config in rim_corr_spare rim_top_spare rim_top_trial; do signoff validate signoff/$$config.toml || exit 1; done
+	$(MAKE) --no-print-directory GRADE=1200 grade-source
+	env -u LIBS signoff run signoff/rim_corr_1200.toml --only lock,design --out build/ci/signoff_corr_1200 -j 4
+	env -u LIBS signoff run signoff/rim_top_1200.toml --only lock,design --out build/ci/signoff_top_1200 -j 4
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
 # Synthesis
