@@ -1244,3 +1244,237 @@ read only each other and nets that the routed top already has. The flop's next s
 the inverted STATUS read strobe, the net that also gates IGNORED into bits 23:16. The flop hangs on a ``pclk`` leaf and
 joins the ``pclk`` scan chain. All four cells are spare cells of the cluster beside the register file, so no cell is
 added, moved or resized.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Some SoCs run the core clock at 1.2 GHz. Release 2.0 is a second grade of the same block for them: release 1.1's
+function with ``clk_core`` at 833 ps, with the same cycle at every port, the same outlines, pins and pin order at both
+levels, and every other target unchanged. Integration picks the grade by its clock. It is a full implementation of both
+levels from release 1.1's RTL, not an ECO, and ``make GRADE=1200`` builds it in ``build/g1200`` while releases 1.0 to
+1.2 keep their own sources, scripts and folders.
+
+Timing budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage of 833 ps loses the same 30 ps of uncertainty, 55 ps of clock-to-output, 20 ps of setup and about 45 ps of OCV
+as at 941 ps, which leaves about 680 ps of logic and wire, 108 ps less than before. The port budgets of the sample,
+report and APB ports are absolute (400, 500 and 4,000 ps) and do not change. A crossing between the spine and a
+partition loses the full 108 ps. Release 1.0's split gave both sides of each port group the same margin, so the grade's
+first budgets took 54 ps from each side. Flat timing of the grade's first layouts then moved each group once more, as
+in release 1.0 (table below).
+
+Paths by class
+~~~~~~~~~~~~~~
+
+Before changing anything we synthesized and laid out both levels of release 1.1's function at 833 ps with release
+1.0's flow, constraints, scan flops, clock gates, OCV and uncertainty (run g1200-r1), and counted every endpoint's setup
+slack at SS by the class of logic that it ends in (``make GRADE=1200 endpoint-classes``). Synthesis reads the period
+from the constraints, so it maps for 833 ps on its own. No endpoint of either level failed, at placement (ideal clocks)
+or after routing (extracted wires).
+
+.. list-table:: Endpoints of the partition by setup slack at SS, run g1200-r1 after routing (ps)
+   :header-rows: 1
+
+   * - Class
+     - < 10
+     - 10 to 25
+     - 25 to 50
+     - 50 to 100
+     - >= 100
+     - Worst at placement
+     - Worst routed
+   * - Lane product and accumulate
+     - 0
+     - 0
+     - 100
+     - 354
+     - 2,394
+     - +31.1
+     - +26.9
+   * - SRAM reads and writes
+     - 0
+     - 0
+     - 9
+     - 0
+     - 757
+     - +130.1
+     - +28.6
+   * - Power sum and local search
+     - 0
+     - 1
+     - 9
+     - 58
+     - 875
+     - +48.7
+     - +24.6
+   * - Crossbar requests and returns
+     - 2
+     - 15
+     - 231
+     - 98
+     - 117
+     - +76.5
+     - +9.3
+   * - Taps and peak readout
+     - 0
+     - 0
+     - 0
+     - 34
+     - 733
+     - +77.7
+     - +59.1
+   * - Scan hops (SI pins) and scan ports
+     - 13
+     - 11
+     - 0
+     - 0
+     - 5,289
+     - +38.9
+     - +3.0
+
+.. list-table:: Endpoints of the top by setup slack at SS, run g1200-r1 after routing (ps)
+   :header-rows: 1
+
+   * - Class
+     - < 50
+     - 50 to 100
+     - >= 100
+     - Worst at placement
+     - Worst routed
+   * - Crossbar requests and returns across the spine
+     - 0
+     - 0
+     - 3,858
+     - +191.1
+     - +155.7
+   * - Sequencer
+     - 0
+     - 0
+     - 220
+     - +165.9
+     - +176.1
+   * - Merge and threshold
+     - 0
+     - 31
+     - 1,443
+     - +99.9
+     - +82.3
+   * - Report
+     - 1
+     - 17
+     - 1,958
+     - +102.3
+     - +45.3
+   * - APB, handshakes, resets and clock gate enables
+     - 0
+     - 2
+     - 436
+     - +148.8
+     - +61.3
+   * - Sample ring
+     - 0
+     - 0
+     - 460
+     - +154.4
+     - +138.4
+
+The top's crossbar endpoints are timed against the partitions' timing views here; the crossings themselves are judged
+by flat timing, which passed in every run of the grade.
+
+What limits each class, and what we did about it:
+
+* Lane product and accumulate. The product's last sum is a chain of about 13 full adders (about 40 ps each at SS)
+  after the chip's sign handling, and the 25-bit three-operand accumulate follows the same pattern one stage later.
+  Both close with 20 to 30 ps to spare, so the adders keep the structure that synthesis picks. A parallel-prefix final
+  adder is the first change if the lanes need more, since it cuts the chain to about six gates without moving a
+  register.
+* SRAM reads and writes. The SRAMs have a typical view only, with 10% derate, and their pins all sit on one edge. The
+  worst paths are read data into the bank's output registers, which are placed beside the pins. Nothing changed.
+* Power sum and local search. The magnitude's cross products end in chains of full adders and majority gates (about
+  16 gates), and the search's comparisons are short. They close with about 20 ps; nothing changed.
+* Crossbar requests and returns. These paths are a port register and a buffer, so their slack is the port budget. The
+  budget split (crossing budgets) gives them 66 to 95 ps more inside the partition, which the top's wires can spare.
+* Taps, peak readout, sequencer, merge, threshold, report, APB and the sample ring keep 45 ps or more and stay as they
+  are. The report's worst path is still ``m_axis_tready`` into the output stage's clock gate, whose 500 ps budget does
+  not shrink with the period.
+* Scan hops and scan ports are timed in functional mode too, because the partition's constraints only hold
+  ``scan_en`` low. Their slack depends on where the chain's next flop stands. They are not functional paths and are
+  left to placement.
+
+So the grade needs no RTL change, no logic moved between registers and no new floorplan. Its RTL is release 1.1's,
+file for file, and the locked benches run on it unchanged. What changes is what synthesis and layout do at the shorter
+period, the port budgets and the placement of the spare cells.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the first layouts (run g1200-b1) showed the top's wires using 346 to 453 ps, and each group moved
+halfway between what the top uses and what the partition gives, which leaves 92 to 136 ps of margin on each side.
+Release 1.0 kept every input's hold budget at 0 ps, which makes the partition pad each input path as if the top could
+change the data at the very edge of the mean clock arrival. In the grade each input group's earliest change is half of
+the earliest change that flat timing found at FF in any copy (``make GRADE=1200 port-budgets``, scenes ``alone_hold``,
+``flat_hold`` and ``split_hold``), so both levels keep the same hold margin.
+
+.. list-table:: Partition port budgets of the grade in func mode (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside
+     - Earliest change
+   * - ``rst_n``
+     - in
+     - 529
+     - 48
+   * - ``xrq_*``
+     - out
+     - 528
+     - 
+   * - ``xrd_*``
+     - in
+     - 525
+     - 18
+   * - ``xbq_*``
+     - in
+     - 534
+     - 28
+   * - ``xbd_*``
+     - out
+     - 515
+     - 
+   * - ``ld_*``
+     - in
+     - 545
+     - 20
+   * - ``seq_*``, ``cfg_*``
+     - in
+     - 544
+     - 25
+   * - ``pk_*``
+     - out
+     - 481
+     - 
+   * - ``part_id``, scan
+     - both
+     - 663
+     - 0
+
+The hold budgets took the partition's input-port hold buffers from 662 to 312 (all hold buffers 1,571 to 1,213, runs
+g1200-r1 and g1200-r3, ``scripts/hold_classes.py``).
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+Both levels are built from their floorplans with the flow of release 1.0. The partition keeps the outline that release
+1.0's netlist sized at RTL freeze. The grade's netlist is sized for the shorter period and fills 51.1% of that core (the
+floorplan stage allows two points over the 50% that sized it). The partition's pins are placed by rule and come out as
+release 1.0's. The block's pins are placed from release 1.0's pin plan (``flow/rim_top/pins_release_1.0.csv``, written
+by ``scripts/pin_plan.py`` from 1.0's routed top), since the top's pin placer follows the netlist. The LEFs and pin
+orders of both levels must equal release 1.0's (``make GRADE=1200 check-same-views``, against ``runs/views_1.0.sha256``).
+
+The spare clusters of release 1.2 are placed in the flow: the placement stage of each level plans them on the legal
+placement with ``flow/lib/spare_plan.py``, places them with every other cell locked, and keeps them out of the clock
+tree, the chains and repair. The reach is measured to the nearest cluster's logic cells, not to its tie cells.
+
+CARRIER's clock gate drives its eight flops through a clock buffer, which the tree builder adds in a full build.
