@@ -24,9 +24,8 @@ set_case_analysis 0 [get_ports scan_en]
 # The first budgets took half of the 108 ps that the shorter period costs from each side of
 # release 1.0's split. Flat timing of the grade's first layouts (run g1200-b1) then showed the
 # top's wires using 346 to 453 ps, and each group was moved halfway between what the top uses
-# and what the partition gives. An input's data changes no earlier than early_of after the
-# mean clock arrival: half of the earliest change that flat timing found at FF in any copy,
-# in place of 0 ps, so the partition needs no hold buffers for time that the top already gives.
+# and what the partition gives. The inputs' hold budgets are in their own file, which both
+# modes read.
 # Ports without a group of their own (the tied partition index) keep 170 ps inside.
 set inside 170
 array set outside_of {
@@ -39,11 +38,5 @@ array set outside_of {
     seq 544
     pk 481
 }
-array set early_of {
-    rst_n 48
-    xrd 18
-    xbq 28
-    ld 20
-    seq 25
-}
+source constraints/rim_corr_hold_1200.sdc
 source constraints/rim_corr_ports.sdc

@@ -12,7 +12,9 @@ CORR_BUILD := $(GRADE_BUILD)/rim_corr
 CORR_SIGNOFF := $(GRADE_BUILD)/signoff/rim_corr
 CORR_CONFIG := signoff/rim_corr_1200.toml
 CORR_SDC := constraints/rim_corr_func_1200.sdc
-CORR_CONSTRAINTS := constraints/rim_corr_func_1200.sdc constraints/rim_corr_shift.sdc constraints/rim_corr_ports.sdc
+CORR_SHIFT_SDC := constraints/rim_corr_shift_1200.sdc
+CORR_CONSTRAINTS := constraints/rim_corr_func_1200.sdc constraints/rim_corr_shift_1200.sdc constraints/rim_corr_hold_1200.sdc \
+  constraints/rim_corr_ports.sdc
 GRADE_RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv rtl_1200/*.sv)))
 CORR_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv rim_clock_gate.sv rim_sram_256x128.sv rim_sram_256x64.sv \
   $(filter-out rim_corr.sv,$(filter rim_corr_%.sv,$(GRADE_RTL_NAMES))) rim_corr.sv)

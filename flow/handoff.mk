@@ -10,6 +10,7 @@ HANDOFF_PARTITION ?= $(FLAT_PARTITION)
 HANDOFF_COPIES := 8
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+CORR_SHIFT_SDC ?= constraints/rim_corr_shift.sdc
 HANDOFF_RTL ?= rtl/rim_pkg.sv $(filter-out rtl/rim_pkg.sv,$(sort $(wildcard rtl/rim_*.sv))) $(sort $(wildcard models/*.sv))
 HANDOFF_SESSION := flow/lib/flow.tcl flow/handoff/session.tcl
 
@@ -158,7 +159,7 @@ $(HANDOFF_WORK)/budgets.stamp: $(HANDOFF_WORK)/rim_corr.ports.json FORCE
 
 $(HANDOFF)/rim_corr_budgets.csv: $(HANDOFF_WORK)/budgets.stamp
 	$(call handoff_run,budgets,python3 flow/handoff/budgets.py --ports $(HANDOFF_WORK)/rim_corr.ports.json --output $@ \
-	  $(CORR_SDC) constraints/rim_corr_shift.sdc)
+	  $(CORR_SDC) $(CORR_SHIFT_SDC))
 
 # Pin order of both levels
 $(HANDOFF_WORK)/pins_rim_top.stamp: $(HANDOFF_WORK)/rim_top.ports.json FORCE

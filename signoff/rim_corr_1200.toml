@@ -20,7 +20,7 @@ sdc = ["constraints/rim_corr_func_1200.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rim_corr_shift.sdc"]
+sdc = ["constraints/rim_corr_shift_1200.sdc"]
 
 # Port budgets
 # Every port meets a port register inside, and each crossing to the spine centre closes in one
@@ -76,6 +76,33 @@ output_ns = [0.0, 0.663]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
+
+# Shift keeps 8 ns outside, and the inputs' hold budgets of the functional mode.
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.048, 8.0]
+
+[[timing.port]]
+name = ["xrd_valid", "xrd_data*"]
+modes = ["shift"]
+input_ns = [0.018, 8.0]
+
+[[timing.port]]
+name = ["xbq_valid", "xbq_addr*"]
+modes = ["shift"]
+input_ns = [0.028, 8.0]
+
+[[timing.port]]
+name = ["ld_*"]
+modes = ["shift"]
+input_ns = [0.020, 8.0]
+
+[[timing.port]]
+name = ["seq_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.025, 8.0]
 
 [[timing.port]]
 name = "*"
