@@ -1382,6 +1382,68 @@ or after routing (extracted wires).
 The top's crossbar endpoints are timed against the partitions' timing views here; the crossings themselves are judged
 by flat timing, which passed in every run of the grade.
 
+The same count on the layouts that were signed off (run g1200-r3, with the grade's port budgets and the spare clusters)
+gives no failing endpoint either:
+
+.. list-table:: Worst setup slack at SS by class after routing, before (g1200-r1) and after (g1200-r3) (ps)
+   :header-rows: 1
+
+   * - Class
+     - g1200-r1
+     - g1200-r3
+     - Endpoints under 25 ps, r1 / r3
+   * - Partition: lane product and accumulate
+     - +26.9
+     - +22.6
+     - 0 / 9
+   * - Partition: SRAM reads and writes
+     - +28.6
+     - +106.6
+     - 0 / 0
+   * - Partition: power sum and local search
+     - +24.6
+     - +17.3
+     - 1 / 1
+   * - Partition: crossbar requests and returns
+     - +9.3
+     - +6.4
+     - 17 / 3
+   * - Partition: taps and peak readout
+     - +59.1
+     - +74.6
+     - 0 / 0
+   * - Partition: scan hops and scan ports
+     - +3.0
+     - +4.9
+     - 24 / 23
+   * - Top: crossbar across the spine
+     - +155.7
+     - +142.2
+     - 0 / 0
+   * - Top: sequencer
+     - +176.1
+     - +141.5
+     - 0 / 0
+   * - Top: merge and threshold
+     - +82.3
+     - +57.1
+     - 0 / 0
+   * - Top: report
+     - +45.3
+     - +48.3
+     - 0 / 0
+   * - Top: APB, handshakes, resets, clock gate enables
+     - +61.3
+     - +72.8
+     - 0 / 0
+   * - Top: sample ring
+     - +138.4
+     - +74.7
+     - 0 / 0
+
+The three crossbar endpoints under 10 ps in g1200-r3 are the registers of the partition index ``part_id``, which the top
+ties and which keep the default budget of 170 ps inside.
+
 What limits each class, and what we did about it:
 
 * Lane product and accumulate. The product's last sum is a chain of about 13 full adders (about 40 ps each at SS)

@@ -7,7 +7,7 @@ ifeq ($(GRADE),1200)
 # the grade's period. Laid anew whenever a patch, a copied file or a grade file changes.
 $(GRADE_SRC).stamp: $(ECO_SRC)/applied FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $$(find $(ECO_SRC) rtl_1200 designs -type f | sort) flow/grade.mk; } | sha256sum > $@.new
+	@{ sha256sum $$(find $(ECO_SRC) designs -type f | sort) $(sort $(wildcard rtl_1200/*.sv)) flow/grade.mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@ && test -d $(GRADE_SRC); then rm $@.new; else mv $@.new $@; fi
 
 GRADE_PERIOD_EDITS := -e 's,"(period|target)_ns": 0\.941,"\1_ns": 0.833,'
