@@ -29,7 +29,8 @@ check-vt:
 UTILIZATION_NETLIST ?= $(NETLIST)
 check-utilization: $(UTILIZATION_NETLIST)
 	@mkdir -p $(OWN_CHECKS_BUILD)
-	python3 scripts/check_utilization.py $(UTILIZATION_NETLIST) $(FLAT_PARTITION)/final.def $(SC_LEFS) $(MACRO_LEFS) \
+	python3 scripts/check_utilization.py $(if $(filter-out $(NETLIST),$(UTILIZATION_NETLIST)),--also $(NETLIST)) \
+	  $(UTILIZATION_NETLIST) $(FLAT_PARTITION)/final.def $(SC_LEFS) $(MACRO_LEFS) \
 	  | tee $(OWN_CHECKS_BUILD)/utilization.log
 
 check-channels:

@@ -74,14 +74,21 @@ def def_layout(path):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: check_utilization.py SYNTH_NETLIST ROUTED_DEF LEF...")
-    netlist, layout, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    # --also NETLIST reports the fill of another synthesized netlist, such as a grade's own on an
+    # outline that an earlier netlist sized, without holding it.
+    arguments = sys.argv[1:]
+    also = None
+    if len(arguments) > 1 and arguments[0] == "--also":
+        also, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: check_utilization.py [--also NETLIST] SYNTH_NETLIST ROUTED_DEF LEF...")
+    netlist, layout, lefs = arguments[0], arguments[1], arguments[2:]
     try:
         masters = read_lefs(lefs)
         rows, scale, components = def_layout(layout)
         synthesized = netlist_cells(netlist)
-        unknown = sorted({cell for cell in synthesized + components if cell not in masters})
+        other = netlist_cells(also) if also else []
+        unknown = sorted({cell for cell in synthesized + components + other if cell not in masters})
         if unknown:
             raise Unparsed(f"no LEF for {', '.join(unknown[:4])}")
     except Unparsed as error:
@@ -112,6 +119,11 @@ def main():
     print(f"utilization outline: {logic:.1f} um2 of synthesized cells and {macros:.1f} um2 of SRAM in "
           f"{(right - left) / scale:.3f} x {(top - bottom) / scale:.3f} um of core, {outline:.2f}% "
           f"(from {TARGET_PCT - ROUNDING_PCT:g}% to {TARGET_PCT:g}%) {'PASS' if passed else 'FAIL'}")
+
+    if also:
+        logic, macros = area(other)
+        print(f"utilization of {also}: {logic:.1f} um2 of synthesized cells and {macros:.1f} um2 of SRAM, "
+              f"{100.0 * (logic + macros) / core:.2f}% of the core (reported, not held)")
 
     logic, macros = area(components)
     print(f"utilization routed: {logic:.1f} um2 of cells and {macros:.1f} um2 of SRAM, "
