@@ -11,6 +11,18 @@ rim_corr,setup_slack_ns,0.004927
 rim_corr,synth_cells,22163
 rim_corr,timed_endpoints,22216
 rim_corr,wire_length_um,137322
+rim_corr_1200,cell_area_um2,4278.02
+rim_corr_1200,core_area_um2,12453.3
+rim_corr_1200,die_area_um2,12944.2
+rim_corr_1200,excepted_endpoints,0
+rim_corr_1200,exceptions,2
+rim_corr_1200,hold_slack_ns,0.005206
+rim_corr_1200,period_ns,0.833
+rim_corr_1200,power_mw,36.938
+rim_corr_1200,setup_slack_ns,0.002633
+rim_corr_1200,synth_cells,23683
+rim_corr_1200,timed_endpoints,22216
+rim_corr_1200,wire_length_um,141689
 rim_corr_spare,cell_area_um2,4105.44
 rim_corr_spare,core_area_um2,12453.3
 rim_corr_spare,die_area_um2,12944.2
@@ -45,6 +57,28 @@ rim_top,synth_cells,19197
 rim_top,timed_endpoints,28882
 rim_top,wire_length_um,748700
 rim_top,xbar_latency_spread_cycles,0
+rim_top_1200,bench_lanes,16
+rim_top_1200,bench_occasion_cycles,32855
+rim_top_1200,bench_report_latency_cycles,32897
+rim_top_1200,bench_xbar_latency_max_cycles,8
+rim_top_1200,bench_xbar_latency_min_cycles,8
+rim_top_1200,bench_xbar_pairs,64
+rim_top_1200,cell_area_um2,4441.69
+rim_top_1200,core_area_um2,39922.3
+rim_top_1200,die_area_um2,153555
+rim_top_1200,excepted_endpoints,888
+rim_top_1200,exceptions,10
+rim_top_1200,hold_slack_ns,0.002639
+rim_top_1200,max_delays_ns,0.833
+rim_top_1200,occasion_excess_cycles,87
+rim_top_1200,period_ns,0.833
+rim_top_1200,power_mw,311.435
+rim_top_1200,report_excess_cycles,129
+rim_top_1200,setup_slack_ns,0.043884
+rim_top_1200,synth_cells,18926
+rim_top_1200,timed_endpoints,29012
+rim_top_1200,wire_length_um,749957
+rim_top_1200,xbar_latency_spread_cycles,0
 rim_top_eco,bench_lanes,16
 rim_top_eco,bench_occasion_cycles,32855
 rim_top_eco,bench_report_latency_cycles,32897
