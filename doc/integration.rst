@@ -411,6 +411,44 @@ metal only (see the Hinsdale-RIM specification, section Trial on release 1.2: ST
 the cluster nearest the logic, hangs a used spare flop on a leaf of its clock and puts it into a chain of that clock,
 and reroutes only the changed nets. A fix changes the chain list, and its own hand-off says so.
 
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a second grade of the block for SoCs that run ``clk_core`` at 1.2 GHz (833 ps). Its function, registers,
+ID and the cycle at every port are release 1.1's (release 1.2's spare cells included), and ``pclk`` stays at 100 MHz.
+Integration picks the grade by its clock. Its outline, LEF, pins and pin order are release 1.0's byte for byte, so it
+drops into the same place in the SoC floorplan, and the block's port budgets (400, 500 and 4,000 ps outside) are the
+same. Every other view is the grade's own, written by ``make GRADE=1200 CORR_VIEW=routed handoff-grade`` to
+``build/g1200/handoff/rim_top``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Views
+     - Files
+   * - the grade's own
+     - ``rim_top.gds``, ``rim_corr.gds``, ``rim_top.v``, ``rim_top.spef``, ``rim_corr.spef``, ``rim_top_SS.lib``,
+       ``rim_top_TT.lib``, ``rim_top_FF.lib``, ``rim_top.sdc`` and ``rim_top_shift.sdc`` (``clk_core`` at 833 ps),
+       ``rim_corr_budgets.csv`` (the grade's partition budgets), the ``timing/`` reports, ``rim_corr_spares.csv``,
+       ``rim_top_spares.csv`` and the folder's ``README.rst``
+   * - equal to release 1.0's
+     - ``rim_top.lef``, ``rim_top_pins.csv``, ``rim_corr_pins.csv``, and the partition's LEF inside the block
+
+The clock reference of the grade is the mean clock arrival at the block's port registers in its sign-off run
+g1200-top-s1: ``clk_core`` 361.7, 269.8 and 218.3 ps and ``pclk`` 184.2, 135.8 and 108.7 ps at SS, TT and FF. The
+sign-off holds each ``clk_core`` port register within 41.65 ps of that mean (5% of 833 ps), and the farthest was
+11.9 ps from it. Inside the block a partition's port registers see 187.7, 138.0 and 110.0 ps (g1200-corr-s1).
+
+The grade's static drop is 0.47% VDD and 0.34% VSS in a partition and 1.37% and 1.53% at the top, 1.85% and 1.87%
+summed, at the sign-off's power (g1200-corr-s1, g1200-top-s1). POWERLINE
+
+Both grades keep the spare clusters of release 1.2's plan, placed by the grade's own flow: 10 clusters of 25 cells in
+each partition and 20 at the top, with every placed cell within 26.7 um of a spare's logic cell in a partition and
+32.5 um at the top. The hand-off lists them as for release 1.2. The scan chains are the grade's own (12 of at most 442 flops
+in a partition, and at the top 13 ``clk_core`` chains of at most 455 and a ``pclk`` chain of 251, 110 block chains with
+48,571 flops in all), so a tester program of release 1.1 or 1.2 must be generated again.
+
 Open items
 ----------
 

@@ -81,7 +81,11 @@ elif kind == "copy":
     open(f"{build}/copy_partition.v", "w").write(partition + "\n" + damaged)
     effect = f"{instance.group(2)} ({name}_damaged): {effect}"
 else:
-    gates = [gate for gate in cells(text, r"ICG\w*_ASAP7_75t_S?L") if "SE" in pins(gate)]
+    # Spare clock gates clock nothing, so only a gate whose GCLK reaches another pin will do.
+    def loaded(net):
+        return len(re.findall(r"\(\s*" + re.escape(net) + r"\s*\)", text)) > 1
+    gates = [gate for gate in cells(text, r"ICG\w*_ASAP7_75t_S?L")
+             if "SE" in pins(gate) and pins(gate).get("GCLK") and loaded(pins(gate)["GCLK"])]
     cell = gates[len(gates) // 2]
     net = pins(cells(text, r"TIELO\w*_ASAP7_75t_S?L")[0])["L"]
     text, old = reconnect(text, cell, "SE", net)
