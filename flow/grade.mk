@@ -57,7 +57,7 @@ check-same-views-fault: $(HANDOFF)/README.rst
 
 # Checks of the grade beyond release 1.0's own checks: the spare clusters' reach and the views that
 # must equal release 1.0's, each with its fault run
-.PHONY: own-checks-grade own-checks-fault-grade handoff-grade handoff-fault-grade spare-maps-grade
+.PHONY: own-checks-grade own-checks-fault-grade handoff-grade handoff-fault-grade spare-maps-grade spare-lists-doc-grade
 own-checks-grade: $(TOP_BUILD)/final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -72,15 +72,22 @@ own-checks-fault-grade: $(TOP_BUILD)/final.odb
 	$(MAKE) --no-print-directory check-same-views-fault || status=1; \
 	exit $$status
 
-# Hand-off views with the spare lists of both levels
+# Hand-off views with the spare lists and maps of both levels; the power by class goes to its power/
+# folder (POWER_BUILD)
 GRADE_SPARE_VARS = SPARE_CORR_DEF=$(CORR_BUILD)/final.def SPARE_TOP_DEF=$(TOP_BUILD)/final.def \
   SPARE_CORR_ABSTRACT=$(TOP_BUILD)/abstract/rim_corr.lef
 handoff-grade: $(TOP_BUILD)/final.gds
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_CHECKS=$(HANDOFF) spare-lists
+	$(MAKE) --no-print-directory IMAGES=$(HANDOFF) spare-maps-grade
 
 handoff-fault-grade: handoff-grade
 	$(MAKE) --no-print-directory handoff-fault
+
+# Copies of the grade's spare lists for the documents
+spare-lists-doc-grade: handoff-grade
+	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_CHECKS=$(HANDOFF) SPARE_DOC=doc/spares/1200 \
+	  SPARE_CORR_RUN=$(HANDOFF_CORR_RUN) SPARE_TOP_RUN=$(HANDOFF_TOP_RUN) spare-lists-doc
 
 spare-maps-grade: $(TOP_BUILD)/final.odb
 	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_IMAGES=$(IMAGES) SPARE_NOTE="Hinsdale-RIM release 2.0" \

@@ -61,7 +61,7 @@ $(SPARE_IMAGES)/rim_top_spares.png: $(SPARE_TOP_DEF)
 	python3 scripts/spare_map.py $< --lef $(SPARE_TOP_LEFS) --note "$(SPARE_NOTE), top, run $(SPARE_TOP_RUN)" -o $@
 
 # Copies of the lists for the documents, each with a first line that names its source
-SPARE_DOC := doc/spares
+SPARE_DOC ?= doc/spares
 
 .PHONY: spare-lists-doc
 spare-lists-doc: spare-lists
