@@ -441,7 +441,11 @@ sign-off holds each ``clk_core`` port register within 41.65 ps of that mean (5% 
 11.9 ps from it. Inside the block a partition's port registers see 187.7, 138.0 and 110.0 ps (g1200-corr-s1).
 
 The grade's static drop is 0.47% VDD and 0.34% VSS in a partition and 1.37% and 1.53% at the top, 1.85% and 1.87%
-summed, at the sign-off's power (g1200-corr-s1, g1200-top-s1). POWERLINE
+summed, at the sign-off's power (g1200-corr-s1, g1200-top-s1).
+
+At TT in the workload, with each SRAM counted once at the specification's figure, the grade draws 230.27 mW in the
+block and 26.79 mW in a partition (release 1.2: 205.77 mW and 24.02 mW), by class in the hand-off's ``power/`` folder
+and in the release note of 2.0. The sign-off gives 311.43 mW and 36.94 mW, since it counts each SRAM twice.
 
 Both grades keep the spare clusters of release 1.2's plan, placed by the grade's own flow: 10 clusters of 25 cells in
 each partition and 20 at the top, with every placed cell within 26.7 um of a spare's logic cell in a partition and
