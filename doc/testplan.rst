@@ -356,6 +356,27 @@ spare. At the top it also needs a cluster within 40 um of the centroids of ``u_r
 (``make check-spares-fault``) removes the cluster that serves the most cells, moves one spare input onto a functional
 net and removes a tie cell, and each copy must fail.
 
+Release 2.0
+-----------
+
+Release 2.0, the 1.2 GHz grade, changes no RTL, bench, model or case. ``make GRADE=1200 grade-source`` copies release
+1.1's patched RTL, benches, model and cases to ``build/g1200/src`` and lays the grade's own files (``rtl_1200/``) over
+them; that folder holds none, so the grade's RTL is release 1.1's file for file and no equivalence proof between the
+two is needed. The sign-off runs the locked benches unchanged on the grade's RTL and on both netlists of each level
+(bench, gatesim), with every fixed latency checked by the benches as before: the crossbar read takes 8 cycles for all
+64 pairs, the probe echo 28 cycles, and a report of eight candidates 32,897 cycles (g1200-top-s1). Its mutant draw,
+coverage and equivalence checks run on the grade's netlists as on release 1.1's, and CI holds both of the grade's
+configurations to their locked limits and sources (lock and design checks).
+
+The scan shift simulation flushes all 12 partition chains and all 110 block chains of the grade (48,571 flops), with the
+spare flops outside them. Its fault run now damages a clock gate that clocks something: on the grade's top the gate
+that it took first was a spare, whose damaged copy shifted correctly. The grade's own checks add two. The spare reach
+is measured to the nearest cluster's logic cells (``make GRADE=1200 CORR_VIEW=routed check-spares-corr-grade
+check-spares-top-grade``), and its fault run also moves every logic spare onto one cluster and leaves the tie cells in
+place, which the reach to any spare cell would pass. The views that must equal release 1.0's (``make GRADE=1200
+CORR_VIEW=routed check-same-views``) are compared with release 1.0's sums, and its fault run changes one byte in a copy
+of each.
+
 Cases
 -----
 
