@@ -527,6 +527,114 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - trial-r1 on release 1.2's top
+   * - g1200-p1
+     - ``rim_corr``, ``rim_top`` 2.0
+     - placement at 833 ps, release 1.0's flow
+     - +31.1 / +99.9
+     - 0
+     - +7.7 / +40.0 (SS)
+     - n/a
+     - n/a
+     - 23,639 and 18,938 cells synthesized; partition fills 51.1% of the frozen core
+   * - g1200-r1
+     - ``rim_corr``, ``rim_top`` 2.0
+     - routed, extracted
+     - +3.0 / +45.3
+     - 0
+     - +1.2 / +9.2 (FF)
+     - 0
+     - 0
+     - no class fails (endpoint count by class); 1,571 partition hold buffers
+   * - g1200-r1b
+     - ``rim_top`` 2.0
+     - routed, pins from release 1.0's plan
+     - +40.5
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - all 389 signal pins as release 1.0's
+   * - g1200-f1
+     - both levels 2.0
+     - flat timing of g1200-r1b
+     - +24.6
+     - 0
+     - +5.3 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
+   * - g1200-b1
+     - ``rim_corr`` 2.0
+     - port budget split on g1200-r1b
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - outside 481 to 545 ps; input hold budgets 18 to 48 ps
+   * - g1200-r2
+     - ``rim_corr``, ``rim_top`` 2.0
+     - routed, extracted, g1200-b1 budgets
+     - +0.4 / +25.0
+     - 0
+     - +4.8 / +9.1 (FF)
+     - 0
+     - 0
+     - flat timing g1200-f2: +17.9 / +7.7 ps
+   * - g1200-x1
+     - ``rim_corr``, ``rim_top`` 2.0
+     - routed, spare clusters on the first budgets
+     - +2.3 / +24.7
+     - 0
+     - +1.1 / +9.1 (FF)
+     - 0
+     - 0
+     - spare stage tried in a separate build; the top lost 20 ps
+   * - g1200-r3
+     - ``rim_corr``, ``rim_top`` 2.0
+     - routed, GDS, budgets and spare clusters
+     - +4.9 / +48.3
+     - 0
+     - +4.4 / +9.1 (FF)
+     - 0
+     - 0
+     - 10 and 20 clusters of 25 spares; 1,213 partition hold buffers (312 at inputs); 4,278 and 4,442 um2
+   * - g1200-f3
+     - both levels 2.0
+     - flat timing of g1200-r3
+     - +17.3
+     - 0
+     - +6.5 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
+   * - g1200-corr-x1
+     - ``rim_corr`` 2.0
+     - whole sign-off of g1200-r1, SIGNOFF FAIL (record)
+     - +4.9
+     - 0
+     - +3.4
+     - n/a
+     - n/a
+     - constraints changed during the run; a shakedown only
+   * - g1200-corr-s1
+     - ``rim_corr`` 2.0
+     - recording sign-off of g1200-r3, SIGNOFF PASS
+     - +2.6
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - a first recording run failed shift-mode hold at the inputs (-21.8 ps)
+   * - g1200-top-s1
+     - ``rim_top`` 2.0
+     - recording sign-off of g1200-r3, SIGNOFF PASS
+     - +43.9
+     - 0
+     - +2.6
+     - n/a
+     - 0
+     - drop 1.37% / 1.53%; 311.43 mW at the sign-off
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -537,4 +645,5 @@ top-r5), ``flat_timing_2.rst`` (flat-2), ``signoff_2.rst`` (make signoff: corr-s
 eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6, eco-s2, flat-7 and the own checks),
 ``spares_1.rst`` (release 1.2's spare cells: spare-corr-r1, spare-corr-s1, spare-top-r1, spare-top-s1, flat-8),
 ``signoff_5.rst`` (release 1.2: spare-corr-s2, spare-top-s2, flat-9 and the own checks),
-``trial_1.rst`` (trial on release 1.2: trial-x1, trial-r1, trial-s1).
+``trial_1.rst`` (trial on release 1.2: trial-x1, trial-r1, trial-s1), ``grade_1.rst`` (the 1.2 GHz grade: g1200-p1
+to g1200-f3, g1200-corr-x1, g1200-corr-s1, g1200-top-s1).

@@ -115,3 +115,77 @@ each is caught at both levels.
 
 In the full build CARRIER's clock gate drives its eight flops through a clock buffer (``clkbuf_0__07309_``, BUFx12f),
 which release 1.1's ECO had left out.
+
+Sign-off (g1200-corr-s1, g1200-top-s1)
+--------------------------------------
+
+A first full sign-off of the partition on g1200-r1 (g1200-corr-x1) passed every group but the record, which had no row
+yet; its constraints were changed to the g1200-b1 budgets while it ran, so only its bench, coverage, mutant, gate-level
+and layout groups count. The first recording run on g1200-r3 then failed hold in shift mode:
+
+::
+
+    FAIL  slack        33 of 36 items passed, 89 s
+            fail hold/shift/SS: -0.021769 ns (at least 0), rst_n to u_ports.reset_n$_DFF_P_/D; 37 of 10953 endpoints miss
+            fail hold/shift/FF: -0.020111 ns (at least 0), rst_n to u_ports.reset_n$_DFF_P_/D; 232 of 10953 endpoints miss
+
+The new hold budgets were in the functional mode only, while shift mode still read 0 ps at the inputs, and the flow
+repairs hold against the functional constraints. The path from a top register to a partition pin is the same in both
+modes, so both mode files now read the budgets from one file (``constraints/rim_corr_hold_1200.sdc``). The partition
+built again byte for byte, and its recording run passed:
+
+::
+
+    SIGNOFF PASS rim_corr_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: synth_cells=23683 die_area_um2=12944 core_area_um2=12453 cell_area_um2=4278 wire_length_um=1.4169e+05
+      power_mw=36.938 period_ns=0.833 setup_slack_ns=0.002633 hold_slack_ns=0.005206
+    SIGNOFF PASS rim_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=311.43 period_ns=0.833 setup_slack_ns=0.043884 hold_slack_ns=0.002639 ...
+      xbar_latency_spread_cycles=0 report_excess_cycles=129 occasion_excess_cycles=87
+
+The top's worst hold path is ``s_axis_tdata[93]`` into ``u_ring_writer.beat_data[93]`` at FF (+2.6 ps), a block input
+with the interface's 0 ps hold budget. Static drop: partition 0.47% VDD and 0.34% VSS, top 1.37% and 1.53%. As in every
+release, the partition's rtl check rests on 20,000 random cycles for 825 of its 16,335 compare points (the lanes'
+products). The bench's figures on the RTL and both netlists (``scripts/exit_criteria.py`` on g1200-top-s1) give 8
+cycles for all 64 pairs in every probe run and 32,855-cycle occasions with 32,897-cycle reports in every workload run.
+
+Checks on the signed-off layouts
+--------------------------------
+
+All with their fault runs, each of which failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - flat timing (g1200-f3)
+     - +17.3 ps setup, +6.5 ps hold, func and shift at SS and FF
+   * - port budget split again on g1200-r3
+     - both sides keep 91 to 163 ps of setup margin; the inputs' earliest change is 36.9 to 122.8 ps after the mean
+       arrival against budgets of 18 to 48 ps
+   * - SLVT share
+     - partition 11.75%, top 3.08%, block 10.78%
+   * - outline and fill
+     - 49.96% with release 1.0's netlist; the grade's netlist 51.15%, 56.91% routed
+   * - channels
+     - 11.61 um
+   * - summed drop
+     - 1.85% VDD, 1.87% VSS
+   * - port clocks
+     - 13.7 ps from the mean at SS (limit 41.65 ps)
+   * - scan shift
+     - partition 12 chains (5,301 flops), block 110 chains (48,571 flops), at most 455 a chain
+   * - spare reach
+     - 26.7 um and 32.5 um to logic spares
+   * - views equal to release 1.0's
+     - ``rim_top.lef``, ``rim_top_pins.csv``, ``rim_corr_pins.csv``, ``rim_corr.lef``
+   * - power by class, each SRAM once
+     - partition 26.79 mW, block 230.27 mW (sign-off 36.94 and 311.43 mW)
+
+The scan shift fault run first passed a damaged copy of the grade's top: it had tied the test enable of a spare clock
+gate, which clocks nothing. It now damages only a gate whose clock output has a load, and all three damaged copies
+fail.
+
+Releases 1.0 and 1.1 still rebuild to their released checksums after the scripts changed for the grade (``make
+CORR_VIEW=routed check-released`` rebuilt corr-r4 and eco-r1 and found all four files equal).
