@@ -4,7 +4,7 @@ Hinsdale-RIM specification
 Hinsdale-RIM detects remote interference in a TDD base station. It searches a window of four-antenna baseband samples for up
 to eight programmable Gold-sequence reference signals at 512 delay hypotheses, sums the correlation power over the antennas
 and over several occasions, and reports each candidate's peak against its mean. The SoC carries two of these blocks, one per
-carrier. We build it in ASAP7 at 1.0625 GHz as a shared top ``rim_top`` and eight copies of one hardened correlator partition
+carrier. We build it in ASAP7 at 1.0625 GHz, and as a second grade at 1.2 GHz (release 2.0), as a shared top ``rim_top`` and eight copies of one hardened correlator partition
 ``rim_corr``, with all 24 SRAMs inside the partitions.
 
 What is seen at the ports (formats, registers, fixed latencies, reset effects and the outcome of every conflict) is in the
@@ -21,7 +21,8 @@ Targets
    * - Item
      - Target
    * - ``clk_core``
-     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF. Uncertainty 30 ps setup, 8 ps hold
+     - 941 ps (1.0625 GHz), or 833 ps (1.2 GHz) in the grade of release 2.0, at SS, 0.63 V, 100 C, with 5% OCV; hold
+       also at FF. Uncertainty 30 ps setup, 8 ps hold
    * - ``pclk``
      - 10 ns, asynchronous to ``clk_core``
    * - Modes
