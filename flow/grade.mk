@@ -72,14 +72,16 @@ own-checks-fault-grade: $(TOP_BUILD)/final.odb
 	$(MAKE) --no-print-directory check-same-views-fault || status=1; \
 	exit $$status
 
-# Hand-off views with the spare lists and maps of both levels; the power by class goes to its power/
-# folder (POWER_BUILD)
+# Hand-off views with the spare lists and maps of both levels, and a copy of the power by class in
+# its power/ folder (the fault runs stay in POWER_BUILD)
 GRADE_SPARE_VARS = SPARE_CORR_DEF=$(CORR_BUILD)/final.def SPARE_TOP_DEF=$(TOP_BUILD)/final.def \
   SPARE_CORR_ABSTRACT=$(TOP_BUILD)/abstract/rim_corr.lef
 handoff-grade: $(TOP_BUILD)/final.gds
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_CHECKS=$(HANDOFF) spare-lists
 	$(MAKE) --no-print-directory IMAGES=$(HANDOFF) spare-maps-grade
+	$(MAKE) --no-print-directory power-classes
+	mkdir -p $(HANDOFF)/power && cp $(POWER_BUILD)/*.txt $(POWER_BUILD)/*.csv $(HANDOFF)/power/
 
 handoff-fault-grade: handoff-grade
 	$(MAKE) --no-print-directory handoff-fault

@@ -43,7 +43,7 @@ OWN_CHECKS_BUILD := $(GRADE_BUILD)/own_checks
 UTILIZATION_NETLIST := build/rim_corr/synth/rim_corr.v
 
 # Power by class, every SRAM counted once
-POWER_BUILD = $(HANDOFF)/power
+POWER_BUILD := $(GRADE_BUILD)/power
 POWER_CORR_SIGNOFF := $(CORR_SIGNOFF)
 POWER_TOP_SIGNOFF := $(TOP_SIGNOFF)
 POWER_CORR_LIMITS := signoff/rim_corr_1200.limits.toml
