@@ -13,7 +13,9 @@ needed no RTL change, since no endpoint of either level failed at 833 ps (Hinsda
 2.0). What changed is the implementation: the partition's port budgets, set again from flat timing with hold budgets
 at its inputs; the block's pins, placed from release 1.0's plan; and the spare clusters of release 1.2's plan, placed by
 each level's placement stage. ``make GRADE=1200`` builds the grade in ``build/g1200``, and ``make signoff`` signs it off
-from a clean checkout.
+from a clean checkout. Its figures were made by ``make signoff`` on a clean checkout of commit ``0a99b8e``, which built
+both levels (layouts g1200-r3 again, byte for byte) and signed them off as release runs, with flat timing, the port
+budget split, the scan shift, the hand-off views and the own checks, each with its fault runs (``runs/signoff_6.rst``).
 
 Sign-off
 --------
@@ -30,19 +32,20 @@ Sign-off
      - Static drop, VDD / VSS
    * - ``rim_corr``
      - g1200-r3
-     - g1200-corr-s1
-     - SIGNOFF PASS, recording run
+     - g1200-corr-s2
+     - SIGNOFF PASS, release run
      - +2.6 ps, +5.2 ps
      - 0.47% / 0.34% of 1%
    * - ``rim_top``
      - g1200-r3
-     - g1200-top-s1
-     - SIGNOFF PASS, recording run
+     - g1200-top-s2
+     - SIGNOFF PASS, release run
      - +43.9 ps, +2.6 ps
      - 1.37% / 1.53% of 2%
 
-The slacks are the worst over both modes and the SS, TT and FF corners. Flat timing of both levels passes in func and
-shift at SS and FF with +17.3 ps of setup and +6.5 ps of hold (g1200-f3). Against release 1.2 (partition +4.8 / +4.1
+The slacks are the worst over both modes and the SS, TT and FF corners; the recording runs g1200-corr-s1 and
+g1200-top-s1 gave the same figures. Flat timing of both levels passes in func and shift at SS and FF with +17.3 ps of
+setup and +6.5 ps of hold (g1200-f3, and g1200-f4 in the release run). Against release 1.2 (partition +4.8 / +4.1
 ps, top +59.8 / +5.4 ps, flat +19.4 / +5.2 ps) the grade keeps less setup margin in the partition and at the top, more
 hold margin in the partition and in flat timing, and less hold margin at the top, where the worst hold path is a sample
 input into the ring writer's port register (``s_axis_tdata`` to ``u_ring_writer.beat_data``), whose budget is the

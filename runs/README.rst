@@ -635,6 +635,33 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - 0
      - drop 1.37% / 1.53%; 311.43 mW at the sign-off
+   * - g1200-corr-s2
+     - ``rim_corr`` 2.0
+     - release sign-off, SIGNOFF PASS (make signoff, 0a99b8e)
+     - +2.6
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - g1200-r3 rebuilt byte for byte
+   * - g1200-top-s2
+     - ``rim_top`` 2.0
+     - release sign-off, SIGNOFF PASS (make signoff, 0a99b8e)
+     - +43.9
+     - 0
+     - +2.6
+     - n/a
+     - 0
+     - g1200-r3 rebuilt byte for byte
+   * - g1200-f4
+     - both levels 2.0
+     - flat timing in make signoff
+     - +17.3
+     - 0
+     - +6.5 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -646,4 +673,5 @@ eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6
 ``spares_1.rst`` (release 1.2's spare cells: spare-corr-r1, spare-corr-s1, spare-top-r1, spare-top-s1, flat-8),
 ``signoff_5.rst`` (release 1.2: spare-corr-s2, spare-top-s2, flat-9 and the own checks),
 ``trial_1.rst`` (trial on release 1.2: trial-x1, trial-r1, trial-s1), ``grade_1.rst`` (the 1.2 GHz grade: g1200-p1
-to g1200-f3, g1200-corr-x1, g1200-corr-s1, g1200-top-s1).
+to g1200-f3, g1200-corr-x1, g1200-corr-s1, g1200-top-s1), ``signoff_6.rst`` (release 2.0: g1200-corr-s2, g1200-top-s2,
+g1200-f4 and the own checks).
