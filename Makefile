@@ -320,6 +320,7 @@ include flow/rim_top/eco.mk
 include flow/spares.mk
 include flow/spares_checks.mk
 include flow/power.mk
+include flow/power_units.mk
 include flow/rim_top/trial.mk
 include flow/grade.mk
 
