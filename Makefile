@@ -321,6 +321,7 @@ include flow/spares.mk
 include flow/spares_checks.mk
 include flow/power.mk
 include flow/power_units.mk
+include flow/idle_power.mk
 include flow/rim_top/trial.mk
 include flow/grade.mk
 

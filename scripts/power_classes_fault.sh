@@ -149,9 +149,9 @@ copy_run clock_renamed "$corr"
 edit_table clock_renamed "$corr" '$1 ~ /^clkbuf_0_/ && !done { sub(/^clkbuf/, "ctsbuf", $1); done = 1 } { print }'
 expect_failure clock_renamed "report.s clock_power_mw" partition "$build/clock_renamed"
 
-# Top: a partition run other than the one the top read, sound in itself (its wire 1 um longer)
+# Top: a partition run other than the one the top read, sound in itself (its die 1 um2 larger)
 copy_run other_partition "$corr"
-edit_report other_partition "$corr" wire_length_um 1.0
+edit_report other_partition "$corr" die_area_um2 1.0
 expect_failure other_partition "is not the partition report" block "$top" "$build/other_partition"
 
 # Top: the report's power 1 mW higher
