@@ -18,7 +18,26 @@ SPARE_TOP_LIMIT := 40
 RELEASED_SUMS := runs/released.sha256
 
 check-released: $(SPARE_CORR_BASE)/final.odb $(SPARE_TOP_BASE)/final.odb
+	grep -E '  ($(SPARE_CORR_BASE)|$(SPARE_TOP_BASE))/final' $(RELEASED_SUMS) | sha256sum --check --strict
+
+# Releases 1.2 and 2.0 are rebuilt too, each in its own folders, and every sum must hold.
+RELEASED_LATER := $(SPARE_CORR)/final.def $(SPARE_CORR)/final.v $(SPARE_TOP)/final.def $(SPARE_TOP)/final.v \
+  build/g1200/rim_corr/final.def build/g1200/rim_corr/final.v build/g1200/route_top/final.def build/g1200/route_top/final.v
+.PHONY: check-released-all check-released-all-fault
+check-released-all:
+	$(MAKE) --no-print-directory GRADE= CORR_VIEW=routed $(SPARE_CORR)/final.odb $(SPARE_TOP)/final.odb
+	$(MAKE) --no-print-directory GRADE=1200 CORR_VIEW=routed final-corr final-top
+	@for file in $(RELEASED_LATER); do grep -q "  $$file$$" $(RELEASED_SUMS) || { echo "$$file has no sum"; exit 1; }; done
 	sha256sum --check --strict $(RELEASED_SUMS)
+
+check-released-all-fault: check-released-all
+	@mkdir -p $(SPARE_BUILD)/released_fault
+	@sed '1 s/$$/ /' build/g1200/route_top/final.def > $(SPARE_BUILD)/released_fault/top.def
+	@grep '  build/g1200/route_top/final.def$$' $(RELEASED_SUMS) \
+	  | sed 's#  build/g1200/route_top/final.def#  $(SPARE_BUILD)/released_fault/top.def#' > $(SPARE_BUILD)/released_fault/top.sums
+	@if sha256sum --check --strict $(SPARE_BUILD)/released_fault/top.sums; then \
+	  echo "check-released-all passed a changed copy of release 2.0's top DEF"; exit 1; fi
+	@echo "check-released-all: a changed copy fails as it must"
 
 check-released-fault: $(SPARE_CORR_BASE)/final.odb
 	@mkdir -p $(SPARE_BUILD)/released_fault
