@@ -88,8 +88,12 @@ Layouts with the new budgets (g1200-r2) and with spares (g1200-r3)
      - +17.3, +6.5 (g1200-f3)
      - 1,213 (312)
 
-The hold budgets halved the input-port hold buffers. The partition's setup moved between +0.4 and +4.9 ps from run to
-run with the same constraints, so we read it as noise of the flow's repair, which stops once the period is met.
+The hold budgets halved the input-port hold buffers. The partition's setup moved from +0.4 ps (g1200-r2) to +4.9 ps
+(g1200-r3). Both runs have the same constraints, but they are not the same layout: g1200-r3's placement stage adds the
+250 spare cells, whose clusters move the cells around them, so placement, clock tree and repair all start from another
+point. The 4.5 ps is therefore the effect of the spares on this one layout, not a spread measured between runs that
+differ only in a seed (the flow is deterministic and has no seed of its own); an earlier version of this record called
+it noise of the repair, which was not shown.
 
 Run g1200-r3 places the spare clusters in the placement stage of each level (the specification, section Layout of the
 grade): 10 clusters of 25 cells in the partition (1.02% of its placed cells) and 20 at the top (1.99%), planned on the
