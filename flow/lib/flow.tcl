@@ -84,10 +84,39 @@ proc macros {} {
 
 # Every endpoint must be timed
 proc check_constrained {} {
+  if {[info exists ::env(UNTIMED_ENDPOINTS)]} {
+    check_constrained_but [list {*}$::env(UNTIMED_ENDPOINTS)]
+    return
+  }
   with_output_to_variable report { check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay }
   if {[string trim $report] ne ""} {
     flow_fail "some endpoints or ports are not constrained:\n$report"
   }
+}
+
+# Every endpoint but those matching the patterns, such as those that a false path takes out
+proc check_constrained_but {patterns} {
+  with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
+  }
+  set loose {}
+  set warning ""
+  set listed 0
+  foreach line [concat [split $report \n] {{}}] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      incr listed
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set matched 1 }
+      }
+      if {!$matched} { lappend loose $name }
+      continue
+    }
+    if {$warning ne "" && !$listed} { lappend loose $warning }
+    set warning [string trim $line]
+    set listed 0
+  }
+  if {[llength $loose]} { flow_fail "some endpoints or ports are not constrained: [join $loose {, }]" }
 }
 
 # Macros fixed inside the core, overlapping nothing

@@ -4,6 +4,7 @@
 # flops on different leaves of the tree. Such a hop sees the skew between the leaves and the
 # derates on their own paths, and almost every one needed a hold buffer, while hops within a
 # leaf needed none. Each chain keeps its flops and its ends, and is walked again leaf by leaf.
+# Repair may hang a scan input on a copy of its source through inverters, clock inverters too.
 
 proc scan_trace_back {iterm} {
   # SI back through buffers and inverters to a flop's QN or a port
@@ -23,7 +24,7 @@ proc scan_trace_back {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} { return [list flop $inst $inversions $passed] }
     if {[regexp {^(BUF|HB)} $master]} {
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
     } else {
       break
@@ -78,7 +79,7 @@ proc reorder_scan_chains {report_file {skipped {}}} {
         dict set tails $inst [list $sink [$bterm getName]]
         break
       }
-      if {[regexp {^INV} $master]} {
+      if {[regexp {^(INV|CKINV)} $master]} {
         incr inversions
       } elseif {![regexp {^(BUF|HB)} $master]} {
         break

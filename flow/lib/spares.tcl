@@ -302,7 +302,13 @@ proc check_constrained_but_spares {} {
   foreach line $lines {
     if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
       incr listed
-      if {![string match spare_c* $name]} { lappend loose $name }
+      set matched [string match spare_c* $name]
+      if {[info exists ::env(UNTIMED_ENDPOINTS)]} {
+        foreach pattern $::env(UNTIMED_ENDPOINTS) {
+          if {[string match $pattern $name]} { set matched 1 }
+        }
+      }
+      if {!$matched} { lappend loose $name }
       continue
     }
     if {$warning ne "" && !$listed} { lappend loose $warning }

@@ -18,9 +18,24 @@ if {[info exists ::env(SPARE_REACH)]} {
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the
 # registers around them. The three clock pins are taken off for the build and joined to the
 # register tree afterwards.
+# Where a clock gate drives the SRAM's pin, the gate's clock pin is taken off in its place, and
+# the gate later stands where the SRAM's buffer would.
+proc clock_gate_of {pin} {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set sram_clocks {}
 foreach macro [macros] {
   set pin [$macro findITerm clk]
+  set gate [clock_gate_of $pin]
+  if {$gate ne ""} {
+    set pin [$gate findITerm CLK]
+  }
   lappend sram_clocks $pin [[$pin getNet] getName]
   $pin disconnect
 }
@@ -81,16 +96,30 @@ set target [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
 puts [format "Registers' mean late clock arrival: %.1f ps" $target]
 
 set sram_buffer BUFx4_ASAP7_75t_L
+set sram_gate ICGx4_ASAP7_75t_L
 set tries 12
 set index 0
 foreach {pin root} $sram_clocks {
+  if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    # the gate, resized to the buffer's drive, with its output net on the SRAM's pin
+    set buffer [$pin getInst]
+    $buffer swapMaster [[ord::get_db] findMaster $sram_gate]
+    set output [[$buffer findITerm GCLK] getNet]
+    $output setSigType CLOCK
+    foreach iterm [$output getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+    }
+    set input [$buffer findITerm CLK]
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set input [$buffer findITerm A]
+  }
   set sram [$pin getInst]
   lassign [pin_centre $pin] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
 
   # outside the SRAM's keep-out, on the side of its pins
   set macro_box [$sram getBBox]
@@ -113,15 +142,15 @@ foreach {pin root} $sram_clocks {
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries - 1}]] {
     lassign $candidate distance driver
     set source [[$driver findITerm Y] getNet]
-    [$buffer findITerm A] connect $source
+    $input connect $source
     estimate_parasitics -placement
     set arrival [get_property [get_pins [$sram getName]/clk] arrival_max]
     set miss [expr {abs($arrival - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $source $arrival $distance] }
-    [$buffer findITerm A] disconnect
+    $input disconnect
   }
   lassign $best miss source arrival distance
-  [$buffer findITerm A] connect $source
+  $input connect $source
   puts [format "SRAM clock: %s from %s, %.1f um away, late arrival %.1f ps" [$sram getName] \
     [$source getName] [microns $distance] $arrival]
   incr index
