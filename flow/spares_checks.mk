@@ -54,11 +54,11 @@ spare-maps: $(SPARE_IMAGES)/rim_corr_spares.png $(SPARE_IMAGES)/rim_top_spares.p
 
 $(SPARE_IMAGES)/rim_corr_spares.png: $(SPARE_CORR_DEF)
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< --lef $(SPARE_CORR_LEFS) --note "$(SPARE_NOTE), partition, run $(SPARE_CORR_RUN)" -o $@
+	python3 scripts/spare_map.py $< --lef $(SPARE_CORR_LEFS) $(SPARE_MAP_FLAGS) --note "$(SPARE_NOTE), partition, run $(SPARE_CORR_RUN)" -o $@
 
 $(SPARE_IMAGES)/rim_top_spares.png: $(SPARE_TOP_DEF)
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< --lef $(SPARE_TOP_LEFS) --note "$(SPARE_NOTE), top, run $(SPARE_TOP_RUN)" -o $@
+	python3 scripts/spare_map.py $< --lef $(SPARE_TOP_LEFS) $(SPARE_MAP_FLAGS) --note "$(SPARE_NOTE), top, run $(SPARE_TOP_RUN)" -o $@
 
 # Copies of the lists for the documents, each with a first line that names its source
 SPARE_DOC ?= doc/spares

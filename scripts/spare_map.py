@@ -22,6 +22,9 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and partition LEFs")
     parser.add_argument("--note", default="", help="text after the title")
+    parser.add_argument("--reach-to", choices=["any", "logic"], default="any",
+                        help="the spares that serve a cell: any (the default), or logic, every spare but the "
+                             "TIEHI and TIELO cells, as the distance check measures them")
     parser.add_argument("-o", "--output", required=True, metavar="PNG")
     arguments = parser.parse_args()
 
@@ -35,7 +38,8 @@ def main():
 
     # Served radius
     clusters = layout.spare_clusters()
-    spares = list(layout.spares.values())
+    spares = [spare for spare in layout.spares.values()
+              if arguments.reach_to == "any" or spare.kind not in spare_def.TIES]
     spare_clusters = numpy.array([int(spare.cluster) for spare in spares])
     index, distance = spare_def.nearest(layout.centres, numpy.array([spare.centre for spare in spares]))
     served_by = spare_clusters[index]
@@ -68,7 +72,7 @@ def main():
     for master, (x, y) in zip(layout.masters, layout.centres):
         size = masters[master]
         box(x - size.width / 2, y - size.height / 2, size.width, size.height, RELEASED)
-    for spare in spares:
+    for spare in layout.spares.values():
         size = masters[spare.master]
         row, column = pixel(*spare.centre)
         plot[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = SPARE
@@ -82,8 +86,9 @@ def main():
     plot[0, :] = plot[-1, :] = plot[:, 0] = plot[:, -1] = OUTLINE
 
     # Title and key
-    title = (f"{layout.design} spares, {len(clusters)} clusters, worst cell {distance.max():.1f} um "
-             f"from a spare" + (f", {arguments.note}" if arguments.note else ""))
+    target = "a logic spare" if arguments.reach_to == "logic" else "a spare"
+    title = (f"{layout.design} spares, {len(clusters)} clusters, worst cell {distance.max():.2f} um "
+             f"from {target}" + (f", {arguments.note}" if arguments.note else ""))
     macros = ", ".join(sorted({master for _, master, *_ in layout.blocks}))
     keys = [legend.Key("fill", PARTITION, f"macros ({macros})", OUTLINE)] if macros else []
     keys += [legend.Key("fill", RELEASED, "standard cells"),
