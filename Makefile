@@ -86,6 +86,7 @@ ci: ci-function xcheck ci-proofs ci-corr signoff-early-corr ci-top
 # Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
 ci-proofs: mutant-proofs mutant-proofs-fault
 	env -u LIBS tests/run_bench_faults.sh
+	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
 # Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's function checks of both levels, and
 # those of release 1.1's top on the patched copy; release 1.2's configurations are read but not run, and
@@ -106,6 +107,10 @@ ci-function:
 	$(MAKE) --no-print-directory GRADE=1200 grade-source
 	env -u LIBS signoff run signoff/rim_corr_1200.toml --only lock,design --out build/ci/signoff_corr_1200 -j 4
 	env -u LIBS signoff run signoff/rim_top_1200.toml --only lock,design --out build/ci/signoff_top_1200 -j 4
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	env -u LIBS signoff run signoff/rim_corr_1200lp.toml --only lock,design --out build/ci/signoff_corr_1200lp -j 4
+	env -u LIBS signoff run signoff/rim_top_1200lp.toml --only lock,design --out build/ci/signoff_top_1200lp -j 4
+	env -u LIBS CORR_TB_BUILD=build/ci/tb_corr_1200lp CORR_TB_RTL=build/g1200lp/src/rtl tests/run_corr_tb.sh
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
 # Synthesis
@@ -329,17 +334,19 @@ include flow/grade.mk
 # Sign-off from a clean checkout. Not part of ci. Each sign-off is a release run, which runs
 # every check and passes only with nothing on the pending list.
 #
-# make signoff signs off the newest release, 2.0, the 1.2 GHz grade. It builds both levels of the
-# grade to GDS in build/g1200 and signs off both, with flat timing, the port budget split, the
-# scan shift of both levels, the hand-off views, the own checks (spare reach and the views that
-# must equal release 1.0's among them) and the power by class, each with its fault run.
+# make signoff signs off the newest release, 2.1, the 1.2 GHz grade with its power recovered. It
+# first rebuilds releases 1.0 to 2.0 to their released checksums, then builds both levels of 2.1 to
+# GDS in build/g1200lp and signs off both, with flat timing, the port budget split, the scan shift
+# of both levels, the hand-off views (with the power between occasions and the slot energy), the
+# own checks (spare reach and the views that must equal release 1.0's among them), the power by
+# class and by unit, each with its fault run.
 #
 # make signoff-all signs off every release in turn: release 1.0's two levels to GDS with flat
 # timing, the port budget split, the own checks, the scan shift and the hand-off views; release
 # 1.1's ECO on that top with the same checks; release 1.2, which rebuilds release 1.0's partition
 # and release 1.1's top to their released checksums and adds the spare cells at both levels, with
-# its sign-offs, flat timing, own checks, scan shift, hand-off views and power by class; and then
-# release 2.0 as above.
+# its sign-offs, flat timing, own checks, scan shift, hand-off views and power by class; release
+# 2.0, the 1.2 GHz grade, with the same steps as 2.1; and then release 2.1 as above.
 
 .PHONY: signoff signoff-all
 RELEASE_1_0_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
@@ -360,6 +367,13 @@ RELEASE_2_0_STEPS := "GRADE=1200 signoff-corr" "$(G) signoff-top" "$(G) flat-tim
   "$(G) port-budgets" "$(G) scan-shift-top" "$(G) scan-shift-fault-top" "$(G) handoff-grade" "$(G) handoff-fault-grade" \
   "$(G) own-checks-grade" "$(G) own-checks-fault-grade" "$(G) power-classes" "$(G) power-classes-fault"
 
+G21 := GRADE=1200lp CORR_VIEW=routed
+RELEASE_2_1_STEPS := "$(G21) check-released-all" "$(G21) check-released-all-fault" "GRADE=1200lp signoff-corr" \
+  "$(G21) signoff-top" "$(G21) flat-timing" "$(G21) flat-timing-fault" "$(G21) port-budgets" "$(G21) scan-shift-top" \
+  "$(G21) scan-shift-fault-top" "$(G21) handoff-grade" "$(G21) handoff-fault-grade" "$(G21) own-checks-grade" \
+  "$(G21) own-checks-fault-grade" "$(G21) power-classes" "$(G21) power-classes-fault" "$(G21) idle-power-fault-grade" \
+  "$(G21) power-units" "$(G21) clock-gates" "$(G21) clock-trees" "$(G21) rtl-activity" "$(G21) power-units-fault"
+
 define run_steps
 	@status=0; \
 	for step in $(1); do \
@@ -370,7 +384,7 @@ define run_steps
 endef
 
 signoff:
-	$(call run_steps,$(RELEASE_2_0_STEPS))
+	$(call run_steps,$(RELEASE_2_1_STEPS))
 
 signoff-all:
-	$(call run_steps,$(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_2_0_STEPS))
+	$(call run_steps,$(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_2_1_STEPS))

@@ -1,13 +1,13 @@
-# Release 2.0, the 1.2 GHz grade: sources (the variables are in flow/grade_vars.mk)
+# Releases 2.0 and 2.1, the 1.2 GHz grade: sources (the variables are in flow/grade_vars.mk)
 
-ifeq ($(GRADE),1200)
+ifneq ($(filter 1200 1200lp,$(GRADE)),)
 .PHONY: grade-source
 
 # Release 1.1's patched copy with the grade's files laid over it; the design descriptions get
 # the grade's period. Laid anew whenever a patch, a copied file or a grade file changes.
 $(GRADE_SRC).stamp: $(ECO_SRC)/applied FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $$(find $(ECO_SRC) designs -type f | sort) $(sort $(wildcard rtl_1200/*.sv)) flow/grade.mk; } | sha256sum > $@.new
+	@{ sha256sum $$(find $(ECO_SRC) designs -type f | sort) $(sort $(wildcard $(addsuffix /*.sv,$(GRADE_OVERLAYS)))) flow/grade.mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@ && test -d $(GRADE_SRC); then rm $@.new; else mv $@.new $@; fi
 
 GRADE_PERIOD_EDITS := -e 's,"(period|target)_ns": 0\.941,"\1_ns": 0.833,'
@@ -15,11 +15,11 @@ GRADE_PERIOD_EDITS := -e 's,"(period|target)_ns": 0\.941,"\1_ns": 0.833,'
 $(GRADE_SRC)/applied: $(GRADE_SRC).stamp
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)/designs
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(GRADE_SRC)/
-	if compgen -G 'rtl_1200/*.sv' > /dev/null; then cp rtl_1200/*.sv $(GRADE_SRC)/rtl/; fi
+	for overlay in $(GRADE_OVERLAYS); do if compgen -G "$$overlay/*.sv" > /dev/null; then cp $$overlay/*.sv $(GRADE_SRC)/rtl/; fi; done
 	sed -E -e 's#"$(ECO_SRC)/#"$(GRADE_SRC)/#' $(GRADE_PERIOD_EDITS) \
 	  -e 's#constraints/rim_top_func\.sdc#constraints/rim_top_func_1200.sdc#' $(ECO_SRC)/design.json > $(GRADE_SRC)/design.json
 	sed -E -e 's#"(rtl|tb|model|tests/cases)/#"$(GRADE_SRC)/\1/#' -e 's#"tests/cases"#"$(GRADE_SRC)/tests/cases"#' $(GRADE_PERIOD_EDITS) \
-	  -e 's#constraints/rim_corr_func\.sdc#constraints/rim_corr_func_1200.sdc#' designs/rim_corr.json > $(GRADE_SRC)/designs/rim_corr.json
+	  -e 's#constraints/rim_corr_func\.sdc#constraints/rim_corr_func_$(GRADE).sdc#' designs/rim_corr.json > $(GRADE_SRC)/designs/rim_corr.json
 	grep -q '"period_ns": 0.833' $(GRADE_SRC)/design.json && grep -q '"period_ns": 0.833' $(GRADE_SRC)/designs/rim_corr.json
 	touch $@
 
@@ -82,6 +82,25 @@ handoff-grade: $(TOP_BUILD)/final.gds
 	$(MAKE) --no-print-directory IMAGES=$(HANDOFF) spare-maps-grade
 	$(MAKE) --no-print-directory power-classes
 	mkdir -p $(HANDOFF)/power && cp $(POWER_BUILD)/*.txt $(POWER_BUILD)/*.csv $(HANDOFF)/power/
+ifeq ($(GRADE),1200lp)
+	$(MAKE) --no-print-directory idle-power-grade
+	cp $(GRADE_IDLE)/classes/idle.txt $(HANDOFF)/power/between_occasions.txt
+	cp $(GRADE_IDLE)/classes/idle.csv $(HANDOFF)/power/between_occasions.csv
+	cp $(GRADE_IDLE)/slot_energy.txt $(GRADE_IDLE)/floor/floor.txt $(HANDOFF)/power/
+endif
+
+# Power between occasions, the clock-stopped floor and the slot energy of the grade's final
+# databases, beside its sign-off runs of the workload
+GRADE_IDLE := $(GRADE_BUILD)/idle
+GRADE_IDLE_VARS = IDLE_BUILD=$(GRADE_IDLE) IDLE_SRC=$(GRADE_SRC) IDLE_CORR_BUILD=$(CORR_BUILD) \
+  IDLE_TOP_BUILD=$(GRADE_BUILD)/route_top IDLE_CORR_WORKLOAD=$(CORR_SIGNOFF) IDLE_TOP_WORKLOAD=$(TOP_SIGNOFF) \
+  IDLE_CORR_LIMITS=$(POWER_CORR_LIMITS) IDLE_TOP_LIMITS=$(POWER_TOP_LIMITS)
+.PHONY: idle-power-grade idle-power-fault-grade
+idle-power-grade:
+	$(MAKE) --no-print-directory $(GRADE_IDLE_VARS) idle-bench idle-power idle-floor
+
+idle-power-fault-grade:
+	$(MAKE) --no-print-directory $(GRADE_IDLE_VARS) idle-power-fault
 
 handoff-fault-grade: handoff-grade
 	$(MAKE) --no-print-directory handoff-fault
@@ -92,7 +111,8 @@ spare-lists-doc-grade: handoff-grade
 	  SPARE_CORR_RUN=$(HANDOFF_CORR_RUN) SPARE_TOP_RUN=$(HANDOFF_TOP_RUN) spare-lists-doc
 
 spare-maps-grade: $(TOP_BUILD)/final.odb
-	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_IMAGES=$(IMAGES) SPARE_NOTE="Hinsdale-RIM release 2.0" \
+	$(MAKE) --no-print-directory $(GRADE_SPARE_VARS) SPARE_IMAGES=$(IMAGES) SPARE_NOTE="Hinsdale-RIM release $(GRADE_RELEASE)" \
+	  SPARE_MAP_FLAGS="--reach-to logic" \
 	  SPARE_CORR_RUN=$(HANDOFF_CORR_RUN) SPARE_TOP_RUN=$(HANDOFF_TOP_RUN) spare-maps
 
 # Each synthesis reads the grade's sources.

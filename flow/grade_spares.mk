@@ -3,7 +3,7 @@
 # This file is included at the end of flow/grade.mk. It takes its values from flow/spares.mk and
 # flow/spares_checks.mk and defines rules, so an earlier include would see empty values and
 # make its first rule the default goal.
-ifeq ($(GRADE),1200)
+ifneq ($(filter 1200 1200lp,$(GRADE)),)
 
 # Settings
 # Release 1.2's reach and cluster counts (flow/spares.mk, flow/spares_checks.mk), given to each

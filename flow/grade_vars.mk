@@ -1,21 +1,30 @@
-# Release 2.0, the 1.2 GHz grade: make GRADE=1200 TARGET builds and checks the grade with the
-# same targets as release 1.0, in folders of its own, from the grade's sources and constraints.
-# Without GRADE every target is release 1.0's, 1.1's or 1.2's as before.
+# Releases 2.0 and 2.1, the 1.2 GHz grade: make GRADE=1200 TARGET builds and checks release 2.0
+# with the same targets as release 1.0, in folders of its own, from the grade's sources and
+# constraints, and make GRADE=1200lp TARGET does the same for release 2.1, the grade with its
+# power recovered. Without GRADE every target is release 1.0's, 1.1's or 1.2's as before.
 
 GRADE ?=
-ifeq ($(GRADE),1200)
-GRADE_BUILD := build/g1200
+ifneq ($(filter 1200 1200lp,$(GRADE)),)
+GRADE_BUILD := build/g$(GRADE)
 # Release 1.1's RTL, bench, model and cases (release 1.0's with eco/rtl.patch and eco/bench.patch),
-# with the grade's own versions of the files in rtl_1200/ laid over them
+# with the grade's own versions of the files in rtl_1200/ laid over them, and for release 2.1
+# those in rtl_1200lp/ over these
+GRADE_OVERLAYS := rtl_1200 $(if $(filter 1200lp,$(GRADE)),rtl_1200lp)
+GRADE_RELEASE := $(if $(filter 1200lp,$(GRADE)),2.1,2.0)
+# Release 2.1's functional constraints take the chain ports out by a false path, as the top's do,
+# which leaves the chain outputs and the scan inputs of the chain heads untimed there.
+ifeq ($(GRADE),1200lp)
+export UNTIMED_ENDPOINTS := scan_out* */SI
+endif
 GRADE_SRC := $(GRADE_BUILD)/src
 CORR_BUILD := $(GRADE_BUILD)/rim_corr
 CORR_SIGNOFF := $(GRADE_BUILD)/signoff/rim_corr
-CORR_CONFIG := signoff/rim_corr_1200.toml
-CORR_SDC := constraints/rim_corr_func_1200.sdc
-CORR_SHIFT_SDC := constraints/rim_corr_shift_1200.sdc
-CORR_CONSTRAINTS := constraints/rim_corr_func_1200.sdc constraints/rim_corr_shift_1200.sdc constraints/rim_corr_hold_1200.sdc \
-  constraints/rim_corr_ports.sdc
-GRADE_RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv rtl_1200/*.sv)))
+CORR_CONFIG := signoff/rim_corr_$(GRADE).toml
+CORR_SDC := constraints/rim_corr_func_$(GRADE).sdc
+CORR_SHIFT_SDC := constraints/rim_corr_shift_$(GRADE).sdc
+CORR_CONSTRAINTS := constraints/rim_corr_func_$(GRADE).sdc constraints/rim_corr_shift_$(GRADE).sdc \
+  constraints/rim_corr_hold_$(GRADE).sdc constraints/rim_corr_ports.sdc
+GRADE_RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv $(addsuffix /*.sv,$(GRADE_OVERLAYS)))))
 CORR_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv rim_clock_gate.sv rim_sram_256x128.sv rim_sram_256x64.sv \
   $(filter-out rim_corr.sv,$(filter rim_corr_%.sv,$(GRADE_RTL_NAMES))) rim_corr.sv)
 # The outline is release 1.0's, sized at its RTL freeze for 50% of that netlist; the grade's
@@ -28,7 +37,7 @@ TOP_BUILD := $(if $(filter routed,$(CORR_VIEW)),$(GRADE_BUILD)/route_top,$(GRADE
 TOP_RTL := $(addprefix $(GRADE_SRC)/rtl/,rim_pkg.sv \
   $(filter-out rim_pkg.sv rim_corr%.sv rim_sram_%.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES))))
 TOP_SDC := constraints/rim_top_func_1200.sdc
-TOP_CONFIG := signoff/rim_top_1200.toml
+TOP_CONFIG := signoff/rim_top_$(GRADE).toml
 TOP_SIGNOFF := $(GRADE_BUILD)/signoff/rim_top
 TOP_CONSTRAINTS := constraints/rim_top_func_1200.sdc constraints/rim_top_shift_1200.sdc constraints/rim_top_ports.sdc
 
@@ -46,21 +55,36 @@ UTILIZATION_NETLIST := build/rim_corr/synth/rim_corr.v
 POWER_BUILD := $(GRADE_BUILD)/power
 POWER_CORR_SIGNOFF := $(CORR_SIGNOFF)
 POWER_TOP_SIGNOFF := $(TOP_SIGNOFF)
-POWER_CORR_LIMITS := signoff/rim_corr_1200.limits.toml
-POWER_TOP_LIMITS := signoff/rim_top_1200.limits.toml
+POWER_CORR_LIMITS := signoff/rim_corr_$(GRADE).limits.toml
+POWER_TOP_LIMITS := signoff/rim_top_$(GRADE).limits.toml
+
+# Power by unit, clock gates and trees of the grade's sign-off runs
+UNITS_BUILD := $(GRADE_BUILD)/power_units
+UNITS_CORR_SIGNOFF := $(CORR_SIGNOFF)
+UNITS_TOP_SIGNOFF := $(TOP_SIGNOFF)
+UNITS_CORR_LIMITS := $(POWER_CORR_LIMITS)
+UNITS_TOP_LIMITS := $(POWER_TOP_LIMITS)
+UNITS_SOURCE := $(GRADE_SRC)
 
 # Hand-off views of the grade, from the grade's sources
 HANDOFF := $(GRADE_BUILD)/handoff/rim_top
 HANDOFF_RTL := $(GRADE_SRC)/rtl/rim_pkg.sv $(addprefix $(GRADE_SRC)/rtl/,$(filter-out rim_pkg.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES)))) \
   $(sort $(wildcard models/*.sv))
+ifeq ($(GRADE),1200)
 HANDOFF_TOP_RUN := g1200-r3
 HANDOFF_CORR_RUN := g1200-r3
 HANDOFF_TOP_SIGNOFF_RUN := g1200-top-s1
 HANDOFF_CORR_SIGNOFF_RUN := g1200-corr-s1
+else
+HANDOFF_TOP_RUN := g1200lp-r4
+HANDOFF_CORR_RUN := g1200lp-r4
+HANDOFF_TOP_SIGNOFF_RUN := g1200lp-top-s1
+HANDOFF_CORR_SIGNOFF_RUN := g1200lp-corr-s1
+endif
 
 # The grade's pictures stay beside its builds, so that they never overwrite the release's in doc/images.
 IMAGES := $(GRADE_BUILD)/images
 IMAGE_WORK := $(GRADE_BUILD)/images/work
 else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE): the only grade besides release 1.0's is 1200)
+$(error GRADE=$(GRADE): the grades besides release 1.0's are 1200 and 1200lp)
 endif

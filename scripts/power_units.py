@@ -33,12 +33,13 @@ LANE = re.compile(r"^g_delay\[\d+\]\.g_antenna\[\d+\]\.u_lane\.(\w+)")
 
 # RTL units by instance name
 CORR_UNITS = [
-    ("lane products", r"^(real_|imag_)|^u_product_gate$"),
+    ("lane products", r"^(real_|imag_|term_)|^u_product_gate$"),
     ("lane sums", r"^sum_|^u_accumulate_gate$"),
     ("lane holding pair", r"^hold_|^u_hold_gate$"),
     ("lane chip copies", r"^(chip|first)$|^u_chip_gate$"),
 ]
 CORR_BLOCKS = {
+    "u_lane_gate": "lanes' shared clock gate",
     "u_replica": "chip path",
     "u_taps": "sample taps",
     "u_magnitude": "magnitude stages",

@@ -1,8 +1,12 @@
-# Proofs of the surviving mutants against the RTL, from reset (tests/equiv/proofs.toml)
+# Proofs of the surviving mutants against the RTL, and of release 2.1's changed units against release
+# 2.0's, from reset (tests/equiv/proofs.toml)
 
 EQUIV_BUILD ?= build/equiv
-MUTANT_PROOFS := pass_rule lane_accumulate_reset lane_product_open
-MUTANT_PROOF_FAULTS := fault_pass_rule_tags_swapped fault_lane_product_shut
+MUTANT_PROOFS := pass_rule lane_accumulate_reset lane_product_open release_ports release_xbar release_merge chip_range \
+  product_width release_lane release_lane_gate
+MUTANT_PROOF_FAULTS := fault_pass_rule_tags_swapped fault_lane_product_shut fault_release_ports_shut fault_release_xbar_no_reset \
+  fault_release_merge_short fault_chip_range_sign fault_product_width_all fault_release_lane_sign \
+  fault_release_lane_gate_no_hold fault_release_ports_load_late
 
 .PHONY: mutant-proofs mutant-proofs-fault $(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_PROOF_FAULTS))
 

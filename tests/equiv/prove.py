@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Prove a surviving mutant equal to the RTL from reset: prove.py PROOF WORK_FOLDER
+"""Prove a surviving mutant, or a later release's version of a unit, equal to the RTL from reset:
+prove.py PROOF WORK_FOLDER
 
 PROOF names a table of tests/equiv/proofs.toml. The exit code is 0 only when the prover reports PASS.
 """
@@ -14,17 +15,19 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "equiv"
 
 
-def source_text(name):
+def source_text(name, release=None):
     if name == "rim_clock_gate.sv":
         return (HERE / "rim_clock_gate_enable.sv").read_text()
-    path = ROOT / "rtl" / name
-    return (path if path.exists() else HERE / name).read_text()
+    for folder in ([ROOT / release] if release else []) + [ROOT / "rtl", HERE]:
+        if (folder / name).exists():
+            return (folder / name).read_text()
+    sys.exit(f"no source {name}")
 
 
-def copy_design(folder, files, prefix, edit):
-    texts = {name: source_text(name) for name in files}
+def copy_design(folder, files, prefix, edits, release=None):
+    texts = {name: source_text(name, release) for name in files}
 
-    if edit:
+    for edit in edits:
         name, old, new = edit["file"], edit["old"], edit["new"]
         if texts[name].count(old) != 1:
             sys.exit(f"edit: the text to change is not found exactly once in {name}")
@@ -56,12 +59,25 @@ def main():
     work.mkdir(parents=True)
     files = ["rim_pkg.sv", "rim_clock_gate.sv"] + proof["files"]
     # A rule of the design has no mutant, and its fault run edits the design itself.
-    design = copy_design(work / "design", files, "", proof.get("design_edit"))
-    mutant = copy_design(work / "mutant", files[1:], "mutant_", proof["edit"]) if "edit" in proof else []
+    design = copy_design(work / "design", files, "", [proof["design_edit"]] if "design_edit" in proof else [])
+    edits = [proof[key] for key in ("edit", "edit_more") if key in proof]
+    # A release's changed units stand in for the mutant, read from that release's folder of sources.
+    if "release" in proof:
+        if not all((ROOT / proof["release"] / name).exists() for name in proof["changed"]):
+            sys.exit(f"{name}: a changed unit is missing from {proof['release']}/")
+        mutant = copy_design(work / "mutant", files[1:], "mutant_", edits, proof["release"])
+    else:
+        mutant = copy_design(work / "mutant", files[1:], "mutant_", edits) if edits else []
     check = proof["check"]
     headers = [path.name for path in HERE.glob("*.svh")]
     for file_name in [f"{check}.sv"] + headers:
         shutil.copy(HERE / file_name, work / file_name)
+    # A fault run of a rule without design files damages the check's own claim.
+    if "check_edit" in proof:
+        text = (work / f"{check}.sv").read_text()
+        if text.count(proof["check_edit"]["old"]) != 1:
+            sys.exit(f"check_edit: the text to change is not found exactly once in {check}.sv")
+        (work / f"{check}.sv").write_text(text.replace(proof["check_edit"]["old"], proof["check_edit"]["new"]))
 
     sources = [f"{check}.sv"] + headers + design + mutant
     reads = [f"{check}.sv"] + design + mutant
@@ -85,7 +101,7 @@ flatten
 setattr -unset keep
 setattr -unset keep w:*
 memory_map
-{merges}cutpoint t:$mul
+{merges}{"cutpoint t:$mul" if proof.get("cut_products", True) else ""}
 
 [files]
 """ + "\n".join(f"{path} {work / path}" for path in sources) + "\n")
