@@ -141,6 +141,7 @@ foreach instance $partitions {
         foreach cell $reached {
             set cell_name [get_full_name $cell]
             if {![string match "$instance/*" $cell_name]} continue
+            if {[string match ICG* [get_property $cell ref_name]]} continue
             foreach clock_pin [clock_pin_of $cell] { dict set found [get_full_name $clock_pin] 1 }
         }
         if {[dict size $found] == $before} { lappend unregistered $name }
@@ -149,8 +150,11 @@ foreach instance $partitions {
 }
 
 # Crossbar centre registers: every register of u_xbar in the top's own netlist
+# A clock gate's own clock pin is driven ahead of its registers on purpose, so gates are left out
+# here and above, and the registers behind them count, as in the sign-off's clock check.
 set centre {}
 foreach cell [get_cells -filter "is_sequential" u_xbar.*] {
+    if {[string match ICG* [get_property $cell ref_name]]} continue
     foreach clock_pin [clock_pin_of $cell] { lappend centre [get_full_name $clock_pin] }
 }
 dict set groups centre $centre
