@@ -23,6 +23,18 @@ rim_corr_1200,setup_slack_ns,0.002633
 rim_corr_1200,synth_cells,23683
 rim_corr_1200,timed_endpoints,22216
 rim_corr_1200,wire_length_um,141689
+rim_corr_1200lp,cell_area_um2,3976.56
+rim_corr_1200lp,core_area_um2,12453.3
+rim_corr_1200lp,die_area_um2,12944.2
+rim_corr_1200lp,excepted_endpoints,24
+rim_corr_1200lp,exceptions,4
+rim_corr_1200lp,hold_slack_ns,0.006767
+rim_corr_1200lp,period_ns,0.833
+rim_corr_1200lp,power_mw,31.5485
+rim_corr_1200lp,setup_slack_ns,0.037241
+rim_corr_1200lp,synth_cells,21707
+rim_corr_1200lp,timed_endpoints,20284
+rim_corr_1200lp,wire_length_um,136477
 rim_corr_spare,cell_area_um2,4105.44
 rim_corr_spare,core_area_um2,12453.3
 rim_corr_spare,die_area_um2,12944.2
@@ -79,6 +91,28 @@ rim_top_1200,synth_cells,18926
 rim_top_1200,timed_endpoints,29012
 rim_top_1200,wire_length_um,749957
 rim_top_1200,xbar_latency_spread_cycles,0
+rim_top_1200lp,bench_lanes,16
+rim_top_1200lp,bench_occasion_cycles,32855
+rim_top_1200lp,bench_report_latency_cycles,32897
+rim_top_1200lp,bench_xbar_latency_max_cycles,8
+rim_top_1200lp,bench_xbar_latency_min_cycles,8
+rim_top_1200lp,bench_xbar_pairs,64
+rim_top_1200lp,cell_area_um2,4580.73
+rim_top_1200lp,core_area_um2,39922.3
+rim_top_1200lp,die_area_um2,153555
+rim_top_1200lp,excepted_endpoints,888
+rim_top_1200lp,exceptions,10
+rim_top_1200lp,hold_slack_ns,0.006953
+rim_top_1200lp,max_delays_ns,0.833
+rim_top_1200lp,occasion_excess_cycles,87
+rim_top_1200lp,period_ns,0.833
+rim_top_1200lp,power_mw,265.814
+rim_top_1200lp,report_excess_cycles,129
+rim_top_1200lp,setup_slack_ns,0.035765
+rim_top_1200lp,synth_cells,19508
+rim_top_1200lp,timed_endpoints,28952
+rim_top_1200lp,wire_length_um,768696
+rim_top_1200lp,xbar_latency_spread_cycles,0
 rim_top_eco,bench_lanes,16
 rim_top_eco,bench_occasion_cycles,32855
 rim_top_eco,bench_report_latency_cycles,32897
