@@ -179,7 +179,7 @@ expect_failure def_not_clock "clock tree" "clock net clknet_0_clk_core of the ne
 
 # Routing: a clock net without one of its buffers
 copy_run def_open_pin "$corr"
-edit def_open_pin "$corr" layout/final.def "re.sub(r'(\n    - clknet_0_clk_core [^\n]*?)\( clkbuf_leaf_0_clk_core A \) ', r'\1', text)"
+edit def_open_pin "$corr" layout/final.def "re.sub(r'(\n    - clknet_0_clk_core [^\n]*?)\( clkbuf_\w+ A \) ', r'\1', text, count=1)"
 expect_failure def_open_pin "clock tree" "clock net clknet_0_clk_core does not connect" tree "$build/def_open_pin"
 
 # Netlist: a clock buffer hung on a data net

@@ -19,6 +19,7 @@ class Module:
         self.instances = {}
         self.gates = {}
         self.clocked = collections.defaultdict(set)
+        self.feeds = collections.defaultdict(set)
 
 
 def strip_comments(text):
@@ -55,14 +56,17 @@ def read_rtl(paths, gate_module):
     register = re.compile(r"^\s*(?:[\w']+\s*:\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)*<=")
     for name, (path, text) in texts.items():
         module = modules[name]
+        module.text = text
 
         # Instances and the clock gates' outputs
         for match in instance.finditer(text):
             kind, label = match.group(1), match.group(2)
             module.instances[label] = kind
+            body = text[match.end():text.index(");", match.end())]
+            for net in re.findall(r"\.\w+\s*\(\s*(\w+)\s*\)", body):
+                module.feeds[net].add(label)
             if kind != gate_module:
                 continue
-            body = text[match.end():text.index(");", match.end())]
             clock = re.search(r"\.gated_clk\s*\(\s*(\w+)\s*\)", body)
             if not clock:
                 raise Failed(f"{path}: gate {label} has no plain gated_clk net")
@@ -140,6 +144,19 @@ def find_gates(dump, modules, dut, top_module, gate_module):
                     stack.append((path, child_kind, path))
                 continue
             names = module.clocked.get(module.gates[base], set())
+            # A gate ahead of other gates counts the registers behind the gates of the instances that it clocks.
+            fed = {label for label in module.feeds.get(module.gates[base], set()) if label != base}
+            if not names and fed:
+                gates.append({"gate": path[len(dut) + 1:], "enable": dump.signal(f"{path}.enable")[0],
+                              "clock": dump.signal(f"{path}.clk")[0], "registers": [], "bits": 0,
+                              "codes": set(), "feeds": sorted(fed)})
+                continue
+            macro_clock = re.search(rf"\.(?!gated_clk\b)\w+\s*\(\s*{module.gates[base]}\s*\)", module.text)
+            if not names and macro_clock and not fed:
+                gates.append({"gate": path[len(dut) + 1:], "enable": dump.signal(f"{path}.enable")[0],
+                              "clock": dump.signal(f"{path}.clk")[0], "registers": [], "bits": 0,
+                              "codes": set(), "macro": True})
+                continue
             if not names:
                 raise Failed(f"gate {path} drives {module.gates[base]}, which clocks no register in {kind}")
             signals = {}
@@ -152,6 +169,18 @@ def find_gates(dump, modules, dut, top_module, gate_module):
                           "clock": dump.signal(f"{path}.clk")[0],
                           "registers": sorted(names), "bits": sum(width for _, width in signals.values()),
                           "codes": {code for code, _ in signals.values()}})
+    for gate in gates:
+        if "feeds" not in gate:
+            continue
+        inner = [other for other in gates if "feeds" not in other
+                 and any(feed in other["gate"].split(".") for feed in gate["feeds"])]
+        if not inner:
+            # A gate in front of a macro: the macro holds no register of the RTL to watch.
+            gate["macro"] = True
+            continue
+        gate["codes"] = set().union(*(other["codes"] for other in inner))
+        gate["bits"] = sum(other["bits"] for other in inner)
+        gate["registers"] = sorted({name for other in inner for name in other["registers"]})
     return sorted(gates, key=lambda gate: gate["gate"])
 
 
@@ -307,7 +336,8 @@ def report(name, cycles, gates, buses, netlist):
         for gate in sorted(gates, key=lambda gate: -gate["bits"] * gate["opened"]):
             share = {key: gate[key] / gate["cycles"] for key in ("opened", "changed", "idle_open")}
             row = (f"{gate['gate'][:46]:<46}{gate['bits']:>6}{share['opened']:>8.3f}{share['changed']:>8.3f}"
-                   f"{share['idle_open']:>7.3f}")
+                   f"{share['idle_open']:>7.3f}") if not gate.get("macro") else \
+                  (f"{gate['gate'][:46]:<46}{'macro':>6}{share['opened']:>8.3f}{'-':>8}{'-':>7}")
             if netlist:
                 other = netlist.get(gate["gate"])
                 if other is None:

@@ -14,6 +14,10 @@ fail() {
   exit 1
 }
 
+# The bench finds its cases from its own file name, so the source folder is made absolute.
+[ -d "$source" ] || fail "no source folder $source"
+source=$(cd "$source" && pwd)
+
 [ -n "$level" ] && [ -n "$source" ] && [ -n "$build" ] || fail "usage: $0 corr|top SOURCE BUILD [NETLIST_GATES_CSV]"
 case $level in
   corr)

@@ -55,9 +55,9 @@ rows = []
 for mode_file in arguments.modes:
     if not os.path.isfile(mode_file):
         fail(f"missing {mode_file}")
-    # A grade's mode files end in its clock, such as rim_corr_func_1200.sdc
+    # A grade's mode files end in its name, such as rim_corr_func_1200.sdc or rim_corr_func_1200lp.sdc
     words = os.path.splitext(os.path.basename(mode_file))[0].split("_")
-    mode = words[-2] if words[-1].isdigit() else words[-1]
+    mode = words[-2] if words[-1][:1].isdigit() else words[-1]
 
     # One row a heading and direction, with its late and early delay
     groups = {}
