@@ -453,6 +453,33 @@ each partition and 20 at the top, with every placed cell within 26.7 um of a spa
 in a partition, and at the top 13 ``clk_core`` chains of at most 455 and a ``pclk`` chain of 251, 110 block chains with
 48,571 flops in all), so a tester program of release 1.1 or 1.2 must be generated again.
 
+Release 2.1: the 1.2 GHz grade with its power recovered
+-------------------------------------------------------
+
+Release 2.1 has release 2.0's function, registers, ID, ports, cycle at every port, clock, outline, LEF, pins and pin
+order, and the same block port budgets, so integration picks 2.0 or 2.1 by power alone. ``make GRADE=1200lp
+CORR_VIEW=routed handoff-grade`` writes its views to ``build/g1200lp/handoff/rim_top``: the same files as release 2.0's,
+each the release's own but for the LEFs and pin orders (``make GRADE=1200lp check-same-views``), and in ``power/`` also
+the power between occasions (``between_occasions.txt``), the clock-stopped floor (``floor.txt``) and the energy of one
+slot (``slot_energy.txt``). Nothing in the partition's LEF or pins changed, and no new port was needed.
+
+What integration sees differently:
+
+* The clock goes deeper into each partition, so the clock reference of the block (the mean arrival at its port
+  registers, g1200lp-top-s1) is ``clk_core`` 404.2, 303.5 and 247.0 ps and ``pclk`` 198.1, 145.0 and 115.5 ps at SS,
+  TT and FF (release 2.0: 361.7, 269.8, 218.3 and 184.2, 135.8, 108.7 ps). The farthest ``clk_core`` port register is
+  7.1 ps from the mean. A partition's port registers see 221.6, 161.7 and 128.3 ps (g1200lp-corr-s1).
+* The partition's budgets (``rim_corr_budgets.csv``) give ``part_id`` a hold budget of 48 ps, which its constant tie
+  meets, and leave the chain ports' setup out of the functional mode; shift times it.
+* ``xrd_data`` holds its last word between reads, where release 2.0 drove zeros, and ``ld_data`` of each partition
+  is taken only with ``ld_valid``; a partition reads neither while its valid is low.
+* The scan chains hold 44,731 flops (3,840 fewer), in 110 block chains of at most 455, so a tester program of release
+  2.0 must be generated again.
+* Drop: 0.28% VDD and 0.28% VSS in a partition, 1.17% and 1.31% at the top, 1.45% and 1.59% summed.
+
+At TT in the workload the block draws 265.81 mW as the sign-off counts it (311.43 mW in release 2.0), 211.40 mW with
+each SRAM once (230.27 mW), and between occasions 83.42 mW (170.69 mW), of which 8.31 mW is not the SRAMs' (18.09 mW).
+
 Open items
 ----------
 

@@ -47,6 +47,10 @@ Targets
      - a fixed number of cycles after the window's last sample, at most the occasion time plus 1,000 cycles
    * - Crossbar read
      - at most 9 cycles, identical for all 64 requester-bank pairs
+   * - Power, release 2.1
+     - at TT in the workload as the sign-off counts it, the partition at most 35.159 mW and the block at most
+       295.608 mW; the block without its SRAMs at most 142.44 mW in the workload and at most half of release 2.0's
+       between occasions
 
 Sizing
 ------
@@ -1541,3 +1545,287 @@ placement with ``flow/lib/spare_plan.py``, places them with every other cell loc
 tree, the chains and repair. The reach is measured to the nearest cluster's logic cells, not to its tie cells.
 
 CARRIER's clock gate drives its eight flops through a clock buffer, which the tree builder adds in a full build.
+
+Release 2.1: power of the 1.2 GHz grade
+---------------------------------------
+
+Release 2.1 is the 1.2 GHz grade with its power recovered. It has release 2.0's function, the same cycle at every port,
+the same clock, outline, block pins and pin order, and every target of release 2.0, and it must draw less: the
+partition at most 35.159 mW and the block at most 295.608 mW in the workload as the sign-off counts it, the block's
+power other than the SRAMs at most 142.44 mW (90% of release 2.0's 158.27 mW), and between occasions at most half of
+release 2.0's. ``make GRADE=1200lp`` builds it in ``build/g1200lp`` from release 2.0's sources with the files of
+``rtl_1200lp/`` laid over them, and releases 1.0 to 2.0 keep their own sources and rebuild to their released checksums
+(``runs/released.sha256``, ``make check-released-all``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We split release 2.0's sign-off power by RTL unit and by class before changing anything (``make power-units
+clock-gates clock-trees rtl-activity``, runs g1200-corr-s1 and g1200-top-s1, record ``runs/power_units_1.rst``). Three
+findings set the plan.
+
+* The partition's workload keeps it busy for 96% of the cycles, and its clock gates are open for as long. The lanes
+  draw 12.8 mW of the partition's 17.79 mW that is not the SRAMs, the four products alone 7.9 mW: 64 product flops a
+  lane, clocked in every busy cycle, and four multipliers each ending in its own 16-bit adder.
+* Each SRAM's timing view charges 3.23 mW to its clock pin, enabled or not. The partial-sum store is enabled in 3% of
+  the cycles and the other two in 97%, so a partition pays 10.15 mW for its SRAM views in the workload and 10.07 mW
+  between occasions.
+* The top keeps 3,079 flops on the ungated clock. The merge's 985 flops change in fewer than one cycle in 6,000, and
+  the crossbar's 1,536 data flops load in every cycle, valid or not. Between occasions the top's own logic draws 8.39 of
+  the block's 18.09 mW, and each partition 1.21 mW, most of it in the clock tree above the lanes' gates.
+
+The register and bus figures per cycle come from the RTL's workload runs (``make rtl-activity``), since toggle rates
+alone cannot tell in how many cycles some register behind a gate changes. Between occasions neither the top's buses nor
+the partitions' ports toggle while their valid is low; the partition's own bench does drive random data on its load
+bus then, so its workload counts 0.26 mW in ``load_data`` that the block never sees.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Change
+     - Evidence
+   * - lane
+     - Each part's two products are summed before the product register, which holds two 17-bit terms in place of
+       four 16-bit products (34 flops for 64), and synthesis builds each term as one sum of products. The accumulation
+       adds one term in place of two.
+     - ``release_lane`` with ``product_width`` and ``chip_range`` (below)
+   * - lanes
+     - One clock gate ahead of the 64 gates of the sixteen lanes, open whenever one of them is: while an occasion runs,
+       a product or accumulation is enabled, a pass ends, the holding chain shifts, or in reset.
+     - ``release_lane_gate``
+   * - SRAM wrappers
+     - A clock gate on each SRAM's clock, open with its chip enable. A disabled SRAM holds its output and contents, so
+       the gate drops only edges at which the macro does nothing.
+     - ``tests/equiv/sram_gate.sh``
+   * - partition port registers
+     - The load word loads with ``ld_valid``, and the read word with ``xrd_valid`` or in reset.
+     - ``release_ports``
+   * - crossbar
+     - Each bank's word loads with its valid word, a route to it or a reset, and each partition's read word with a
+       route or a reset, so the data buses hold still between reads.
+     - ``release_xbar``
+   * - merge
+     - Stage A loads with a valid word or in reset, and the peak, sum and product stages run only while a readout is in
+       the merge, from a word in stage A to the last step.
+     - ``release_merge``
+
+The terms are formed in 17 bits, while release 2.0 formed each product in 16. They agree because the conjugate chip's
+Q is never -16: the replica path forms it as ``0 - Q`` from a four-bit Q, every stage to the lanes copies it, and a
+reset of the interface's length (at least 48 ns, 57 cycles) opens every gate on that path for long enough to flush it
+(``chip_range``, proved with a free replica word). ``product_width`` shows that a 12-bit sample times a five-bit chip
+part other than -16 is the same in 16 and 17 bits, and ``release_lane`` that the lane with its terms taken from 16-bit
+products equals release 2.0's lane after reset, for any sequence of enables.
+
+Where a register now loads less often, the value that it no longer takes is never read:
+
+* ``load_data`` is read only with ``load_valid``: the replica store writes with ``load_valid`` and a replica kind, the
+  bank takes a sample with ``load_valid`` and its own bank, and the requester takes a probe mask with ``load_valid``
+  and a probe kind.
+* ``read_data`` is read by the taps with ``read_valid`` or in reset, and by the readout only through ``read_valid``.
+* a partition reads ``xrd_data`` only when it is valid or the partition is in reset, and the partitions leave reset one
+  cycle after the crossbar. ``release_xbar`` models the partition's port registers and their reset and proves that
+  every word that they pass on is release 2.0's.
+* the merge's results are read by the report only with ``result_valid`` and its echo words with ``echo_valid``.
+  ``release_merge`` proves that each stage that a result reads was open for its whole depth before, so it holds the
+  value that it would hold had it run in every cycle. The report also loads its staging registers in reset, but every
+  slot is written again by the results of candidates 0 to 7 or by a probe echo before the buffer can take it.
+
+Each proof is an SBY job of ``tests/equiv/proofs.toml``, run by ``make mutant-proofs`` in CI, and each has a fault run
+on a damaged copy that must end in a counterexample (``make mutant-proofs-fault``). The SRAM gate is shown by a
+random-access bench of both wrappers (200,000 cycles, 33,522 reads, no difference) and fails on a gate that opens only
+on writes.
+
+What stays
+~~~~~~~~~~
+
+* The sample taps, the sums and the holding pair. Their gates are open only when their registers load, and their data
+  changes in nearly every such cycle.
+* The lanes' chip copies. They keep the chip's fan-out local; the critical path of the lane starts at them.
+* The report's output register, whose gate is open whenever ``m_axis_tready`` is high. Gating it further would change
+  ``m_axis_tdata`` while ``m_axis_tvalid`` is low, a block port.
+* The crossbar's route and address registers (about 350 flops at the top), for 0.2 to 0.3 mW.
+* Flow-level recovery, tried and not taken: the router's power recovery after the tree took every change back, as it
+  saved no area (run g1200lp-x1); a power weight in synthesis on the workload's port activity saved 0.09 mW a
+  partition (g1200lp-x2); RVT flops in place of LVT would save 0.24 mW a partition at most, by an analysis of the
+  final netlist, for a third threshold voltage in the layout.
+
+Figures
+~~~~~~~
+
+The release's figures, from its recording runs g1200lp-corr-s1 and g1200lp-top-s1 on layout g1200lp-r4, its runs
+between occasions g1200lp-i1 (``make GRADE=1200lp CORR_VIEW=routed idle-power-grade``), and release 2.0's from
+g1200-corr-s1, g1200-top-s1 and its runs between occasions g1200-i1 on its final databases:
+
+.. list-table:: Power at TT (mW)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Target
+   * - partition, workload, as the sign-off counts it
+     - 36.94
+     - 31.55
+     - at most 35.159
+   * - block, workload, as the sign-off counts it
+     - 311.43
+     - 265.81
+     - at most 295.608
+   * - block without SRAMs, workload
+     - 158.27
+     - 139.39
+     - at most 142.44
+   * - block without SRAMs, between occasions
+     - 18.09
+     - 8.31
+     - at most 9.05
+   * - SRAM views, workload, a partition (left out above)
+     - 10.15
+     - 6.80
+     -
+   * - block, clocks stopped (leakage, SRAMs' views included)
+     - 3.47
+     - 3.51
+     -
+
+.. list-table:: Block without SRAMs by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Workload, 2.0
+     - Workload, 2.1
+     - Between occasions, 2.0
+     - Between occasions, 2.1
+   * - clock network
+     - 27.84
+     - 25.42
+     - 9.14
+     - 5.26
+   * - flops
+     - 65.85
+     - 52.92
+     - 8.40
+     - 2.44
+   * - hold buffers
+     - 2.39
+     - 1.65
+     - 0.02
+     - 0.02
+   * - other logic
+     - 62.20
+     - 59.40
+     - 0.53
+     - 0.59
+   * - total
+     - 158.27
+     - 139.39
+     - 18.09
+     - 8.31
+
+One 500 us slot holding one window and one occasion (32,768 cycles at 833 ps, 27.3 us, at the workload's power, and
+the rest at the power between occasions) takes 46.69 uJ of the block as the sign-off counts it (89.19 uJ in release
+2.0), and 7.73 uJ without the SRAMs (12.87 uJ). The workload's power is averaged over the whole sign-off run, which
+includes its set-up, so the occasion's share is an estimate.
+
+.. list-table:: Partition by unit, workload, SRAMs left out (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 2.0
+     - 2.1
+   * - lane products (terms in 2.1)
+     - 7.92
+     - 6.07
+   * - lane sums
+     - 3.51
+     - 3.45
+   * - lane holding pair
+     - 0.40
+     - 0.43
+   * - lane chip copies
+     - 0.95
+     - 0.94
+   * - sample taps
+     - 2.07
+     - 2.19
+   * - chip path
+     - 0.55
+     - 0.41
+   * - port registers
+     - 1.01
+     - 0.86
+   * - crossbar request, return and bank ports
+     - 0.99
+     - 0.96
+   * - magnitude, partial-sum store, search, readout
+     - 0.39
+     - 0.44
+   * - total
+     - 17.79
+     - 15.75
+
+At the top the merge fell from 2.40 to 0.24 mW and the crossbar spine from 9.71 to 9.67 mW: its data words now load
+in 61% of the workload's cycles, where they loaded in all, but the gates' enables and the hold buffers that the gated
+registers needed (the top's hold buffers rose from 700 to 1,423) took back most of it. The top's own logic draws
+13.43 mW (15.93). Between occasions the crossbar and merge gates take the top's own logic from 8.39 to 2.69 mW, and the
+lane gate and the read word a partition's from 1.21 to 0.70 mW.
+
+.. list-table:: Clock trees (``make clock-trees``)
+   :header-rows: 1
+
+   * - Figure
+     - Partition 2.0
+     - Partition 2.1
+     - Top 2.0
+     - Top 2.1
+   * - buffers above and below the gates
+     - 54 / 423
+     - 65 / 413
+     - 228 / 345
+     - 119 / 577
+   * - clock gates
+     - 100
+     - 106
+     - 51
+     - 69
+   * - flops on the ungated clock
+     - 292
+     - 100
+     - 3,079
+     - 607
+   * - clock network power, workload (mW)
+     - 3.05
+     - 2.83
+     - 3.48
+     - 2.77
+   * - mean insertion SS / FF, flow on extracted wires (ps)
+     - 189.2 / 110.5
+     - 222.5 / 128.5
+     - 350.7 / 209.6
+     - 392.4 / 237.5
+   * - block, every register, SS / TT / FF (ps)
+     -
+     -
+     - 352.2 / 263.6 / 214.5
+     - 388.5 / 290.1 / 235.6
+
+Timing of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The gate ahead of the lanes puts one more cell into the tree of more than a third of the partition's flops, so the
+registers' mean clock arrival at SS moved from 189.2 to 222.5 ps and at FF from 110.5 to 128.5 ps. The port
+budgets count from that mean, and the port registers, on the ungated tree, now sit further ahead of it. That left the
+partition index (``part_id``) and the chain ends, whose hold budget was 0 ps, with less than a cell's delay between hold
+at FF and setup at SS (setup -0.7 ps at sign-off in the first recording run). Release 2.1's constraints therefore give
+``part_id``, which the top ties to a constant, rst_n's earliest change of 48 ps, and take the setup paths of the chain
+ports out of the functional mode by a false path, as the top's constraints do for the whole chain; setup of the chains
+is timed in shift. Their hold stays in the functional constraints, because the flow repairs the chains' hold there with
+``scan_en`` high (a first try with the whole path false left 12 chain heads 38 ps short of hold in shift). With
+``scan_en`` held low no output depends on a scan input, which the sign-off's equivalence and RTL checks prove with
+``scan_en`` at 0.

@@ -377,6 +377,62 @@ place, which the reach to any spare cell would pass. The views that must equal r
 CORR_VIEW=routed check-same-views``) are compared with release 1.0's sums, and its fault run changes one byte in a copy
 of each.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the RTL of the lanes, the partition's port registers, the SRAM wrappers, the crossbar and the merge
+(``rtl_1200lp/``, laid over release 2.0's sources by ``make GRADE=1200lp grade-source``). The locked benches run
+unchanged on its RTL and on both netlists of each level, with every fixed latency as before (g1200lp-corr-s1,
+g1200lp-top-s1), and the sign-off's mutant draw, coverage and equivalence checks run on it as on every release. CI runs
+the partition testbench at 4, 8 and 16 lanes on the release's RTL.
+
+Each change is checked against release 2.0's unit from reset by an SBY job of ``tests/equiv/proofs.toml`` (``make
+mutant-proofs``), and each job has a fault run on a damaged copy that must end in a counterexample (``make
+mutant-proofs-fault``), both in CI:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Proof
+     - Claim
+     - Fault run
+   * - ``release_ports``
+     - every port register equal after reset; the load word whenever ``load_valid``; the read word whenever
+       ``read_valid`` or in reset
+     - read word not loaded in reset; load word one cycle late
+   * - ``release_xbar``
+     - every crossbar output equal after reset, and each read word equal whenever a partition's port register takes
+       it (valid, or the partition in reset a cycle after the crossbar)
+     - read words not loaded in reset
+   * - ``release_merge``
+     - every stage that a result reads ran for its whole depth before; stage B takes only words that stage A loaded
+     - stages stopped before the last step
+   * - ``chip_range``
+     - no chip on the replica path has -16 as its conjugate Q after a 12-cycle reset, for any replica word
+     - conjugate formed with a stuck sign
+   * - ``product_width``
+     - a 12-bit sample times a chip part other than -16 is the same in 16 and 17 bits
+     - -16 allowed
+   * - ``release_lane``
+     - the lane's sums and holding pair equal release 2.0's for any sequence of enables after reset, given
+       ``product_width``
+     - real term with the wrong sign
+   * - ``release_lane_gate``
+     - the gate ahead of the lanes is open whenever a lane's gate is, in any state
+     - the holding chain's shift left out
+
+The SRAM clock gate is checked by ``tests/equiv/sram_gate.sh``: release 2.0's and 2.1's wrappers of both SRAM sizes on
+200,000 cycles of random accesses, with the read word compared in every cycle; its fault run opens the gate on writes
+only and must fail. This is a simulation, not a proof. The report's staging registers load in reset while the merge's
+product may be stale; that every slot is written again before the buffer takes it rests on the report's RTL.
+
+The workload between occasions has benches of its own at both levels (``tests/idle``, ``make idle-bench`` with a fault
+run each): reset, the workload case's registers and replicas loaded, then 128 samples at the line rate with no
+occasion, and checks that none ran. The power by unit and the RTL's gate shares (``make power-units rtl-activity``)
+fail on 18 damaged inputs (``make power-units-fault``), and the measures between occasions on theirs (``make
+idle-power-fault``).
+
 Cases
 -----
 

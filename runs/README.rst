@@ -662,6 +662,105 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - func and shift at SS and FF
+   * - g1200lp-r1
+     - ``rim_corr``, ``rim_top`` 2.1
+     - routed, terms of two 16-bit products, SRAM, port, crossbar and merge gates
+     - +1.7 / +19.3
+     - 0
+     - +2.8 / +9.0 (FF)
+     - n/a
+     - n/a
+     - partition 16.39 mW without SRAMs (17.79 in 2.0)
+   * - g1200lp-x1
+     - ``rim_corr`` 2.1
+     - r1 with the router's power recovery after the tree
+     - +1.6
+     - 0
+     - +2.8 (FF)
+     - n/a
+     - n/a
+     - every change taken back
+   * - g1200lp-x2
+     - ``rim_corr`` 2.1
+     - r1 with a power weight in synthesis
+     - +0.9
+     - 0
+     - +1.8 (FF)
+     - n/a
+     - n/a
+     - 16.30 mW, not kept
+   * - g1200lp-r2
+     - ``rim_corr`` 2.1
+     - routed, each term one sum of products
+     - +5.5
+     - 0
+     - +4.6 (FF)
+     - n/a
+     - n/a
+     - 15.50 mW
+   * - g1200lp-r3
+     - ``rim_corr`` 2.1
+     - routed, lane gate and read word gate
+     - +0.3
+     - 0
+     - +1.4 (FF)
+     - n/a
+     - n/a
+     - 15.88 mW, 0.65 mW between occasions
+   * - g1200lp-corr-s0
+     - ``rim_corr`` 2.1
+     - sign-off of g1200lp-r3, SIGNOFF FAIL
+     - -0.7
+     - -1.4
+     - +2.1
+     - n/a
+     - n/a
+     - part_id ports; chain ends at 0 ps hold budget
+   * - g1200lp-r4
+     - ``rim_corr``, ``rim_top`` 2.1
+     - routed, GDS, part_id hold budget, chain ports' functional setup out
+     - +31.8 / +45.3
+     - 0
+     - +6.0 / +9.1 (FF)
+     - 0
+     - 0
+     - the release's layouts
+   * - g1200lp-corr-s1
+     - ``rim_corr`` 2.1
+     - recording sign-off of g1200lp-r4, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 31.55 mW
+   * - g1200lp-top-s1
+     - ``rim_top`` 2.1
+     - recording sign-off of g1200lp-r4, SIGNOFF PASS
+     - +35.8
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 265.81 mW
+   * - g1200lp-f1
+     - both levels 2.1
+     - flat timing of g1200lp-r4
+     - +31.8
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
+   * - g1200-i1, g1200lp-i1
+     - both levels 2.0, 2.1
+     - power between occasions (tests/idle)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - block without SRAMs 18.09 and 8.31 mW
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -674,4 +773,6 @@ eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6
 ``signoff_5.rst`` (release 1.2: spare-corr-s2, spare-top-s2, flat-9 and the own checks),
 ``trial_1.rst`` (trial on release 1.2: trial-x1, trial-r1, trial-s1), ``grade_1.rst`` (the 1.2 GHz grade: g1200-p1
 to g1200-f3, g1200-corr-x1, g1200-corr-s1, g1200-top-s1), ``signoff_6.rst`` (release 2.0: g1200-corr-s2, g1200-top-s2,
-g1200-f4 and the own checks).
+g1200-f4 and the own checks), ``power_units_1.rst`` (release 2.0's power by unit), ``power_recovery_1.rst`` (release
+2.1: g1200lp-r1 to g1200lp-r4, g1200lp-x1, g1200lp-x2, g1200lp-corr-s0, g1200lp-corr-s1, g1200lp-top-s1, g1200lp-f1,
+g1200-i1, g1200lp-i1).
