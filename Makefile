@@ -90,7 +90,8 @@ ci-proofs: mutant-proofs mutant-proofs-fault
 
 # Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's function checks of both levels, and
 # those of release 1.1's top on the patched copy; release 1.2's configurations are read but not run, and
-# the 1.2 GHz grade's are held to their locked limits and sources (its RTL and benches are release 1.1's)
+# release 2.0's are held to their locked limits and sources (its RTL and benches are release 1.1's), and
+# release 2.1's also to its benches and mutant draw, with the partition bench on its RTL
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
 	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh
@@ -108,8 +109,8 @@ ci-function:
 	env -u LIBS signoff run signoff/rim_corr_1200.toml --only lock,design --out build/ci/signoff_corr_1200 -j 4
 	env -u LIBS signoff run signoff/rim_top_1200.toml --only lock,design --out build/ci/signoff_top_1200 -j 4
 	$(MAKE) --no-print-directory GRADE=1200lp grade-source
-	env -u LIBS signoff run signoff/rim_corr_1200lp.toml --only lock,design --out build/ci/signoff_corr_1200lp -j 4
-	env -u LIBS signoff run signoff/rim_top_1200lp.toml --only lock,design --out build/ci/signoff_top_1200lp -j 4
+	env -u LIBS signoff run signoff/rim_corr_1200lp.toml --only lock,design,bench,mutants --out build/ci/signoff_corr_1200lp -j 8
+	env -u LIBS signoff run signoff/rim_top_1200lp.toml --only lock,design,bench,mutants --out build/ci/signoff_top_1200lp -j 8
 	env -u LIBS CORR_TB_BUILD=build/ci/tb_corr_1200lp CORR_TB_RTL=build/g1200lp/src/rtl tests/run_corr_tb.sh
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 

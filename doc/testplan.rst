@@ -427,6 +427,32 @@ The SRAM clock gate is checked by ``tests/equiv/sram_gate.sh``: release 2.0's an
 only and must fail. This is a simulation, not a proof. The report's staging registers load in reset while the merge's
 product may be stale; that every slot is written again before the buffer takes it rests on the report's RTL.
 
+The sign-off's mutant draw on release 2.1 (g1200lp-corr-s1, g1200lp-top-s1) catches 26 of 30 and 17 of 20 in the
+partition and 26 of 30 and 19 of 20 at the top, above the bars. The survivors that fall in a changed unit stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mutant
+     - Change
+     - Why the benches pass
+   * - top 8
+     - ``pass_end`` left out of the lane gate's enable
+     - a pass ends while its occasion runs, and the occasion term opens the gate too; not proved
+   * - top 14
+     - a lane's product gate always open
+     - as release 2.0's mutant 12 (``lane_product_open``), whose proof reads release 2.0's lane; not proved again
+   * - partition 29
+     - the partial-sum store's clock gate clocked on the falling edge
+     - the store then works half a cycle early, which a simulation without delays cannot tell from the right edge
+   * - partition 5
+     - a lane gate's test enable inverted
+     - shows only in shift, which the benches do not run
+   * - partition 32, 93, 109
+     - the reset term left out of a lane's accumulate or holding-pair gate
+     - the registers behind them are written before they are read after every reset, as for release 2.0's mutant 31
+
 The workload between occasions has benches of its own at both levels (``tests/idle``, ``make idle-bench`` with a fault
 run each): reset, the workload case's registers and replicas loaded, then 128 samples at the line rate with no
 occasion, and checks that none ran. The power by unit and the RTL's gate shares (``make power-units rtl-activity``)
