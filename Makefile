@@ -71,8 +71,8 @@ SETTINGS := $(DESIGN) $(RTL_FILES) $(SDC) $(LIBS) $(SC_LEFS) $(MACRO_LEFS) $(DON
   $(SYNTH_EFFORT) $(SLVT_PRICE) $(THREADS)
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) $(ROUTER_SETTINGS); echo '$(SETTINGS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1) $(ROUTER_SETTINGS); echo '$(SETTINGS)'; } | sha256sum > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 .PHONY: FORCE all ci ci-function ci-proofs xcheck ci-corr synth-corr floorplan-corr place-corr equiv-corr check-floorplan-corr \
@@ -266,7 +266,7 @@ SCAN_SHIFT_BUILD ?= build/scan_shift
 scan-shift-corr: $(CORR_BUILD)/final.odb
 	scripts/scan_shift.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt $(SCAN_SHIFT_BUILD)/final
 scan-shift-fault-corr: $(CORR_BUILD)/final.odb
-	scripts/scan_shift_fault.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
+	SCAN_FAULT_BUILD=$(SCAN_SHIFT_BUILD)/fault scripts/scan_shift_fault.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 
 # Sign-off of the partition: the routed layout, the sign-off command and the own scan checks
 .PHONY: signoff-corr
@@ -316,7 +316,7 @@ scan-shift-top: $(SCAN_TOP_INPUTS)
 	scripts/scan_shift.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt $(SCAN_SHIFT_BUILD)_top/final \
 	  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-fault-top: $(SCAN_TOP_INPUTS)
-	scripts/scan_shift_fault.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
+	SCAN_FAULT_BUILD=$(SCAN_SHIFT_BUILD)_top/fault scripts/scan_shift_fault.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
 	  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 
 include flow/checks.mk
@@ -342,44 +342,64 @@ include flow/grade.mk
 # own checks (spare reach and the views that must equal release 1.0's among them), the power by
 # class and by unit, each with its fault run.
 #
-# make signoff-all signs off every release in turn: release 1.0's two levels to GDS with flat
-# timing, the port budget split, the own checks, the scan shift and the hand-off views; release
-# 1.1's ECO on that top with the same checks; release 1.2, which rebuilds release 1.0's partition
-# and release 1.1's top to their released checksums and adds the spare cells at both levels, with
-# its sign-offs, flat timing, own checks, scan shift, hand-off views and power by class; release
-# 2.0, the 1.2 GHz grade, with the same steps as 2.1; and then release 2.1 as above.
+# make signoff-all signs off every release: release 1.0's two levels to GDS with flat timing, the
+# port budget split, the own checks, the scan shift and the hand-off views; release 1.1's ECO on
+# that top with the same checks; release 1.2, which rebuilds release 1.0's partition and release
+# 1.1's top to their released checksums and adds the spare cells at both levels, with its sign-offs,
+# flat timing, own checks, scan shift, hand-off views and power by class; release 2.0, the 1.2 GHz
+# grade, with the same steps as 2.1; and release 2.1 as above. Every step of every release runs
+# once, with the release bars, as make signoff runs it. The steps run side by side, SIGNOFF_JOBS
+# at once, in this order (make -k: a failed job stops the jobs after it, and the others go on):
+#   1. release 2.1's first steps, which build releases 1.0 to 2.0 and check them against their
+#      released checksums;
+#   2. each release's sign-off runs, in two chains, so that no more than two whole sign-off runs go
+#      at once: 1.0, then 1.1 (which reads 1.0's partition run), then 1.2; and 2.0, then 2.1;
+#   3. each release's other steps once its sign-off runs have passed; those of releases 1.1 and 1.2
+#      after release 1.0's, since their hand-offs are compared with 1.0's.
+# Each step runs alone in its own make (-j1), as make signoff runs it, and each job's output is
+# printed whole once it ends. Concurrent steps share no output folder; stamps are written through a
+# file of each process's own.
 
 .PHONY: signoff signoff-all
-RELEASE_1_0_STEPS := signoff-corr "CORR_VIEW=routed signoff-top" flat-timing flat-timing-fault port-budgets \
+RELEASE_1_0_SIGNOFF := signoff-corr "CORR_VIEW=routed signoff-top"
+RELEASE_1_0_REST := flat-timing flat-timing-fault port-budgets \
   "CORR_VIEW=routed own-checks" "CORR_VIEW=routed own-checks-fault" "CORR_VIEW=routed scan-shift-top" \
   "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff" "CORR_VIEW=routed handoff-fault"
-RELEASE_1_1_STEPS := "CORR_VIEW=routed signoff-eco" "CORR_VIEW=routed flat-timing-eco" "CORR_VIEW=routed flat-timing-fault-eco" \
+RELEASE_1_1_SIGNOFF := "CORR_VIEW=routed signoff-eco"
+RELEASE_1_1_REST := "CORR_VIEW=routed flat-timing-eco" "CORR_VIEW=routed flat-timing-fault-eco" \
   "CORR_VIEW=routed own-checks-eco" "CORR_VIEW=routed own-checks-fault-eco" "CORR_VIEW=routed scan-shift-eco" \
   "CORR_VIEW=routed scan-shift-fault-eco" "CORR_VIEW=routed handoff-eco" "CORR_VIEW=routed handoff-fault-eco"
-RELEASE_1_2_STEPS := "CORR_VIEW=routed check-released" "CORR_VIEW=routed check-released-fault" \
+RELEASE_1_2_SIGNOFF := "CORR_VIEW=routed check-released" "CORR_VIEW=routed check-released-fault" \
   "CORR_VIEW=routed signoff-corr-spare" "CORR_VIEW=routed scan-shift-corr-spare" \
-  "CORR_VIEW=routed scan-shift-fault-corr-spare" "CORR_VIEW=routed signoff-top-spare" \
-  "CORR_VIEW=routed flat-timing-spare" "CORR_VIEW=routed flat-timing-fault-spare" \
+  "CORR_VIEW=routed scan-shift-fault-corr-spare" "CORR_VIEW=routed signoff-top-spare"
+RELEASE_1_2_REST := "CORR_VIEW=routed flat-timing-spare" "CORR_VIEW=routed flat-timing-fault-spare" \
   "CORR_VIEW=routed own-checks-spare" "CORR_VIEW=routed own-checks-fault-spare" "CORR_VIEW=routed scan-shift-spare" \
   "CORR_VIEW=routed scan-shift-fault-spare" "CORR_VIEW=routed handoff-spare" "CORR_VIEW=routed handoff-fault-spare" \
   "CORR_VIEW=routed power-classes-spare" "CORR_VIEW=routed power-classes-fault-spare"
 G := GRADE=1200 CORR_VIEW=routed
-RELEASE_2_0_STEPS := "GRADE=1200 signoff-corr" "$(G) signoff-top" "$(G) flat-timing" "$(G) flat-timing-fault" \
+RELEASE_2_0_SIGNOFF := "GRADE=1200 signoff-corr" "$(G) signoff-top"
+RELEASE_2_0_REST := "$(G) flat-timing" "$(G) flat-timing-fault" \
   "$(G) port-budgets" "$(G) scan-shift-top" "$(G) scan-shift-fault-top" "$(G) handoff-grade" "$(G) handoff-fault-grade" \
   "$(G) own-checks-grade" "$(G) own-checks-fault-grade" "$(G) power-classes" "$(G) power-classes-fault"
-
 G21 := GRADE=1200lp CORR_VIEW=routed
-RELEASE_2_1_STEPS := "$(G21) check-released-all" "$(G21) check-released-all-fault" "GRADE=1200lp signoff-corr" \
-  "$(G21) signoff-top" "$(G21) flat-timing" "$(G21) flat-timing-fault" "$(G21) port-budgets" "$(G21) scan-shift-top" \
+RELEASE_2_1_CHECK := "$(G21) check-released-all" "$(G21) check-released-all-fault"
+RELEASE_2_1_SIGNOFF := "GRADE=1200lp signoff-corr" "$(G21) signoff-top"
+RELEASE_2_1_REST := "$(G21) flat-timing" "$(G21) flat-timing-fault" "$(G21) port-budgets" "$(G21) scan-shift-top" \
   "$(G21) scan-shift-fault-top" "$(G21) handoff-grade" "$(G21) handoff-fault-grade" "$(G21) own-checks-grade" \
   "$(G21) own-checks-fault-grade" "$(G21) power-classes" "$(G21) power-classes-fault" "$(G21) idle-power-fault-grade" \
   "$(G21) power-units" "$(G21) clock-gates" "$(G21) clock-trees" "$(G21) rtl-activity" "$(G21) power-units-fault"
+RELEASE_1_0_STEPS := $(RELEASE_1_0_SIGNOFF) $(RELEASE_1_0_REST)
+RELEASE_1_1_STEPS := $(RELEASE_1_1_SIGNOFF) $(RELEASE_1_1_REST)
+RELEASE_1_2_STEPS := $(RELEASE_1_2_SIGNOFF) $(RELEASE_1_2_REST)
+RELEASE_2_0_STEPS := $(RELEASE_2_0_SIGNOFF) $(RELEASE_2_0_REST)
+RELEASE_2_1_STEPS := $(RELEASE_2_1_CHECK) $(RELEASE_2_1_SIGNOFF) $(RELEASE_2_1_REST)
 
 define run_steps
 	@status=0; \
 	for step in $(1); do \
-	  echo "==== make $$step"; \
-	  $(MAKE) --no-print-directory SIGNOFF_RELEASE=--release $$step || { echo "==== make $$step FAILED"; status=1; }; \
+	  echo "==== make $$step ($$(date -u +%H:%M:%S))"; \
+	  $(MAKE) --no-print-directory -j1 --no-keep-going SIGNOFF_RELEASE=--release $$step \
+	    || { echo "==== make $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
 endef
@@ -387,5 +407,34 @@ endef
 signoff:
 	$(call run_steps,$(RELEASE_2_1_STEPS))
 
+SIGNOFF_JOBS ?= 4
 signoff-all:
-	$(call run_steps,$(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_2_1_STEPS))
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-all-rest-1.0 signoff-all-rest-1.1 signoff-all-rest-1.2 \
+	  signoff-all-rest-2.0 signoff-all-rest-2.1 \
+	  && echo "==== make signoff-all: every step passed" || { echo "==== make signoff-all FAILED"; exit 1; }
+
+.PHONY: signoff-all-check signoff-all-runs-1.0 signoff-all-runs-1.1 signoff-all-runs-1.2 signoff-all-runs-2.0 \
+  signoff-all-runs-2.1 signoff-all-rest-1.0 signoff-all-rest-1.1 signoff-all-rest-1.2 signoff-all-rest-2.0 \
+  signoff-all-rest-2.1
+signoff-all-check:
+	$(call run_steps,$(RELEASE_2_1_CHECK))
+signoff-all-runs-1.0: signoff-all-check
+	$(call run_steps,$(RELEASE_1_0_SIGNOFF))
+signoff-all-runs-1.1: signoff-all-runs-1.0
+	$(call run_steps,$(RELEASE_1_1_SIGNOFF))
+signoff-all-runs-1.2: signoff-all-runs-1.1
+	$(call run_steps,$(RELEASE_1_2_SIGNOFF))
+signoff-all-runs-2.0: signoff-all-check
+	$(call run_steps,$(RELEASE_2_0_SIGNOFF))
+signoff-all-runs-2.1: signoff-all-runs-2.0
+	$(call run_steps,$(RELEASE_2_1_SIGNOFF))
+signoff-all-rest-1.0: signoff-all-runs-1.0
+	$(call run_steps,$(RELEASE_1_0_REST))
+signoff-all-rest-1.1: signoff-all-runs-1.1 signoff-all-rest-1.0
+	$(call run_steps,$(RELEASE_1_1_REST))
+signoff-all-rest-1.2: signoff-all-runs-1.2 signoff-all-rest-1.0
+	$(call run_steps,$(RELEASE_1_2_REST))
+signoff-all-rest-2.0: signoff-all-runs-2.0
+	$(call run_steps,$(RELEASE_2_0_REST))
+signoff-all-rest-2.1: signoff-all-runs-2.1
+	$(call run_steps,$(RELEASE_2_1_REST))

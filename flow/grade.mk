@@ -7,8 +7,8 @@ ifneq ($(filter 1200 1200lp,$(GRADE)),)
 # the grade's period. Laid anew whenever a patch, a copied file or a grade file changes.
 $(GRADE_SRC).stamp: $(ECO_SRC)/applied FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $$(find $(ECO_SRC) designs -type f | sort) $(sort $(wildcard $(addsuffix /*.sv,$(GRADE_OVERLAYS)))) flow/grade.mk; } | sha256sum > $@.new
-	@if cmp -s $@.new $@ && test -d $(GRADE_SRC); then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $$(find $(ECO_SRC) designs -type f | sort) $(sort $(wildcard $(addsuffix /*.sv,$(GRADE_OVERLAYS)))) flow/grade.mk; } \
+	  | sha256sum > $$tmp; if cmp -s $$tmp $@ && test -d $(GRADE_SRC); then rm $$tmp; else mv $$tmp $@; fi
 
 GRADE_PERIOD_EDITS := -e 's,"(period|target)_ns": 0\.941,"\1_ns": 0.833,'
 

@@ -52,8 +52,8 @@ clean-handoff:
 # of them and of the settings, and is rewritten only when that hash moves.
 define handoff_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 # Run a generator with its log, its time in seconds and its last line as the summary

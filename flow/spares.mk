@@ -161,13 +161,14 @@ own-checks-fault-spare: $(SPARE_TOP)/final.odb
 scan-shift-corr-spare: $(SPARE_CORR)/final.odb
 	scripts/scan_shift.sh $(SPARE_CORR)/final.v $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt $(SPARE_BUILD)/scan_shift_corr/final
 scan-shift-fault-corr-spare: $(SPARE_CORR)/final.odb
-	scripts/scan_shift_fault.sh $(SPARE_CORR)/final.v $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt
+	SCAN_FAULT_BUILD=$(SPARE_BUILD)/scan_shift_corr/fault scripts/scan_shift_fault.sh $(SPARE_CORR)/final.v \
+	  $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt
 
 scan-shift-spare: $(SPARE_TOP)/final.odb
 	scripts/scan_shift.sh $(SPARE_TOP)/final.v $(SPARE_TOP_BASE)/eco.chains.txt $(SPARE_BUILD)/scan_shift/final \
 	  $(SPARE_CORR)/final.v $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt
 scan-shift-fault-spare: $(SPARE_TOP)/final.odb
-	scripts/scan_shift_fault.sh $(SPARE_TOP)/final.v $(SPARE_TOP_BASE)/eco.chains.txt \
+	SCAN_FAULT_BUILD=$(SPARE_BUILD)/scan_shift/fault scripts/scan_shift_fault.sh $(SPARE_TOP)/final.v $(SPARE_TOP_BASE)/eco.chains.txt \
 	  $(SPARE_CORR)/final.v $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt
 
 # Hand-off views of release 1.2. Its LEF, pin orders and port budgets must equal 1.0's, and the

@@ -2,6 +2,7 @@
 # The scan shift check must fail on a netlist with a broken chain or a clock gate closed in shift
 #   partition: scan_shift_fault.sh [NETLIST CHAINS]
 #   block top: scan_shift_fault.sh NETLIST CHAINS PARTITION_NETLIST PARTITION_CHAINS
+# The damaged copies go to SCAN_FAULT_BUILD (by default build/scan_shift/fault or build/scan_shift_top/fault).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,10 +15,10 @@ for file in "$netlist" "$chains" $partition_netlist $partition_chains; do
 done
 if [ -n "$partition_netlist" ]; then
   [ -n "$partition_chains" ] || { echo "partition netlist given without its chain list"; exit 1; }
-  build=build/scan_shift_top/fault
+  build=${SCAN_FAULT_BUILD:-build/scan_shift_top/fault}
   kinds="flop copy gate"
 else
-  build=build/scan_shift/fault
+  build=${SCAN_FAULT_BUILD:-build/scan_shift/fault}
   kinds="flop gate"
 fi
 rm -rf $build

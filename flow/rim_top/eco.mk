@@ -17,8 +17,8 @@ ECO_NETLIST := $(ECO_TOP)/synth/rim_top.v
 # Patched copy, laid anew whenever a patch or a copied file changes
 $(ECO_SRC).stamp: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort); } | sha256sum > $@.new
-	@if cmp -s $@.new $@ && test -d $(ECO_SRC); then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort); } | sha256sum > $$tmp; \
+	  if cmp -s $$tmp $@ && test -d $(ECO_SRC); then rm $$tmp; else mv $$tmp $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC).stamp
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
@@ -115,7 +115,7 @@ scan-shift-eco: $(ECO_TOP)/final.odb
 	scripts/scan_shift.sh $(ECO_TOP)/final.v $(ECO_TOP)/eco.chains.txt $(ECO_BUILD)/scan_shift/final \
 	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-fault-eco: $(ECO_TOP)/final.odb
-	scripts/scan_shift_fault.sh $(ECO_TOP)/final.v $(ECO_TOP)/eco.chains.txt \
+	SCAN_FAULT_BUILD=$(ECO_BUILD)/scan_shift/fault scripts/scan_shift_fault.sh $(ECO_TOP)/final.v $(ECO_TOP)/eco.chains.txt \
 	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 
 # Hand-off views of release 1.1 from the ECO's database. Its LEF, pin order and partition views

@@ -47,8 +47,8 @@ TOP_SETTINGS = $(TOP_ENV) $(CELL_LIBS) $(SC_LEFS) $(DONT_USE_CELLS) $(TAP_CELL) 
   $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(SLVT_PRICE)
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) $(ROUTER_SETTINGS); echo '$(TOP_SETTINGS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1) $(ROUTER_SETTINGS); echo '$(TOP_SETTINGS)'; } | sha256sum > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 .PHONY: abstract-top synth-top floorplan-top place-top congestion-top image-top early-top ci-top clean-top

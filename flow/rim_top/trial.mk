@@ -17,8 +17,8 @@ TRIAL_NETLIST := $(TRIAL_BUILD)/synth/rim_top.v
 # Patched copy, laid anew whenever a patch or a copied file changes
 $(TRIAL_SRC).stamp: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(TRIAL_PATCHES) $$(find $(ECO_COPIED) -type f | sort); } | sha256sum > $@.new
-	@if cmp -s $@.new $@ && test -d $(TRIAL_SRC); then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(TRIAL_PATCHES) $$(find $(ECO_COPIED) -type f | sort); } | sha256sum > $$tmp; \
+	  if cmp -s $$tmp $@ && test -d $(TRIAL_SRC); then rm $$tmp; else mv $$tmp $@; fi
 
 $(TRIAL_SRC)/applied: $(TRIAL_SRC).stamp
 	rm -rf $(TRIAL_SRC) && mkdir -p $(TRIAL_SRC)/tests
