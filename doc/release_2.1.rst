@@ -108,11 +108,17 @@ occasions by class (``between_occasions.txt``), the clock-stopped floor (``floor
 Open items
 ----------
 
-* The report's staging registers still load in reset, when the merge's product may be stale; that every slot is
-  written again before the buffer takes it follows from the report's RTL and is not proved.
+* The report's staging registers still load in reset, when the merge's words may be stale. ``release_report`` proves
+  that no such value reaches an output while ``m_axis_tvalid`` is high, assuming that no result arrives during a probe
+  frame, which is not proved at the top. While ``m_axis_tvalid`` is low after a reset, ``m_axis_tdata`` shows a header
+  beat with the slot flags taken in reset, until the first report or response.
 * The SRAM clock gates are shown equal to release 2.0's wrappers on 200,000 random accesses, not proved.
 * The partition's constraints differ from release 2.0's in ``part_id``'s hold budget and the chain ports' functional
   setup; integration keeps ``part_id`` tied, as before.
 * Flow-level power recovery and RVT flops were tried or estimated and not taken (``runs/power_recovery_1.rst``).
+* Seven of the sign-off's mutants in changed units survive the benches. Five are proved equal to the release's RTL,
+  partition 93 and 109 only where the holding chain is read outside reset. Partition 5 (a lane gate's test enable
+  inverted) and 29 (the partial-sum store's gate clocked on the falling edge) are not proved, and the test plan gives
+  their reasons (section Release 2.1).
 * The open items of release 2.0 stand, but its thin partition setup (now +37.2 ps) and top hold (now +7.0 ps).
   ``make signoff-all`` was not run at the release commit.

@@ -1612,7 +1612,7 @@ Changes
    * - merge
      - Stage A loads with a valid word or in reset, and the peak, sum and product stages run only while a readout is in
        the merge, from a word in stage A to the last step.
-     - ``release_merge``
+     - ``release_merge``, ``release_report``
 
 The terms are formed in 17 bits, while release 2.0 formed each product in 16. They agree because the conjugate chip's
 Q is never -16: the replica path forms it as ``0 - Q`` from a four-bit Q, every stage to the lanes copies it, and a
@@ -1634,6 +1634,12 @@ Where a register now loads less often, the value that it no longer takes is neve
   ``release_merge`` proves that each stage that a result reads was open for its whole depth before, so it holds the
   value that it would hold had it run in every cycle. The report also loads its staging registers in reset, but every
   slot is written again by the results of candidates 0 to 7 or by a probe echo before the buffer can take it.
+  ``release_report`` proves this on two copies of the report that see the merge's words alike only with their valid
+  flags and outside the report's reset: every output stays equal, and ``m_axis_tdata`` whenever ``m_axis_tvalid`` is
+  high. The proof takes the merge's index and ``echo_valid`` as the merge forms them, and it assumes that no result
+  arrives during a probe frame, which rests on the top sending probes only while the detector is disabled and idle.
+  Note that while ``m_axis_tvalid`` is low after a reset, until the first report or response moves into the buffer,
+  ``m_axis_tdata`` holds a header beat with the slot flags that the buffer took in reset.
 
 Each proof is an SBY job of ``tests/equiv/proofs.toml``, run by ``make mutant-proofs`` in CI, and each has a fault run
 on a damaged copy that must end in a counterexample (``make mutant-proofs-fault``). The SRAM gate is shown by a

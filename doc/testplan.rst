@@ -421,14 +421,24 @@ mutant-proofs-fault``), both in CI:
    * - ``release_lane_gate``
      - the gate ahead of the lanes is open whenever a lane's gate is, in any state
      - the holding chain's shift left out
+   * - ``release_report``
+     - every output of two copies of the report equal after reset, ``m_axis_tdata`` while ``m_axis_tvalid`` is high,
+       when the copies see the merge's words alike only with their valid flags outside reset; no result during a
+       probe frame is assumed
+     - results taken after candidate 6; a probe response taken after three echo words
 
 The SRAM clock gate is checked by ``tests/equiv/sram_gate.sh``: release 2.0's and 2.1's wrappers of both SRAM sizes on
 200,000 cycles of random accesses, with the read word compared in every cycle; its fault run opens the gate on writes
 only and must fail. This is a simulation, not a proof. The report's staging registers load in reset while the merge's
-product may be stale; that every slot is written again before the buffer takes it rests on the report's RTL.
+words may be stale, and ``release_report`` proves by induction that no such value reaches a valid output. Its fault
+runs compare the outputs alone, so that each counterexample is a difference at a port (a slot flag in the header or in
+a probe beat). While ``m_axis_tvalid`` is low after a reset, ``m_axis_tdata`` is not compared, as it holds the slot
+flags from the reset until the first report or response.
 
 The sign-off's mutant draw on release 2.1 (g1200lp-corr-s1, g1200lp-top-s1) catches 26 of 30 and 17 of 20 in the
-partition and 26 of 30 and 19 of 20 at the top, above the bars. The survivors that fall in a changed unit stay open:
+partition and 26 of 30 and 19 of 20 at the top, above the bars. Seven survivors fall in a changed unit. Top 8, top 14
+and partition 32 are proved equal to release 2.1's RTL, partition 93 and 109 are proved equal wherever the holding
+chain is read outside reset, and partition 5 and 29 stay open:
 
 .. list-table::
    :header-rows: 1
@@ -439,19 +449,56 @@ partition and 26 of 30 and 19 of 20 at the top, above the bars. The survivors th
      - Why the benches pass
    * - top 8
      - ``pass_end`` left out of the lane gate's enable
-     - a pass ends while its occasion runs, and the occasion term opens the gate too; not proved
+     - a pass ends while its occasion runs, and the occasion term opens the gate too; proved by
+       ``lane_gate_pass_end_lp``
    * - top 14
      - a lane's product gate always open
-     - as release 2.0's mutant 12 (``lane_product_open``), whose proof reads release 2.0's lane; not proved again
+     - as release 2.0's mutant 12, proved on release 2.1's lane by ``lane_product_open_lp``
    * - partition 29
      - the partial-sum store's clock gate clocked on the falling edge
-     - the store then works half a cycle early, which a simulation without delays cannot tell from the right edge
+     - the store then works half a cycle early, which a simulation without delays cannot tell from the right edge; open
    * - partition 5
      - a lane gate's test enable inverted
-     - shows only in shift, which the benches do not run
-   * - partition 32, 93, 109
-     - the reset term left out of a lane's accumulate or holding-pair gate
-     - the registers behind them are written before they are read after every reset, as for release 2.0's mutant 31
+     - the holding pair also shifts whenever the lane clock runs, which moves only zeros once a pass has left the chain
+       (as release 2.0's mutant 5), and stands still in shift, which the benches do not run; open
+   * - partition 32
+     - the reset term left out of a lane's accumulate gate
+     - the first word of a pass replaces what a reset leaves in the sums, as for release 2.0's mutant 31; proved by
+       ``lane_accumulate_reset_lp``
+   * - partition 93, 109
+     - the reset term left out of a lane's holding-pair gate
+     - a pass end loads every pair before the magnitude unit shifts the chain; proved by ``lane_hold_reset_lp``. In
+       reset the pair stands still while the magnitude unit takes the chain's word, so what a reset leaves in
+       ``pk_data`` and in a readout with no last occasion differs, as for release 2.0's 93 and 109
+
+The proofs of the survivors work as those of release 2.0's (section Mutants that no test reaches), with both copies
+read from ``rtl_1200lp/`` and the mutant's edit as the draw made it. ``make mutant-proofs`` and ``make
+mutant-proofs-fault`` run them with the others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Proof
+     - Claim
+     - Fault run
+   * - ``lane_gate_pass_end_lp``
+     - the lane gate without ``pass_end`` is open whenever a gate inside a lane is, from reset with every functional
+       input of the partition free
+     - the mutant with passes of 16 chips, so that an occasion can end just before a pass end
+   * - ``lane_product_open_lp``
+     - the holding pair equal after reset, given ``pass_rule``
+     - products loaded only in reset
+   * - ``lane_accumulate_reset_lp``
+     - as ``lane_product_open_lp``
+     - as ``lane_product_open_lp``
+   * - ``lane_hold_reset_lp``
+     - the holding pair equal once a pass end has loaded it since the last reset, given ``pass_rule``
+     - the pair takes the chain in place of the imaginary sum at a pass end
+
+The lane proofs take the lane on the core clock. In the partition, top 14's product register loads whenever the gate
+ahead of the lanes is open rather than in every cycle. The sums read it only in the cycle after a load that the design
+makes too, so the result carries over, but that step is argued here and not proved.
 
 The workload between occasions has benches of its own at both levels (``tests/idle``, ``make idle-bench`` with a fault
 run each): reset, the workload case's registers and replicas loaded, then 128 samples at the line rate with no

@@ -58,9 +58,16 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     files = ["rim_pkg.sv", "rim_clock_gate.sv"] + proof["files"]
-    # A rule of the design has no mutant, and its fault run edits the design itself.
-    design = copy_design(work / "design", files, "", [proof["design_edit"]] if "design_edit" in proof else [])
-    edits = [proof[key] for key in ("edit", "edit_more") if key in proof]
+    # A unit that a release took over unchanged is read from that release's assembled sources (sources).
+    assembled = proof.get("sources")
+    if assembled and not (ROOT / assembled).is_dir():
+        sys.exit(f"{name}: no folder {assembled}, which make GRADE=1200lp grade-source lays")
+    # A rule of the design has no mutant, and its fault run edits the design itself. A mutant of a release is
+    # compared with that release, so both copies read its folder.
+    design_release = assembled or (proof["release"] if proof.get("mutant_of_release") else None)
+    design_edits = [proof["design_edit"]] if "design_edit" in proof else []
+    design = copy_design(work / "design", files, "", design_edits, design_release)
+    edits = [proof[key] for key in ("edit", "edit_more", "edit_fault") if key in proof]
     # A release's changed units stand in for the mutant, read from that release's folder of sources.
     if "release" in proof:
         if not all((ROOT / proof["release"] / name).exists() for name in proof["changed"]):
