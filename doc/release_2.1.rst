@@ -17,12 +17,11 @@ budget and take the chain ports' functional setup out, as the top's constraints 
 
 ``make GRADE=1200lp`` builds the release in ``build/g1200lp``, and ``make signoff`` signs it off from a clean checkout
 after rebuilding releases 1.0 to 2.0 to their released checksums. Its figures here are those of the recording runs g1200lp-corr-s1 and g1200lp-top-s1 on layout g1200lp-r4
-(``runs/power_recovery_1.rst``). ``make signoff`` on a clean checkout of commit ``09b7812`` rebuilt releases 1.0 to 2.0
-to their checksums, rebuilt g1200lp-r4 byte for byte and gave SIGNOFF PASS in release runs of both levels
-(g1200lp-corr-s2, g1200lp-top-s2) with the same figures, and flat timing, the port budget
-split and the scan shift passed again; the disk filled during the top's run, the remaining steps were resumed in the
-same checkout, and the hand-off, own checks and power steps had not yet run there when it was recorded
-(``runs/signoff_7.rst``).
+(``runs/power_recovery_1.rst``). ``make signoff`` on a clean checkout of the release commit ``09b7812`` passed every
+step in one run of 169 minutes. It rebuilt releases 1.0 to 2.0 to their checksums, rebuilt g1200lp-r4 byte for byte
+and gave SIGNOFF PASS in release runs of both levels (g1200lp-corr-s3, g1200lp-top-s3) with the same figures, and flat
+timing, the port budget split, the scan shift, the hand-off, the own checks and the power steps passed with their fault
+runs (``runs/signoff_7.rst``).
 
 Sign-off
 --------

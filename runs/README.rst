@@ -779,6 +779,33 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - func and shift at SS and FF
+   * - g1200lp-corr-s3
+     - ``rim_corr`` 2.1
+     - release sign-off, SIGNOFF PASS (make signoff, 09b7812, one run)
+     - +37.2
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - g1200lp-r4 rebuilt byte for byte
+   * - g1200lp-top-s3
+     - ``rim_top`` 2.1
+     - release sign-off, SIGNOFF PASS (make signoff, 09b7812, one run)
+     - +35.8
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - g1200lp-r4 rebuilt byte for byte
+   * - g1200lp-f3
+     - both levels 2.1
+     - flat timing in make signoff
+     - +31.8
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
    * - g1200-i1, g1200lp-i1
      - both levels 2.0, 2.1
      - power between occasions (tests/idle)
@@ -802,4 +829,5 @@ eco-r1, eco-s1, flat-5), ``signoff_4.rst`` (release 1.1: corr-s6, top-s5, flat-6
 to g1200-f3, g1200-corr-x1, g1200-corr-s1, g1200-top-s1), ``signoff_6.rst`` (release 2.0: g1200-corr-s2, g1200-top-s2,
 g1200-f4 and the own checks), ``power_units_1.rst`` (release 2.0's power by unit), ``power_recovery_1.rst`` (release
 2.1: g1200lp-r1 to g1200lp-r4, g1200lp-x1, g1200lp-x2, g1200lp-corr-s0, g1200lp-corr-s1, g1200lp-top-s1, g1200lp-f1,
-g1200-i1, g1200lp-i1), ``signoff_7.rst`` (release 2.1: g1200lp-corr-s2, g1200lp-top-s2, g1200lp-f2).
+g1200-i1, g1200lp-i1), ``signoff_7.rst`` (release 2.1: g1200lp-corr-s2, g1200lp-top-s2, g1200lp-f2, g1200lp-corr-s3, g1200lp-top-s3,
+g1200lp-f3).

@@ -1,40 +1,40 @@
 Release 2.1 sign-off
 ====================
 
-``make signoff`` ran on a clean checkout of commit ``09b7812`` (a clone with its own empty build folder). It rebuilt
-releases 1.0, 1.1, 1.2 and 2.0 and found all twelve released checksums (``make check-released-all``, whose fault run
-failed as it must), built both levels of release 2.1, which gave layouts g1200lp-r4 again byte for byte (the partition's
-and the top's final DEF), and signed off the partition as a release run (g1200lp-corr-s2). During the top's release
-run the machine's disk filled, and the sign-off stopped with an error. After space was freed, the remaining steps ran
-in the same checkout and build folder, with the partition's run kept, as the rest of ``make signoff``'s list of steps.
-By the time this record was written the top's release run (g1200lp-top-s2), flat timing with its fault run
-(g1200lp-f2), the port budget split and the scan shift of both levels had passed, and the scan shift's fault run of the
-top was still running; the hand-off views with the power between occasions, the own checks and the power by class and
-by unit had not yet run in this checkout. The same steps had all passed, with their fault runs, on the recording
-layouts g1200lp-r4 in the working build (``runs/power_recovery_1.rst``), which the clean build equals byte for byte.
-So release 2.1 is signed off at both levels by release runs, but its ``make signoff`` did not pass as one run.
+``make signoff`` ran on a clean checkout of the release commit ``09b7812`` (a clone with its own empty build folder) and
+passed every one of its 21 steps in one run of 169 minutes, beside other runs on the machine. It rebuilt releases 1.0,
+1.1, 1.2 and 2.0 and found all twelve released checksums (``make check-released-all``, whose fault run failed as it
+must), built both levels of release 2.1, which gave layouts g1200lp-r4 again byte for byte (the partition's and the
+top's final DEF and netlist, and the top's GDS), and signed off both as release runs (g1200lp-corr-s3,
+g1200lp-top-s3). Flat timing (g1200lp-f3), the port budget split, the scan shift of both levels, the hand-off views
+with the power between occasions and the slot energy, the own checks, the power by class and by unit, the clock gates
+and trees and the RTL's gate shares followed, each with its fault run.
+
+An earlier clean run of the same commit (g1200lp-corr-s2, g1200lp-top-s2, g1200lp-f2) stopped when the machine's disk
+filled during the top's sign-off. Its remaining steps were resumed by hand in the same checkout, so that run did not
+count as one ``make signoff``. Its figures equal those below.
 
 ::
 
     build/g1200/route_top/final.v: OK
     check-released-all: a changed copy fails as it must
-    PASS  slack        36 of 36 items passed, 125 s
-    PASS  record       14 of 14 items passed, 0 s
     SIGNOFF PASS rim_corr_1200lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    PASS  slack        36 of 36 items passed, 651 s
-    PASS  drc          3 of 3 items passed, 2721 s
-    PASS  record       24 of 24 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3115 s
     SIGNOFF PASS rim_top_1200lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     func   ss  setup WNS      31.8 TNS         0.0  hold WNS     17.6 TNS        0.0 ps  unannotated 0
     func   ff  setup WNS     148.9 TNS         0.0  hold WNS      6.0 TNS        0.0 ps  unannotated 0
     SCAN SHIFT PASS: 110 chains, 44731 flops, 564 edges
+    ir VDD: partition 0.277% (its own limit 1%) + top 1.173% (its own limit 2%) = 1.450%, 10.15 mV (at most 3%) PASS
+    same views: 4 views equal release 1.0's (rim_corr.lef, rim_corr_pins.csv, rim_top.lef, rim_top_pins.csv) PASS
+    level          workload mW     idle mW   occasion uJ     rest uJ     slot uJ     mean mW
+    block               265.81       83.42         7.256      39.431      46.686       93.37
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``rim_corr`` 2.1 (g1200lp-corr-s2)
-     - ``rim_top`` 2.1 (g1200lp-top-s2)
+     - ``rim_corr`` 2.1 (g1200lp-corr-s3)
+     - ``rim_top`` 2.1 (g1200lp-top-s3)
    * - Setup slack, worst mode and corner
      - +37.2 ps
      - +35.8 ps
@@ -55,4 +55,6 @@ So release 2.1 is signed off at both levels by release runs, but its ``make sign
      - 8 cycles for all 64 pairs, 28, 32,897
 
 The figures equal those of the recording runs g1200lp-corr-s1 and g1200lp-top-s1 in ``runs/signoff.csv``, and both
-record checks passed. Commits after ``09b7812`` change documents, the tools' notes and CI only.
+record checks passed. The block's power without the SRAMs between occasions is 8.31 mW (80.31 mW with each SRAM once,
+less 72.00 mW of SRAMs). Commits after ``09b7812`` change documents, the tools' notes, CI, the proofs and the order in
+which ``make signoff-all`` runs the steps; none changes a step of ``make signoff``.
