@@ -263,6 +263,10 @@ final-corr: $(CORR_BUILD)/final.gds
 # Scan shift through every chain of the routed partition, and its fault run that must fail
 .PHONY: scan-shift-corr scan-shift-fault-corr
 SCAN_SHIFT_BUILD ?= build/scan_shift
+
+# A top's scan shift takes about a quarter of an hour on one thread and is timed out at half an hour.
+# Two of them beside two sign-off runs ran past that, so the tops' shift simulations take one lock.
+TOP_SCAN_LOCK := flock build/scan_shift_top.lock
 scan-shift-corr: $(CORR_BUILD)/final.odb
 	scripts/scan_shift.sh $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt $(SCAN_SHIFT_BUILD)/final
 scan-shift-fault-corr: $(CORR_BUILD)/final.odb
@@ -313,10 +317,10 @@ port-budgets: scripts/port_budgets.tcl $(FLAT_INPUTS) $(CORR_CONSTRAINTS)
 SCAN_TOP_INPUTS := $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
   $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-top: $(SCAN_TOP_INPUTS)
-	scripts/scan_shift.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt $(SCAN_SHIFT_BUILD)_top/final \
+	$(TOP_SCAN_LOCK) scripts/scan_shift.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt $(SCAN_SHIFT_BUILD)_top/final \
 	  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-fault-top: $(SCAN_TOP_INPUTS)
-	SCAN_FAULT_BUILD=$(SCAN_SHIFT_BUILD)_top/fault scripts/scan_shift_fault.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
+	SCAN_FAULT_BUILD=$(SCAN_SHIFT_BUILD)_top/fault $(TOP_SCAN_LOCK) scripts/scan_shift_fault.sh $(FLAT_TOP)/final.v $(FLAT_TOP)/6_scan_stitch.chains.txt \
 	  $(FLAT_PARTITION)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 
 include flow/checks.mk
@@ -407,7 +411,7 @@ endef
 signoff:
 	$(call run_steps,$(RELEASE_2_1_STEPS))
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 signoff-all:
 	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-all-rest-1.0 signoff-all-rest-1.1 signoff-all-rest-1.2 \
 	  signoff-all-rest-2.0 signoff-all-rest-2.1 \

@@ -165,10 +165,10 @@ scan-shift-fault-corr-spare: $(SPARE_CORR)/final.odb
 	  $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt
 
 scan-shift-spare: $(SPARE_TOP)/final.odb
-	scripts/scan_shift.sh $(SPARE_TOP)/final.v $(SPARE_TOP_BASE)/eco.chains.txt $(SPARE_BUILD)/scan_shift/final \
+	$(TOP_SCAN_LOCK) scripts/scan_shift.sh $(SPARE_TOP)/final.v $(SPARE_TOP_BASE)/eco.chains.txt $(SPARE_BUILD)/scan_shift/final \
 	  $(SPARE_CORR)/final.v $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt
 scan-shift-fault-spare: $(SPARE_TOP)/final.odb
-	SCAN_FAULT_BUILD=$(SPARE_BUILD)/scan_shift/fault scripts/scan_shift_fault.sh $(SPARE_TOP)/final.v $(SPARE_TOP_BASE)/eco.chains.txt \
+	SCAN_FAULT_BUILD=$(SPARE_BUILD)/scan_shift/fault $(TOP_SCAN_LOCK) scripts/scan_shift_fault.sh $(SPARE_TOP)/final.v $(SPARE_TOP_BASE)/eco.chains.txt \
 	  $(SPARE_CORR)/final.v $(SPARE_CORR_BASE)/6_scan_stitch.chains.txt
 
 # Hand-off views of release 1.2. Its LEF, pin orders and port budgets must equal 1.0's, and the

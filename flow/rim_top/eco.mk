@@ -112,10 +112,10 @@ flat-timing-eco flat-timing-fault-eco own-checks-eco own-checks-fault-eco: $(ECO
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(patsubst %-eco,%,$@)
 
 scan-shift-eco: $(ECO_TOP)/final.odb
-	scripts/scan_shift.sh $(ECO_TOP)/final.v $(ECO_TOP)/eco.chains.txt $(ECO_BUILD)/scan_shift/final \
+	$(TOP_SCAN_LOCK) scripts/scan_shift.sh $(ECO_TOP)/final.v $(ECO_TOP)/eco.chains.txt $(ECO_BUILD)/scan_shift/final \
 	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 scan-shift-fault-eco: $(ECO_TOP)/final.odb
-	SCAN_FAULT_BUILD=$(ECO_BUILD)/scan_shift/fault scripts/scan_shift_fault.sh $(ECO_TOP)/final.v $(ECO_TOP)/eco.chains.txt \
+	SCAN_FAULT_BUILD=$(ECO_BUILD)/scan_shift/fault $(TOP_SCAN_LOCK) scripts/scan_shift_fault.sh $(ECO_TOP)/final.v $(ECO_TOP)/eco.chains.txt \
 	  $(CORR_BUILD)/final.v $(CORR_BUILD)/6_scan_stitch.chains.txt
 
 # Hand-off views of release 1.1 from the ECO's database. Its LEF, pin order and partition views
