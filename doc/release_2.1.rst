@@ -120,4 +120,6 @@ Open items
   inverted) and 29 (the partial-sum store's gate clocked on the falling edge) are not proved, and the test plan gives
   their reasons (section Release 2.1).
 * The open items of release 2.0 stand, but its thin partition setup (now +37.2 ps) and top hold (now +7.0 ps).
-  ``make signoff-all`` was not run at the release commit.
+  ``make signoff-all`` ran once (``runs/signoff_8.rst``): every release run passed, but three steps failed for the
+  machine's memory and a simulation limit under the load of other runs and passed when run again by hand, so it did
+  not pass as one run.
