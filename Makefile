@@ -84,7 +84,7 @@ all: ci-corr
 ci: ci-function xcheck ci-proofs ci-corr signoff-early-corr ci-top
 
 # Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
-ci-proofs: mutant-proofs mutant-proofs-fault
+ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault
 	env -u LIBS tests/run_bench_faults.sh
 	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
@@ -326,6 +326,7 @@ scan-shift-fault-top: $(SCAN_TOP_INPUTS)
 include flow/checks.mk
 include flow/handoff.mk
 include tests/equiv/equiv.mk
+include tests/clock_rules/clock_rules.mk
 include flow/rim_top/eco.mk
 include flow/spares.mk
 include flow/spares_checks.mk

@@ -117,8 +117,9 @@ Open items
 * Flow-level power recovery and RVT flops were tried or estimated and not taken (``runs/power_recovery_1.rst``).
 * Seven of the sign-off's mutants in changed units survive the benches. Five are proved equal to the release's RTL,
   partition 93 and 109 only where the holding chain is read outside reset. Partition 5 (a lane gate's test enable
-  inverted) and 29 (the partial-sum store's gate clocked on the falling edge) are not proved, and the test plan gives
-  their reasons (section Release 2.1).
+  inverted) and 29 (the partial-sum store's gate clocked on the falling edge) break the shift and clock rules that
+  ``make clock-rules`` checks on the RTL (test plan, section Clock and scan rules); their functional equality is not
+  proved, and the test plan gives their reasons (section Release 2.1).
 * The open items of release 2.0 stand, but its thin partition setup (now +37.2 ps) and top hold (now +7.0 ps).
   ``make signoff-all`` ran once (``runs/signoff_8.rst``): every release run passed, but three steps failed for the
   machine's memory and a simulation limit under the load of other runs and passed when run again by hand, so it did

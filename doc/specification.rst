@@ -571,6 +571,21 @@ take none either, so that nothing stands in front of them, and the top must hold
 readout or probe. The memories keep their contents, and a read-modify-write that the reset cuts short is simply not
 written.
 
+The RTL of every release keeps four clock and scan rules, for both levels read together as one flat design:
+
+* clock: every register, clock gate and SRAM macro takes its clock straight from ``clk_core`` or ``pclk`` or from a
+  clock gate's output, with no logic on the way;
+* edge: every register is clocked on the rising edge;
+* shift: every clock gate whose output reaches a register has ``scan_en`` itself as its test enable, so that the gate
+  passes every edge in shift and the chains behind it shift. Release 2.1's SRAM gates reach only their macros, which
+  are in no chain, and keep their test enable low;
+* latch: the RTL holds no latch of its own; the kit's clock gate holds the only ones.
+
+``make clock-rules`` checks them on releases 1.0, 1.1 (which 1.2 shares), 2.0 and 2.1, and ``make clock-rules-fault``
+damages a copy once for each rule, which must fail on that rule. The benches need not see a break of these rules: a
+gate clocked by the inverted clock, or a test enable inverted, can leave what every register holds at each rising edge
+of a functional run unchanged.
+
 Choices the interface leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -438,7 +438,8 @@ flags from the reset until the first report or response.
 The sign-off's mutant draw on release 2.1 (g1200lp-corr-s1, g1200lp-top-s1) catches 26 of 30 and 17 of 20 in the
 partition and 26 of 30 and 19 of 20 at the top, above the bars. Seven survivors fall in a changed unit. Top 8, top 14
 and partition 32 are proved equal to release 2.1's RTL, partition 93 and 109 are proved equal wherever the holding
-chain is read outside reset, and partition 5 and 29 stay open:
+chain is read outside reset, and partition 5 and 29 break a clock and scan rule, which ``make clock-rules`` checks
+(section Clock and scan rules). The sign-off's draw does not run that check, so its figures stay as given:
 
 .. list-table::
    :header-rows: 1
@@ -456,11 +457,13 @@ chain is read outside reset, and partition 5 and 29 stay open:
      - as release 2.0's mutant 12, proved on release 2.1's lane by ``lane_product_open_lp``
    * - partition 29
      - the partial-sum store's clock gate clocked on the falling edge
-     - the store then works half a cycle early, which a simulation without delays cannot tell from the right edge; open
+     - the store then works half a cycle early, which a simulation without delays cannot tell from the right edge;
+       caught by the clock rule (fault run ``clock_store_gate_inverted``)
    * - partition 5
      - a lane gate's test enable inverted
      - the holding pair also shifts whenever the lane clock runs, which moves only zeros once a pass has left the chain
-       (as release 2.0's mutant 5), and stands still in shift, which the benches do not run; open
+       (as release 2.0's mutant 5), and stands still in shift, which the benches do not run; caught by the shift
+       rule (fault run ``shift_hold_gate_inverted``)
    * - partition 32
      - the reset term left out of a lane's accumulate gate
      - the first word of a pass replaces what a reset leaves in the sums, as for release 2.0's mutant 31; proved by
@@ -584,9 +587,9 @@ Mutants that no test reaches
 The sign-off's mutant check draws 50 mutants for each level, and nine survive the benches, six in the partition and
 three in the top. Most are reset terms of clock-gate enables in front of datapath registers. The gates are open in
 reset so that the registers with a reset of their own behind them (schedule state, settings, handshake state) are
-reset. A datapath register has no reset, so an open gate in reset only loads it with whatever its input holds. We
-prove a survivor equal to the design where the proof stays small, and give the reason for the others. We also traced
-every output of the partition at every tick with each of the partition's mutants, in the reset run above and in a
+reset. A datapath register has no reset, so an open gate in reset only loads it with whatever its input holds. A
+survivor is proved equal to the design where the proof stays small, and the others have their reasons. Every output of
+the partition was also traced at every tick with each of the partition's mutants, in the reset run above and in a
 workload run reset 5,000 ticks into its first occasion, each once more with a readout started right after the reset.
 The traces differ from the design's only where the table says.
 
@@ -640,13 +643,15 @@ Survivors
        difference, and the interface leaves those words undefined, so no test can check them. A proof would have to
        mask that readout over the whole partition.
    * - Partition 5: test enable of a lane's holding gate inverted, so the gate is always open
-     - open
-     - The pair shifts in every cycle. The holding chain is empty whenever it does not shift, because 32 shifts follow
-       every pass end and a reset of 32 edges or more empties it, as the top's reset of at least 48 ns does. The extra
-       shifts then move zeros. After a shorter reset, as in the partition bench, words may stay in the chain, and the
-       difference reaches only what the next reset loads (``pk_data`` and the search registers), which the interface
-       leaves undefined. Not proved: a proof of the sixteen lanes with the count of shifts tied to the empty end of
-       the chain did not finish within fifteen minutes.
+     - caught by the shift rule
+     - ``make clock-rules`` fails on it (fault run ``shift_hold_gate_inverted_1_0``): the gate is shut in shift, so
+       the chains through the pair would not shift. In a functional run the pair shifts in every cycle. The holding
+       chain is empty whenever it does not shift, because 32 shifts follow every pass end and a reset of 32 edges or
+       more empties it, as the top's reset of at least 48 ns does. The extra shifts then move zeros. After a shorter
+       reset, as in the partition bench, words may stay in the chain, and the difference reaches only what the next
+       reset loads (``pk_data`` and the search registers), which the interface leaves undefined. Its functional
+       equality is not proved: a proof of the sixteen lanes with the count of shifts tied to the empty end of the
+       chain did not finish within fifteen minutes.
    * - Partition 92: magnitude term gate with the reset term inverted, open in every cycle outside reset and shut in
        reset
      - open
@@ -672,3 +677,40 @@ Survivors
        4,100 ``C`` + 55, an odd number, so the flag then equals the value loaded at the start. The mutant is equal to
        the design as long as every occasion takes an odd number of cycles, which the top-level bench checks exactly
        in every occasion. A proof would need the partitions' schedule inside the top.
+
+Clock and scan rules
+--------------------
+
+A mutant that clocks a gate on the inverted clock, or inverts a gate's test enable, can leave every value that the
+registers take at the rising edges of a functional run unchanged, so no bench and no proof of equal function sees
+it. ``tests/clock_rules/check_clock_rules.py`` reads a release's RTL of both levels as one flat design and checks the
+rules of the specification (section Correlator partition, Clock gating and reset): each register, gate and SRAM macro
+clocked straight from ``clk_core``, ``pclk`` or a gate's output, every register on the rising edge, every gate in front
+of registers with ``scan_en`` itself as its test enable, and no latch in the RTL. ``make clock-rules`` runs it on
+releases 1.0, 1.1 (which 1.2 shares), 2.0 and 2.1, and ``make clock-rules-fault`` runs each fault of
+``tests/clock_rules/faults.toml``, which must fail on the rule that it names; both run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Fault run
+     - Rule
+     - Damage
+   * - ``shift_hold_gate_inverted``
+     - shift
+     - release 2.1's lanes with the holding gate's test enable inverted, as release 2.1's partition mutant 5
+   * - ``shift_hold_gate_inverted_1_0``
+     - shift
+     - the same in release 1.0, as its partition mutant 5
+   * - ``clock_store_gate_inverted``
+     - clock
+     - release 2.1's 256x64 SRAM gate on the inverted clock, as release 2.1's partition mutant 29
+   * - ``edge_sync_falling``
+     - edge
+     - the synchronizer clocked on the falling edge
+   * - ``latch_sync``
+     - latch
+     - the synchronizer's stages written as latches
+
+The check reads the RTL only, not the netlists or the layout, whose chains the scan shift simulation flushes.
