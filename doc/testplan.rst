@@ -498,10 +498,16 @@ mutant-proofs-fault`` run them with the others:
    * - ``lane_hold_reset_lp``
      - the holding pair equal once a pass end has loaded it since the last reset, given ``pass_rule``
      - the pair takes the chain in place of the imaginary sum at a pass end
+   * - ``lane_product_open_gated_lp``
+     - top 14 behind the lane gate: the holding pair equal after reset, given ``pass_rule`` and ``release_lane_gate``
+     - a lane gate that need not open for a product
 
 The lane proofs take the lane on the core clock. In the partition, top 14's product register loads whenever the gate
-ahead of the lanes is open rather than in every cycle. The sums read it only in the cycle after a load that the design
-makes too, so the result carries over, but that step is argued here and not proved.
+ahead of the lanes is open rather than in every cycle. ``lane_product_open_gated_lp`` gives the mutant's product gate
+a free level in place of its enable, high whenever one of the lane's own gates is open, as ``release_lane_gate`` proves
+of the lane gate, and free otherwise, and proves the holding pair equal to the design's. The lane's other gates need no
+such level, since each of their enables already implies it; the mutants that shut a gate (partition 32, 93 and 109)
+are not changed by it either.
 
 The workload between occasions has benches of its own at both levels (``tests/idle``, ``make idle-bench`` with a fault
 run each): reset, the workload case's registers and replicas loaded, then 128 samples at the line rate with no

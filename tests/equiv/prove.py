@@ -93,6 +93,10 @@ def main():
     # Both copies power up alike, so registers that are alike in both are merged, one level of logic a pass. Apart
     # from that merge, every pass keeps the values that the reset leaves open.
     merges = "opt -keepdc\n" + "opt_merge -share_all\nopt_clean\nopt -keepdc\n" * 8
+    # A wire named under free (by its full name after elaboration) is left undriven by the edit, which the reader
+    # ties to an undefined constant; it is cut loose and becomes a free value in every step.
+    frees = "".join(f"cd {proof['check']}\nconnect -unset {wire}\ncd ..\nsetundef -undriven -anyseq w:{wire}\n"
+                    for wire in proof.get("free", []))
     (work / "proof.sby").write_text(f"""[options]
 mode prove
 depth {proof.get("depth", 20)}
@@ -103,7 +107,7 @@ timeout {timeout}
 
 [script]
 read_slang --top {check} -G RESET_CYCLES={proof.get("reset_cycles", 4)} {" ".join(reads)}
-prep -top {check}
+{frees}prep -top {check}
 flatten
 setattr -unset keep
 setattr -unset keep w:*
