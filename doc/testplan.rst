@@ -410,7 +410,7 @@ mutant-proofs-fault``), both in CI:
      - stages stopped before the last step
    * - ``chip_range``
      - no chip on the replica path has -16 as its conjugate Q after a 12-cycle reset, for any replica word
-     - conjugate formed with a stuck sign
+     - conjugate formed with a stuck sign; a claim that every chip is zero
    * - ``product_width``
      - a 12-bit sample times a chip part other than -16 is the same in 16 and 17 bits
      - -16 allowed
@@ -426,6 +426,13 @@ mutant-proofs-fault``), both in CI:
        when the copies see the merge's words alike only with their valid flags outside reset; no result during a
        probe frame is assumed
      - results taken after candidate 6; a probe response taken after three echo words
+
+Proofs that hold SRAMs read them through a free model (``tests/equiv/sram_free.sv`` and its 128-bit twin) whose read
+word is marked free in every step. The SystemVerilog reader keeps the mark but ties the word to an undefined constant,
+which later passes may fold, so ``prove.py`` cuts every marked wire loose and drives it with a free value; the fault
+run ``fault_chip_range_word_zero`` claims that the replica path carries only zeros and must fail. Until this was found,
+the marked words reached the prover as undefined constants. Every proof and fault run gave the same verdict again once
+they were free, so no earlier result changed.
 
 The SRAM clock gate is checked by ``tests/equiv/sram_gate.sh``: release 2.0's and 2.1's wrappers of both SRAM sizes on
 200,000 cycles of random accesses, with the read word compared in every cycle; its fault run opens the gate on writes

@@ -11,7 +11,8 @@ MUTANT_PROOF_FAULTS := fault_pass_rule_tags_swapped fault_lane_product_shut faul
 
 # release 2.1's survivors against its own RTL
 MUTANT_PROOFS += lane_product_open_lp lane_accumulate_reset_lp lane_hold_reset_lp lane_gate_pass_end_lp lane_product_open_gated_lp
-MUTANT_PROOF_FAULTS += fault_lane_product_shut_lp fault_lane_hold_load_lp fault_lane_gate_short_pass_lp fault_lane_product_gated_short_lp
+MUTANT_PROOF_FAULTS += fault_lane_product_shut_lp fault_lane_hold_load_lp fault_lane_gate_short_pass_lp fault_lane_product_gated_short_lp \
+  fault_chip_range_word_zero
 
 .PHONY: mutant-proofs mutant-proofs-fault $(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_PROOF_FAULTS)) grade-source-1200lp
 

@@ -93,10 +93,22 @@ def main():
     # Both copies power up alike, so registers that are alike in both are merged, one level of logic a pass. Apart
     # from that merge, every pass keeps the values that the reset leaves open.
     merges = "opt -keepdc\n" + "opt_merge -share_all\nopt_clean\nopt -keepdc\n" * 8
-    # A wire named under free (by its full name after elaboration) is left undriven by the edit, which the reader
-    # ties to an undefined constant; it is cut loose and becomes a free value in every step.
-    frees = "".join(f"cd {proof['check']}\nconnect -unset {wire}\ncd ..\nsetundef -undriven -anyseq w:{wire}\n"
-                    for wire in proof.get("free", []))
+    # A wire marked (* anyseq *), such as the read word of the free SRAM models, must take a free value in every
+    # step. The SystemVerilog reader keeps the mark but ties the undriven wire to an undefined constant, which the
+    # later passes may fold to any value they like, so each such wire is cut loose and driven by a free value.
+    # A design without the marks it is expected to have fails here.
+    query = subprocess.run(["yosys", "-q", "-p", f"read_slang --top {check} -G RESET_CYCLES={proof.get('reset_cycles', 4)} "
+                            f"{' '.join(reads)}; select -write free_wires.txt a:anyseq"], cwd=work, capture_output=True, text=True)
+    if query.returncode != 0 or not (work / "free_wires.txt").exists():
+        print(query.stdout + query.stderr)
+        sys.exit(f"{name}: the sources were not read")
+    listed = (work / "free_wires.txt").read_text().split()
+    marked = sorted(line.split("/", 1)[1] for line in listed if line.startswith(f"{check}/"))
+    expected = sum((work / path).read_text().count("(* anyseq *)") for path in sources if path.endswith(".sv"))
+    if expected and not marked:
+        sys.exit(f"{name}: the sources mark {expected} free wires, and none was found after reading")
+    frees = "".join(f"cd {check}\nconnect -unset {wire}\ncd ..\nsetundef -undriven -anyseq w:{wire}\n"
+                    for wire in marked)
     (work / "proof.sby").write_text(f"""[options]
 mode prove
 depth {proof.get("depth", 20)}
