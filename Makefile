@@ -327,6 +327,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include tests/equiv/equiv.mk
 include tests/clock_rules/clock_rules.mk
+include tests/chain_ports/chain_ports.mk
 include flow/rim_top/eco.mk
 include flow/spares.mk
 include flow/spares_checks.mk

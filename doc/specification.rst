@@ -1849,4 +1849,9 @@ ports out of the functional mode by a false path, as the top's constraints do fo
 is timed in shift. Their hold stays in the functional constraints, because the flow repairs the chains' hold there with
 ``scan_en`` high (a first try with the whole path false left 12 chain heads 38 ps short of hold in shift). With
 ``scan_en`` held low no output depends on a scan input, which the sign-off's equivalence and RTL checks prove with
-``scan_en`` at 0.
+``scan_en`` at 0. ``make chain-ports`` shows the wiring that the false paths rest on in the final netlists of every
+release, at both levels: each ``scan_in`` bit reaches only the scan inputs of flops whose scan enable is ``scan_en``
+itself (or, at the top, the partitions' ``scan_in`` pins), each ``scan_out`` bit is driven only by a chain's last flop
+or a partition's ``scan_out``, and at the top a partition's ``scan_out`` reaches only the top's ``scan_out`` ports or
+scan inputs. ``make chain-ports-fault`` rewires release 2.1's netlists once for each of these rules, and each must
+fail.

@@ -727,3 +727,18 @@ releases 1.0, 1.1 (which 1.2 shares), 2.0 and 2.1, and ``make clock-rules-fault`
      - the synchronizer's stages written as latches
 
 The check reads the RTL only, not the netlists or the layout, whose chains the scan shift simulation flushes.
+
+Chain ports
+-----------
+
+The functional constraints take the paths from ``scan_in`` and to ``scan_out`` out of timing (both levels in releases
+1.0 to 2.0, and the partition's setup too in release 2.1). ``tests/chain_ports/check_chain_ports.py`` reads a level's
+final netlist and shows the wiring that these false paths rest on: each ``scan_in`` bit reaches, through buffers and
+inverters only, nothing but the scan inputs of flops whose scan enable is ``scan_en`` itself through buffers and pairs
+of inverters (or, at the top, the partitions' ``scan_in`` pins); each ``scan_out`` bit is driven only by a chain's
+last flop or a partition's ``scan_out``; and at the top each partition's ``scan_out`` reaches only the top's
+``scan_out`` ports or scan inputs. ``make chain-ports`` runs it on both levels of releases 1.0 to 2.1, and ``make
+chain-ports-fault`` rewires release 2.1's netlists as read, once for each rule and level (a scan input also taken at
+a flop's data input, a scan enable tied to a data net, a ``scan_out`` driven from a data net, and a gate of the top
+moved onto a partition's ``scan_out``), and each must fail on its rule. Both read the netlists that ``make
+signoff-all`` builds, so they run after it and not in CI.
