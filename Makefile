@@ -84,7 +84,7 @@ all: ci-corr
 ci: ci-function xcheck ci-proofs ci-corr signoff-early-corr ci-top
 
 # Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
-ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault
+ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault report-probe-check report-probe-check-fault
 	env -u LIBS tests/run_bench_faults.sh
 	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
@@ -92,6 +92,21 @@ ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault
 # those of release 1.1's top on the patched copy; release 1.2's configurations are read but not run, and
 # release 2.0's are held to their locked limits and sources (its RTL and benches are release 1.1's), and
 # release 2.1's also to its benches and mutant draw, with the partition bench on its RTL
+# What release_report's proof assumes of the merge's words, checked by an assertion bound into the report in every
+# run of release 2.1's top-level bench; the fault run watches the probe frame inverted and must fail.
+.PHONY: report-probe-check report-probe-check-fault
+report-probe-check:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	tools/report_probe_check.sh build/g1200lp/src build/report_probe_check
+
+report-probe-check-fault:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	if tools/report_probe_check.sh build/g1200lp/src build/report_probe_check_fault fault \
+	    > build/report_probe_check_fault.log 2>&1; then \
+	  cat build/report_probe_check_fault.log; echo "report probe check fault: MISSED"; exit 1; fi
+	grep -q "a result arrives in a probe frame" build/report_probe_check_fault.log
+	tail -1 build/report_probe_check_fault.log; echo "report probe check fault: caught"
+
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
 	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh

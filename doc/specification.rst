@@ -1653,6 +1653,8 @@ Where a register now loads less often, the value that it no longer takes is neve
   flags and outside the report's reset: every output stays equal, and ``m_axis_tdata`` whenever ``m_axis_tvalid`` is
   high. The proof takes the merge's index and ``echo_valid`` as the merge forms them, and it assumes that no result
   arrives during a probe frame, which rests on the top sending probes only while the detector is disabled and idle.
+  That is not proved at the top; ``make report-probe-check`` binds an assertion of it, and of echo words only in a
+  probe frame, into the report in every run of the top-level bench.
   Note that while ``m_axis_tvalid`` is low after a reset, until the first report or response moves into the buffer,
   ``m_axis_tdata`` holds a header beat with the slot flags that the buffer took in reset.
 

@@ -424,7 +424,7 @@ mutant-proofs-fault``), both in CI:
    * - ``release_report``
      - every output of two copies of the report equal after reset, ``m_axis_tdata`` while ``m_axis_tvalid`` is high,
        when the copies see the merge's words alike only with their valid flags outside reset; no result during a
-       probe frame is assumed
+       probe frame is assumed, and asserted in the top-level bench (below)
      - results taken after candidate 6; a probe response taken after three echo words
 
 Proofs that hold SRAMs read them through a free model (``tests/equiv/sram_free.sv`` and its 128-bit twin) whose read
@@ -433,6 +433,13 @@ which later passes may fold, so ``prove.py`` cuts every marked wire loose and dr
 run ``fault_chip_range_word_zero`` claims that the replica path carries only zeros and must fail. Until this was found,
 the marked words reached the prover as undefined constants. Every proof and fault run gave the same verdict again once
 they were free, so no earlier result changed.
+
+What ``release_report`` assumes of the merge's words, no result while a probe frame is open and echo words only in
+one, is not proved at the top. ``tests/assertions/report_probe_check.sv`` asserts both in the report, bound in, and
+``make report-probe-check`` runs the release's top-level bench with it in every run that the design description
+lists (ten). It passes only if every run passes with no miss and one run shows both probe frames and results; the
+``ring`` run does, with 2,875 cycles of probe frames and 16 results. ``make report-probe-check-fault`` watches the frame
+inverted and must fail. This is a check in simulation, not a proof.
 
 The SRAM clock gate is checked by ``tests/equiv/sram_gate.sh``: release 2.0's and 2.1's wrappers of both SRAM sizes on
 200,000 cycles of random accesses, with the read word compared in every cycle; its fault run opens the gate on writes
