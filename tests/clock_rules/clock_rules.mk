@@ -32,7 +32,7 @@ clock-rules-fault: $(addprefix clock-rules-fault-,$(CLOCK_RULES_FAULTS))
 
 $(addprefix clock-rules-fault-,$(CLOCK_RULES_FAULTS)): clock-rules-fault-%: clock-rules-sources
 	@mkdir -p $(CLOCK_RULES_BUILD)
-	python3 tests/clock_rules/check_clock_rules.py $(CLOCK_RULES_SOURCE_$(call clock_rules_fault,$*,release)) \
+	@python3 tests/clock_rules/check_clock_rules.py $(CLOCK_RULES_SOURCE_$(call clock_rules_fault,$*,release)) \
 	  $(CLOCK_RULES_BUILD)/fault_$* $(CLOCK_RULES_LIBS) --fault $* > $(CLOCK_RULES_BUILD)/fault_$*.log 2>&1 \
 	  && status=pass || status=fail; \
 	  head -12 $(CLOCK_RULES_BUILD)/fault_$*.log; tail -1 $(CLOCK_RULES_BUILD)/fault_$*.log; \
