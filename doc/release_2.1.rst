@@ -21,7 +21,9 @@ after rebuilding releases 1.0 to 2.0 to their released checksums. Its figures he
 step in one run of 169 minutes. It rebuilt releases 1.0 to 2.0 to their checksums, rebuilt g1200lp-r4 byte for byte
 and gave SIGNOFF PASS in release runs of both levels (g1200lp-corr-s3, g1200lp-top-s3) with the same figures, and flat
 timing, the port budget split, the scan shift, the hand-off, the own checks and the power steps passed with their fault
-runs (``runs/signoff_7.rst``).
+runs (``runs/signoff_7.rst``). ``make signoff-all`` on a clean checkout of ``79471a6`` signed off releases 1.0 to 2.1
+in one run of 271 minutes: every release run gave SIGNOFF PASS with its recorded figures (g1200lp-corr-s5 and
+g1200lp-top-s5 for this release) and every other step passed (``runs/signoff_9.rst``).
 
 Sign-off
 --------
@@ -122,6 +124,3 @@ Open items
   ``make clock-rules`` checks on the RTL (test plan, section Clock and scan rules); their functional equality is not
   proved, and the test plan gives their reasons (section Release 2.1).
 * The open items of release 2.0 stand, but its thin partition setup (now +37.2 ps) and top hold (now +7.0 ps).
-  ``make signoff-all`` ran once (``runs/signoff_8.rst``): every release run passed, but three steps failed for the
-  machine's memory and a simulation limit under the load of other runs and passed when run again by hand, so it did
-  not pass as one run.

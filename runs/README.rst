@@ -896,6 +896,96 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - func and shift at SS and FF
+   * - corr-s8
+     - ``rim_corr`` 1.0
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +4.9
+     - 0
+     - +3.7
+     - n/a
+     - 0
+     - corr-r4 rebuilt byte for byte
+   * - top-s7
+     - ``rim_top`` 1.0
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +60.8
+     - 0
+     - +4.4
+     - n/a
+     - 0
+     - top-r6 rebuilt
+   * - eco-s4
+     - ``rim_top`` 1.1
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +59.6
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - eco-r1 rebuilt
+   * - spare-corr-s4
+     - ``rim_corr`` 1.2
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +4.8
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - spare-corr-r1 rebuilt
+   * - spare-top-s4
+     - ``rim_top`` 1.2
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +59.8
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - spare-top-r1 rebuilt
+   * - g1200-corr-s4
+     - ``rim_corr`` 2.0
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +2.6
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - g1200-r3 rebuilt
+   * - g1200-top-s4
+     - ``rim_top`` 2.0
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +43.9
+     - 0
+     - +2.6
+     - n/a
+     - 0
+     - g1200-r3 rebuilt
+   * - g1200lp-corr-s5
+     - ``rim_corr`` 2.1
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +37.2
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - g1200lp-r4 rebuilt
+   * - g1200lp-top-s5
+     - ``rim_top`` 2.1
+     - release sign-off, SIGNOFF PASS (make signoff-all as one run, 79471a6)
+     - +35.8
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - g1200lp-r4 rebuilt
+   * - flat-13, flat-14, flat-15, g1200-f6, g1200lp-f5
+     - both levels 1.0 to 2.1
+     - flat timing in make signoff-all as one run
+     - +19.4, +19.4, +19.4, +17.3, +31.8
+     - 0
+     - +5.2, +5.2, +5.2, +6.5, +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
    * - g1200-i1, g1200lp-i1
      - both levels 2.0, 2.1
      - power between occasions (tests/idle)
@@ -921,4 +1011,6 @@ g1200-f4 and the own checks), ``power_units_1.rst`` (release 2.0's power by unit
 2.1: g1200lp-r1 to g1200lp-r4, g1200lp-x1, g1200lp-x2, g1200lp-corr-s0, g1200lp-corr-s1, g1200lp-top-s1, g1200lp-f1,
 g1200-i1, g1200lp-i1), ``signoff_7.rst`` (release 2.1: g1200lp-corr-s2, g1200lp-top-s2, g1200lp-f2, g1200lp-corr-s3, g1200lp-top-s3,
 g1200lp-f3), ``signoff_8.rst`` (every release: corr-s7, top-s6, eco-s3, spare-corr-s3, spare-top-s3,
-g1200-corr-s3, g1200-top-s3, g1200lp-corr-s4, g1200lp-top-s4, flat-10 to flat-12, g1200-f5, g1200lp-f4).
+g1200-corr-s3, g1200-top-s3, g1200lp-corr-s4, g1200lp-top-s4, flat-10 to flat-12, g1200-f5, g1200lp-f4),
+``signoff_9.rst`` (every release in one run: corr-s8, top-s7, eco-s4, spare-corr-s4, spare-top-s4, g1200-corr-s4,
+g1200-top-s4, g1200lp-corr-s5, g1200lp-top-s5, flat-13 to flat-15, g1200-f6, g1200lp-f5, and the chain ports).
