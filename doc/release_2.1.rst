@@ -112,11 +112,13 @@ Open items
 * The report's staging registers still load in reset, when the merge's words may be stale. ``release_report`` proves
   that no such value reaches an output while ``m_axis_tvalid`` is high, assuming that no result arrives during a probe
   frame, which is not proved at the top; an assertion bound into the report checks it in all ten runs of the top-level
-  bench (``make report-probe-check``), one of which holds both probe frames and results. While ``m_axis_tvalid`` is low after a reset, ``m_axis_tdata`` shows a header
-  beat with the slot flags taken in reset, until the first report or response.
+  bench (``make report-probe-check``), one of which holds both probe frames and results. While ``m_axis_tvalid`` is
+  low after a reset, ``m_axis_tdata`` shows a header beat with the slot flags taken in reset, until the first report
+  or response.
 * The SRAM clock gates are shown equal to release 2.0's wrappers on 200,000 random accesses, not proved.
 * The partition's constraints differ from release 2.0's in ``part_id``'s hold budget and the chain ports' functional
-  setup; integration keeps ``part_id`` tied, as before.
+  setup; integration keeps ``part_id`` tied, as before. The wiring that the chain ports' false path rests on is checked
+  on the final netlists (``make chain-ports``, ``runs/signoff_9.rst``).
 * Flow-level power recovery and RVT flops were tried or estimated and not taken (``runs/power_recovery_1.rst``).
 * Seven of the sign-off's mutants in changed units survive the benches. Five are proved equal to the release's RTL,
   partition 93 and 109 only where the holding chain is read outside reset. Partition 5 (a lane gate's test enable
