@@ -4,7 +4,7 @@ Hinsdale-RIM specification
 Hinsdale-RIM detects remote interference in a TDD base station. It searches a window of four-antenna baseband samples for up
 to eight programmable Gold-sequence reference signals at 512 delay hypotheses, sums the correlation power over the antennas
 and over several occasions, and reports each candidate's peak against its mean. The SoC carries two of these blocks, one per
-carrier. We build it in ASAP7 at 1.0625 GHz, and as a second grade at 1.2 GHz (release 2.0), as a shared top ``rim_top`` and eight copies of one hardened correlator partition
+carrier. It is built in ASAP7 at 1.0625 GHz, and as a second grade at 1.2 GHz (release 2.0), as a shared top ``rim_top`` and eight copies of one hardened correlator partition
 ``rim_corr``, with all 24 SRAMs inside the partitions.
 
 What is seen at the ports (formats, registers, fixed latencies, reset effects and the outcome of every conflict) is in the
@@ -193,7 +193,7 @@ OCV on the data and on the unshared part of the clock (about 50 ps together). Th
 stage. A crossing between the centre and the farthest partition needs about 360 ps of it for 275 um of buffered wire on M4
 and M5.
 
-The partition's ports are registered on both sides, so its budget is a share of one stage: we give the partition 170 ps from
+The partition's ports are registered on both sides, so its budget is a share of one stage: the partition has 170 ps from
 the mean clock arrival to an output pin and 170 ps from an input pin to its port register (input and output delays of
 771 ps), and the top the rest of the cycle for the wire to the centre. These were the first budgets. Flat timing of the
 routed levels then showed the top's wires using 438 to 595 ps of their 771, so the budgets were rebalanced once, each
@@ -281,7 +281,7 @@ the ``ld_`` bus (about 110), the four ``pk_`` buses of one half (132) and ``seq_
 horizontal layers M2, M4 and M6 (pitches 36, 48 and 64 nm). A partition of area ``A`` at 50% utilization for 23,000 cells and
 2,808 um2 of SRAM is about 12,500 um2. With a 12 um channel and a 2:1 outline, a partition of height ``h`` leaves a spine of
 ``2A/h + 18 - 2h``, so partitions of about 128 by 98 um give a spine of 70 to 80 um. The first placement and global route
-settle the spine and the partition outline together, and the congestion at the spine's centre is the figure we watch.
+settle the spine and the partition outline together, and the congestion at the spine's centre is the figure that decides.
 
 Inside a partition (R0) the 256x128 bank stands at the east edge with its pins facing west, close to the port edge, because
 it serves the crossbar. The replica and partial-sum SRAMs stack at the west edge in MY with their pins facing east. The lanes
@@ -982,7 +982,7 @@ when the reset ends. A command caught by the reset is therefore never executed, 
 until after the reset, when ``pclk`` has seen the reset and answered the access with an error. The ``pclk`` side keeps
 its toggles, so nothing needs to be undone there.
 
-We rely on each reset being low long enough for the ``pclk`` synchronizers to see it, which needs about two ``pclk``
+The design relies on each reset being low long enough for the ``pclk`` synchronizers to see it, which needs about two ``pclk``
 periods plus four ``clk_core`` edges (about 24 ns). The interface's minimum of 48 ns leaves twice that. Nothing else
 depends on the reset length. One ``clk_core`` edge of local reset resets every core register, gated ones included.
 
@@ -1054,7 +1054,7 @@ the synthesis estimate.
      - 280
      - 82
 
-To find the stages with least margin we also synthesize at 800 ps. The worst are then the merge's carry-save product
+To find the stages with least margin, synthesis also runs at 800 ps. The worst are then the merge's carry-save product
 (the sixteen threshold bits each load a row of 41 gates) at about -5 ps, and its first level of 39-bit sums and its
 peak comparisons at a few ps of slack, so each has about 140 ps to spare at 941 ps. The paths from ``m_axis_tready``
 keep about 100 ps at 941 ps, because their 500 ps port budget does not shrink with the period.
@@ -1137,7 +1137,7 @@ stay as in release 1.1, and the partition views are written again from the parti
 Spare cells
 ~~~~~~~~~~~
 
-We choose the spare kinds from the fixes that a block like this needs after silicon and from the cells that both
+The spare kinds come from the fixes that a block like this needs after silicon and from the cells that both
 netlists already use. Most fixes are a missing term in an enable or a decode, an inverted condition, or a state bit
 that the RTL forgot (a sticky flag, a delayed strobe). The netlists are mostly SDFHx1 flops, INVx1, BUFx2, NAND2x1,
 NOR2x1, AOI21x1 and the AO/OA families, with 100 ICGx1 clock gates in each partition and 59 at the top. Every cluster
@@ -1191,7 +1191,7 @@ move.
 
 Each cluster makes up about 1% of the cells that it serves. A fix should find a cluster close to the logic it joins, so
 every placed standard cell of a level (fill and tap cells aside) must lie within 30 um of a spare cell in the partition
-and within 40 um at the top, where the wires are longer and less dense. We count from 1% of the level's placed cells (25
+and within 40 um at the top, where the wires are longer and less dense. The count starts from 1% of the level's placed cells (25
 cells a cluster), and at least 9 clusters in the partition and 12 at the top. The places are planned on the released
 layout: the count starts there and grows by one until every cell lies within the limit less 3 um of a cluster centre,
 which leaves room for the cluster's own spread. Each centre is found by a few Lloyd rounds and then pulled towards its
@@ -1237,7 +1237,7 @@ Trial on release 1.2: STATUS.ERROR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 adds clusters of spare cells to the top. To see that a functional change can be made in them with metal
-alone, we try one small change on 1.2's routed top. It is not released, so the interface document, the ID and the
+alone, one small change is tried on 1.2's routed top. It is not released, so the interface document, the ID and the
 benches stay as in release 1.1.
 
 The trial gives STATUS a sticky ERROR bit. It is set at the ``pclk`` edge that completes an access with ``pslverr``,
@@ -1287,9 +1287,9 @@ in release 1.0 (table below).
 Paths by class
 ~~~~~~~~~~~~~~
 
-Before changing anything we synthesized and laid out both levels of release 1.1's function at 833 ps with release
-1.0's flow, constraints, scan flops, clock gates, OCV and uncertainty (run g1200-r1), and counted every endpoint's setup
-slack at SS by the class of logic that it ends in (``make GRADE=1200 endpoint-classes``). Synthesis reads the period
+Before anything changed, both levels of release 1.1's function were synthesized and laid out at 833 ps with release
+1.0's flow, constraints, scan flops, clock gates, OCV and uncertainty (run g1200-r1), and every endpoint's setup slack
+at SS was counted by the class of logic that it ends in (``make GRADE=1200 endpoint-classes``). Synthesis reads the period
 from the constraints, so it maps for 833 ps on its own. No endpoint of either level failed, at placement (ideal clocks)
 or after routing (extracted wires).
 
@@ -1464,7 +1464,7 @@ gives no failing endpoint either:
 The three crossbar endpoints under 10 ps in g1200-r3 are the registers of the partition index ``part_id``, which the top
 ties and which keep the default budget of 170 ps inside.
 
-What limits each class, and what we did about it:
+What limits each class, and what was done about it:
 
 * Lane product and accumulate. The product's last sum is a chain of about 13 full adders (about 40 ps each at SS)
   after the chip's sign handling, and the 25-bit three-operand accumulate follows the same pattern one stage later.
@@ -1575,7 +1575,7 @@ release 2.0's. ``make GRADE=1200lp`` builds it in ``build/g1200lp`` from release
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-We split release 2.0's sign-off power by RTL unit and by class before changing anything (``make power-units
+Release 2.0's sign-off power was split by RTL unit and by class before anything changed (``make power-units
 clock-gates clock-trees rtl-activity``, runs g1200-corr-s1 and g1200-top-s1, record ``runs/power_units_1.rst``). Three
 findings set the plan.
 

@@ -20,7 +20,7 @@ watches the design on a rising edge: edge counters, reset tracking, the output c
 each accepted sample, and the report-stream monitor. The class ``rim_tb_bench`` holds the procedures (APB master, stream
 driver, case feeding and the runs). They drive inputs on falling edges only and take every time stamp from the
 monitors, so no procedure races the design at a rising edge. The module ``rim_tb`` connects the two to ``dut`` and reads
-the case files. We keep the procedures in a class because Verilator inlines every task called from a module into one
+the case files. The procedures sit in a class because Verilator inlines every task called from a module into one
 function, which made the bench take half an hour to compile. As class methods it compiles in seconds.
 
 Expected reports come from the case folders in ``tests/cases`` (see ``model/README.rst``). The bench changes only the

@@ -13,7 +13,7 @@ Clock tree
 
 The tree is built from ``clk_core`` with LVT buffers, a skew bound of 10 ps and a slew aim of 60 ps at SS, with clock
 wires estimated on M5. The tree builder would put the three SRAMs on a macro tree of their own, so their clock pins are
-taken off for the build. Each SRAM then gets a buffer beside its clock pin. We try the twelve ungated tree nets nearest
+taken off for the build. Each SRAM then gets a buffer beside its clock pin. The flow tries the twelve ungated tree nets nearest
 to the pin and keep the one that puts the SRAM's late arrival nearest the registers' mean. All three landed within 5 ps
 of it. The registers around the bank are all behind clock gates, so the bank is fed from a net 68 um away.
 
@@ -52,7 +52,7 @@ with it low, because the functional constraints leave the scan hops untimed.
      - 39.3
      -
 
-The insertion delays, port skews and the TT slew are the sign-off's figures, the rest our own. Port skew is the largest
+The insertion delays, port skews and the TT slew are the sign-off's figures, the rest the project's own. Port skew is the largest
 distance of the 389 port registers from the mean arrival, against the sign-off's limit of 47 ps (5% of the period). The
 sign-off reads a clock skew of 18.4 ps between registers, and the TT slew against its limit of 60 ps. The worst SS slew
 is at the replica SRAM's clock pin. The insertion delays are the figures that integration needs for balancing the top's
@@ -200,7 +200,7 @@ cells, 84 of them to the other Vt. The sign-off runs on the way there:
      - +0.5
      - +1.9
 
-We also tried three other settings, judged on our own extracted timing, and dropped them:
+Three other settings were also tried, judged on the project's own extracted timing, and dropped:
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ Open items
 
 * The margins are thin: 0.5 ps of setup at SS and 1.9 ps of hold at FF, both on input ports. Flat timing at the top
   can read hold inside a block a few ps worse than the block's own timing, so the input ports will need more. The
-  specification plans one rebalancing of the port budgets from flat timing, and that is where we would take it.
+  specification plans one rebalancing of the port budgets from flat timing, and that is where it would come from.
 * Scan hold takes 1,985 hold buffers. The chains are stitched by placement before the tree, so neighbours in a chain
   often sit on different leaves. Stitching again after the tree, in leaf order, would save most of these buffers and
   about 1.2% of the core. That is a change to the scan-stitch stage.

@@ -2,7 +2,7 @@ Release 1.1 ECO: the carrier tag on release 1.0's top
 =====================================================
 
 Release 1.1 adds the CARRIER register and the tag in every report's first beat (see the specification, section
-Release 1.1). We made the change as an ECO on release 1.0's final top (layout top-r6), so the partitions, the outline,
+Release 1.1). The change was made as an ECO on release 1.0's final top (layout top-r6), so the partitions, the outline,
 the pins and every released cell stay where they are. ``make eco-top`` patches a copy of the RTL with ``eco/rtl.patch``,
 synthesizes the patched top with release 1.0's script, lists the fan-in cones of the changed registers
 (``flow/rim_top/eco_cones.py``) and runs the ECO stage (``flow/rim_top/eco.tcl``) on 1.0's database and parasitics.

@@ -2,7 +2,7 @@ The 1.2 GHz grade: measurement and layouts
 ==========================================
 
 The grade is release 1.1's function with ``clk_core`` at 833 ps (``make GRADE=1200``, the specification's section
-Release 2.0). We first built both levels with release 1.0's flow and constraints at the new period and nothing else
+Release 2.0). Both levels were first built with release 1.0's flow and constraints at the new period and nothing else
 changed, to see which classes of path fail, then set the port budgets from flat timing, and then placed the spare
 clusters in the flow. All runs are on this machine at the flow's pinned thread counts.
 

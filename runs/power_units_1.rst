@@ -77,7 +77,7 @@ in well under 1% of cycles. The report's output gate is the exception. Its enabl
 ``m_axis_tready`` is high, so it is open in every cycle while its 66 registers hardly ever change.
 
 Toggle rates give each flop's share of cycles with a change, but not the share in which any flop behind a gate
-changes. We therefore simulated the RTL's workload runs with a value change dump. The enable shares of the RTL equal
+changes. The RTL's workload runs were therefore simulated with a value change dump. The enable shares of the RTL equal
 the netlist's open shares to three places for all 92 named gates of the partition and 39 of the top.
 
 =====================================  =====  =====  ==============  ==============

@@ -1,7 +1,7 @@
 Trial on release 1.2: STATUS.ERROR in spare cells
 =================================================
 
-We tried a metal-only change on release 1.2's routed top to see that its spare cells can carry a functional fix. The
+A metal-only change was tried on release 1.2's routed top to see that its spare cells can carry a functional fix. The
 change is the sticky STATUS.ERROR bit of the specification, section Trial on release 1.2: STATUS.ERROR. It is not
 released. ``flow/rim_top/trial.mk`` patches a copy of the RTL with release 1.1's patches and ``eco/trial.patch``,
 synthesizes it with release 1.1's script and settings (the sign-off's reference for equivalence), and runs
