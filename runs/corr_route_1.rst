@@ -13,8 +13,8 @@ Clock tree
 
 The tree is built from ``clk_core`` with LVT buffers, a skew bound of 10 ps and a slew aim of 60 ps at SS, with clock
 wires estimated on M5. The tree builder would put the three SRAMs on a macro tree of their own, so their clock pins are
-taken off for the build. Each SRAM then gets a buffer beside its clock pin. The flow tries the twelve ungated tree nets nearest
-to the pin and keep the one that puts the SRAM's late arrival nearest the registers' mean. All three landed within 5 ps
+taken off for the build. Each SRAM then gets a buffer beside its clock pin. The flow tries the twelve ungated tree
+nets nearest to the pin and keeps the one that puts the SRAM's late arrival nearest the registers' mean. All three landed within 5 ps
 of it. The registers around the bank are all behind clock gates, so the bank is fed from a net 68 um away.
 
 .. code-block:: text
