@@ -274,9 +274,10 @@ A requester that received no word returns zeros in its word and latency. While a
 low, so a second probe or a sample waits until the whole response has left. A probe beat that arrives when CONTROL.PROBE is
 clear, or while the detector is enabled or busy, is consumed, ignored and counted in STATUS.IGNORED.
 
-With ``m_axis_tready`` held high, the first beat of the response is valid exactly ``PROBE_LATENCY`` cycles after the edge
-that accepted the probe beat, and requester ``r``'s beats follow those of the requesters below it. The crossbar latency
-inside that figure is the same for all 64 requester-bank pairs.
+With ``m_axis_tready`` held high, the first beat of the response is valid exactly ``PROBE_LATENCY`` cycles after the
+edge that accepted the probe beat, and requester ``r``'s beats follow those of the requesters below it in consecutive
+cycles. The crossbar latency inside that figure is the same for all 64 requester-bank pairs. A response that waits
+behind a report has its first beat valid two edges after the edge that takes the report's last beat.
 
 Registers
 ---------
@@ -309,7 +310,7 @@ register is as in release 1.0.
      - STATUS
      - RO
      - ``0`` ENABLED (core), ``1`` BUSY, ``2`` CORE_RESET, ``3`` OVERFLOW, ``4`` CONFLICT, ``15:8`` occasions done in
-       the running accumulation, ``23:16`` IGNORED (saturates at 255)
+       the running accumulation (0 from its report, in the buffer or dropped, until the next occasion completes), ``23:16`` IGNORED (saturates at 255)
    * - 0x010
      - CLEAR
      - WO
@@ -342,7 +343,7 @@ register is as in release 1.0.
    * - 0x800 + 8n
      - REPLICA_LO(n)
      - WO
-     - replica word ``n`` bits 31:0, held in a staging register
+     - replica word ``n`` bits 31:0, held in a staging register which ``preset_n`` leaves undefined
    * - 0x804 + 8n
      - REPLICA_HI(n)
      - WO
@@ -351,20 +352,21 @@ register is as in release 1.0.
 An access completes with ``pslverr`` in these cases, and then changes nothing:
 
 * a write to a read-only or unmapped address, or a read of a write-only or unmapped address;
-* a write of CANDIDATES outside 1 to 8, or of OCCASIONS as 0;
+* a write of CANDIDATES with bits 3:0 outside 1 to 8, or of OCCASIONS with bits 7:0 at 0;
 * a write of CANDIDATES, SCALE, OCCASIONS, THRESHOLD, CARRIER, REPLICA_LO or REPLICA_HI while the detector is enabled or
   busy;
-* a write of CONTROL that sets ENABLE (writes 1 while it reads 0) while the detector is busy (still finishing after a disable), sets ENABLE and PROBE
-  together, or changes PROBE while the detector is enabled or busy;
+* a write of CONTROL that sets ENABLE (writes 1 while it reads 0) while the detector is busy (still finishing after a disable), writes ENABLE and PROBE
+  both as 1, or changes PROBE while the detector is enabled or busy;
 * a write of CONTROL, CLEAR or REPLICA_HI while the core is in reset or not yet confirmed out of it (STATUS.CORE_RESET).
 
 Settings writes are accepted during a core reset, since the detector is then disabled and idle. Writes of CONTROL, CLEAR
-and REPLICA_HI cross to ``clk_core`` and back with a request and acknowledge handshake, and ``pready`` stays low until the
-acknowledge returns (at most 8 ``pclk`` cycles). If the core enters reset while such an access waits, the access completes
-with ``pslverr``. Such an access may already have taken effect if the core took it before the reset (a replica word may
-then be written), so software repeats it after the reset. Other accesses complete with exactly one wait state. STATUS and OCCASION_CYCLES read a copy that the core sends
-to ``pclk`` continuously by the same kind of handshake, so a read is never more than 12 ``pclk`` cycles old. While the core
-is in reset that copy reads CORE_RESET set and every other field 0.
+and REPLICA_HI cross to ``clk_core`` and back with a request and acknowledge handshake, and ``pready`` stays low until
+the acknowledge returns (at most 8 ``pclk`` cycles). If the core enters reset while such an access waits, the access
+completes with ``pslverr``. Such an access may already have taken effect if the core took it before the reset (a replica
+word may then be written), so software repeats it after the reset (after ``preset_n``, a REPLICA_HI together with its
+REPLICA_LO). Other accesses, refused commands included, complete with exactly one wait state. STATUS and OCCASION_CYCLES
+read a copy that the core sends to ``pclk`` continuously by the same kind of handshake, so a read is never more than 12
+``pclk`` cycles old. While the core is in reset that copy reads CORE_RESET set and every other field 0.
 
 Operation
 ---------
@@ -382,8 +384,9 @@ at eight or sixteen lanes (see the specification, section Fixed latencies). So w
 the sample right after a window's last sample starts the next window. Every other flag is counted in STATUS.IGNORED and the
 sample is stored as usual.
 
-Writing ENABLE to 0 disables the detector. A running accumulation still takes its remaining windows, runs its occasions and
-reports, and the detector becomes idle after that. Enabling again before it is idle is refused with ``pslverr``.
+Writing ENABLE to 0 disables the detector. A running accumulation still takes its remaining windows, runs its occasions
+and reports, and the detector becomes idle after that. Enabling again before it is idle is refused with ``pslverr``.
+Until those windows arrive it stays busy; only a reset ends the accumulation sooner.
 
 Every report carries in beat 0 the TAG that was committed by the enable that started its accumulation. A new TAG therefore
 takes effect only after a disable, a write of CARRIER while the detector is idle, and a new enable. For example, with
@@ -433,7 +436,8 @@ every synchronizer and handshake see it.
      - Resets the core and the eight partitions: the detector is disabled, any accumulation, window, probe and report is
        abandoned (``m_axis_tvalid`` falls, the report buffer empties), the ring index, sticky bits, IGNORED and the report
        sequence number return to 0. Ring, replica and partial-sum memories keep their contents. On the ``pclk`` side
-       CONTROL.ENABLE and CONTROL.PROBE clear and STATUS.CORE_RESET is set until the core is confirmed running again.
+       CONTROL.ENABLE and CONTROL.PROBE clear and STATUS.CORE_RESET is set, from at most six ``pclk`` cycles after the
+       reset falls, until the core is confirmed running again.
        Settings keep their values.
    * - ``preset_n``
      - Resets the registers to their reset values and also resets the core as ``rst_core_n`` does, so the core never runs
@@ -446,11 +450,12 @@ the TAG of the next enable: the value that CARRIER kept after a core reset, or 0
 writes CARRIER again first.
 
 The logic behind a port is in reset from the synchronized reset on. ``s_axis_tready`` and ``m_axis_tvalid`` are low from
-the fifth ``clk_core`` edge after either reset falls until the core leaves reset, and no transfer is taken while the core
-is in reset. ``apb_pready`` is low from the fourth ``pclk`` edge after ``preset_n`` falls until at least three ``pclk``
-cycles after it rises, so an access waits. An access that needs the core and starts
-within two ``pclk`` cycles after either reset rises completes with ``pslverr``, because the core is not yet confirmed.
-After either reset the detector stays disabled until software enables it again, which resends the settings.
+the fifth ``clk_core`` edge after either reset falls until the core leaves reset, and no transfer is taken while the
+core is in reset. ``apb_pready`` is low from the fourth ``pclk`` edge after ``preset_n`` falls until at least three
+``pclk`` cycles after it rises, so an access waits. An access that needs the core and starts within two ``pclk`` cycles
+after either reset rises completes with ``pslverr``, because the core is not yet confirmed. The core is confirmed, and
+STATUS.CORE_RESET clears, at most nine ``pclk`` cycles after the later reset rises. After either reset the detector
+stays disabled until software enables it again, which resends the settings.
 
 Partition ports
 ---------------
