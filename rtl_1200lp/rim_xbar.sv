@@ -40,6 +40,7 @@ module rim_xbar
   logic [PARTITIONS-1:0][7:0]           in_addr;
 
   logic [PARTITIONS-1:0]                beaten;
+  logic [PARTITIONS-1:0]                lost;
   logic [PARTITIONS-1:0]                granted;
   logic [PARTITIONS-1:0]                select_valid;
   logic [PARTITIONS-1:0][7:0]           select_addr;
@@ -86,6 +87,9 @@ module rim_xbar
 
   assign granted = in_valid & ~beaten;
 
+  // An idle requester keeps its last bank, so only a valid requester that is beaten has lost a read.
+  assign lost = in_valid & beaten;
+
   // bank select
   always_comb begin
     for (int b = 0; b < PARTITIONS; b++) begin
@@ -117,7 +121,7 @@ module rim_xbar
   always_ff @(posedge clk) begin
     if (local_reset) begin
       conflict <= 1'b0;
-    end else if (|beaten) begin
+    end else if (|lost) begin
       conflict <= 1'b1;
     end else if (conflict_clear) begin
       conflict <= 1'b0;

@@ -1040,6 +1040,11 @@ class rim_tb_bench;
     $display("FIGURE xbar_latency_max_cycles %0d", maximum);
     $display("FIGURE xbar_pairs %0d", pairs);
 
+    // a lone requester meets no conflict, even on the bank that every other requester read last
+    probe(8'h01, 7, 3, 1'b0, "requester 0 alone on bank 7", response);
+    wait_pclk(STATUS_AGE_PCLK + 1);
+    reg_read(ADDR_STATUS, 32'h0, STATUS_CONFLICT);
+
     // a sample offered behind a probe waits for the whole response, here held up by the consumer
     index = bus.ring_index;
     beat = '0;

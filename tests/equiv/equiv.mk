@@ -4,7 +4,7 @@
 EQUIV_BUILD ?= build/equiv
 MUTANT_PROOFS := pass_rule lane_accumulate_reset lane_product_open release_ports release_xbar release_merge chip_range \
   product_width release_lane release_lane_gate release_report
-MUTANT_PROOF_FAULTS := fault_pass_rule_tags_swapped fault_lane_product_shut fault_release_ports_shut fault_release_xbar_no_reset \
+MUTANT_PROOF_FAULTS := fault_pass_rule_tags_swapped fault_lane_product_shut fault_release_ports_shut fault_release_xbar_no_reset fault_release_xbar_idle_conflict \
   fault_release_merge_short fault_chip_range_sign fault_product_width_all fault_release_lane_sign \
   fault_release_lane_gate_no_hold fault_release_ports_load_late fault_release_report_early \
   fault_release_report_echo_short
