@@ -84,7 +84,8 @@ all: ci-corr
 ci: ci-function xcheck ci-proofs ci-corr signoff-early-corr ci-top
 
 # Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
-ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault report-probe-check report-probe-check-fault
+ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault report-probe-check report-probe-check-fault \
+  status-snapshot-check status-snapshot-check-fault
 	env -u LIBS tests/run_bench_faults.sh
 	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
@@ -106,6 +107,23 @@ report-probe-check-fault:
 	  cat build/report_probe_check_fault.log; echo "report probe check fault: MISSED"; exit 1; fi
 	grep -q "a result arrives in a probe frame" build/report_probe_check_fault.log
 	tail -1 build/report_probe_check_fault.log; echo "report probe check fault: caught"
+
+# The status snapshot of release 2.2 is held while its request is outstanding, in a core reset as well: an assertion
+# bound into the status crossing in every run of release 2.2's top-level bench. The fault run puts the crossing of
+# releases 1.0 to 2.1, whose snapshot reloads in a core reset, into the same bench and must fail.
+.PHONY: status-snapshot-check status-snapshot-check-fault
+status-snapshot-check:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	tools/status_snapshot_check.sh build/g1200lp/src build/status_snapshot_check
+
+status-snapshot-check-fault:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	if tools/status_snapshot_check.sh build/g1200lp/src build/status_snapshot_check_fault fault \
+	    > build/status_snapshot_check_fault.log 2>&1; then \
+	  cat build/status_snapshot_check_fault.log; echo "status snapshot check fault: MISSED"; exit 1; fi
+	grep -q "the snapshot changed at .* with a request outstanding and not toggled, in a core reset" \
+	  build/status_snapshot_check_fault.log
+	tail -1 build/status_snapshot_check_fault.log; echo "status snapshot check fault: caught"
 
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
