@@ -338,11 +338,17 @@ flat-timing-fault: scripts/flat_timing.tcl scripts/flat_timing_fault.sh $(FLAT_I
 .PHONY: port-budgets
 PORT_BUDGET_BUILD ?= build/port_budgets
 PORT_BUDGET_SCENES ?= alone flat split
+# Each scene that times the partition alone must have read the release's own partition constraints.
 port-budgets: scripts/port_budgets.tcl $(FLAT_INPUTS) $(CORR_CONSTRAINTS)
 	mkdir -p $(PORT_BUDGET_BUILD)
 	for scene in $(PORT_BUDGET_SCENES); do \
-	  $(FLAT_ENV) PORT_BUDGET_BUILD=$(PORT_BUDGET_BUILD) PORT_BUDGET_SCENE=$$scene $(FLAT_RUN) scripts/port_budgets.tcl; \
+	  $(FLAT_ENV) PORT_BUDGET_BUILD=$(PORT_BUDGET_BUILD) PORT_BUDGET_SCENE=$$scene PORT_BUDGET_CORR_SDC=$(CORR_SDC) \
+	    $(FLAT_RUN) scripts/port_budgets.tcl; \
 	done 2>&1 | tee $(PORT_BUDGET_BUILD)/port_budgets.log
+	for scene in $(filter alone%,$(PORT_BUDGET_SCENES)); do \
+	  grep -qx "port budgets: $$scene read the partition's constraints $(CORR_SDC)" $(PORT_BUDGET_BUILD)/port_budgets.log \
+	    || { echo "port budgets: $$scene did not read $(CORR_SDC) FAILED"; exit 1; }; \
+	done
 
 # Scan shift through every chain of the routed top with its eight partitions, and its fault run
 # that must fail

@@ -41,7 +41,8 @@ TOP_CONFIG := signoff/rim_top_$(GRADE).toml
 TOP_SIGNOFF := $(GRADE_BUILD)/signoff/rim_top
 TOP_CONSTRAINTS := constraints/rim_top_func_1200.sdc constraints/rim_top_shift_1200.sdc constraints/rim_top_ports.sdc
 
-# Flat timing and the port budget split of the grade, hold budgets included
+# Flat timing and the port budget split of the grade, hold budgets included. Both grades share the
+# top's constraints (_1200); the split reads the partition's own, CORR_SDC.
 FLAT_TOP := $(GRADE_BUILD)/route_top
 FLAT_BUILD := $(GRADE_BUILD)/flat
 FLAT_SDC_SUFFIX := _1200

@@ -5,7 +5,9 @@
 # and writes the worst setup slack through each partition pin over the eight copies. With both
 # files present, PORT_BUDGET_SCENE=split prints the balanced budget of each port group.
 # The scenes alone_hold, flat_hold and split_hold do the same for the inputs' hold budgets at FF.
-# FLAT_SDC_SUFFIX picks a grade's constraints (rim_corr_func$suffix.sdc, rim_top_func$suffix.sdc).
+# FLAT_SDC_SUFFIX picks a grade's top constraints (rim_top_func$suffix.sdc), and PORT_BUDGET_CORR_SDC the partition's
+# constraints of the release, which the partition's own flow reads (rim_corr_func.sdc without it). Each scene prints
+# the constraints that it read.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
@@ -33,7 +35,7 @@ set partition_dir [setting FLAT_PARTITION_DIR build/rim_corr]
 set top_dir [setting FLAT_TOP_DIR build/route_top]
 set partitions {u_corr0 u_corr1 u_corr2 u_corr3 u_corr4 u_corr5 u_corr6 u_corr7}
 set suffix [setting FLAT_SDC_SUFFIX ""]
-set corr_sdc constraints/rim_corr_func$suffix.sdc
+set corr_sdc [setting PORT_BUDGET_CORR_SDC constraints/rim_corr_func.sdc]
 set top_sdc constraints/rim_top_func$suffix.sdc
 file mkdir $build
 
@@ -188,6 +190,7 @@ if {$scene in {alone alone_hold}} {
     link_design rim_corr
     read_spef $partition_dir/final.spef
     source $corr_sdc
+    puts "port budgets: $scene read the partition's constraints $corr_sdc"
     set_propagated_clock [all_clocks]
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -213,6 +216,7 @@ if {$scene in {alone alone_hold}} {
     read_spef $top_dir/final.spef
     foreach instance $partitions { read_spef -path $instance $partition_dir/final.spef }
     source $top_sdc
+    puts "port budgets: $scene read the top's constraints $top_sdc"
     set_propagated_clock [all_clocks]
     foreach pin [get_pins u_corr0/*] {
         set port [string range [get_full_name $pin] 8 end]
