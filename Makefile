@@ -81,7 +81,13 @@ endef
 all: ci-corr
 
 # Landing checks: the README's test command
-ci: ci-function xcheck ci-proofs ci-corr signoff-early-corr ci-top
+ci: ci-function xcheck ci-proofs ci-flow
+
+# The flow of the delivered release through placement with its checks, the equivalence proof of the placed partition
+# and the early sign-off of both levels
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory GRADE=1200lp ci-corr signoff-early-corr ci-top
 
 # Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
 ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault report-probe-check report-probe-check-fault \
@@ -89,12 +95,8 @@ ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault repor
 	env -u LIBS tests/run_bench_faults.sh
 	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
-# Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's function checks of both levels, and
-# those of release 1.1's top on the patched copy; release 1.2's configurations are read but not run, and
-# release 2.0's are held to their locked limits and sources (its RTL and benches are release 1.1's), and
-# release 2.1's also to its benches and mutant draw, with the partition bench on its RTL
 # What release_report's proof assumes of the merge's words, checked by an assertion bound into the report in every
-# run of release 2.1's top-level bench; the fault run watches the probe frame inverted and must fail.
+# run of release 2.2's top-level bench; the fault run watches the probe frame inverted and must fail.
 .PHONY: report-probe-check report-probe-check-fault
 report-probe-check:
 	$(MAKE) --no-print-directory GRADE=1200lp grade-source
@@ -129,21 +131,25 @@ status-snapshot-check-fault:
 xcheck:
 	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh
 
+# Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's lock, design and bench checks of release 1.0 and
+# of release 1.1's top on the patched copy, whose one bench miss is listed in tb/pending; release 1.2's configurations
+# are read but not run, release 2.0's are held to their locked limits and sources (its RTL and benches are release
+# 1.1's), and release 2.2's also to its benches, coverage and mutant draw, with the partition bench on its RTL
 # The simulator's generated makefiles read LIBS, which the layout flow exports, so these run without it.
 ci-function:
 	python3 model/test_model.py
 	env -u LIBS tests/run_corr_tb.sh
-	env -u LIBS signoff run signoff/rim_corr.toml --only lock,design,bench,coverage --out build/ci/signoff_corr -j 4
-	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8
+	env -u LIBS signoff run signoff/rim_corr.toml --only lock,design,bench --out build/ci/signoff_corr -j 4
+	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench --out build/ci/signoff_top -j 8
 	$(MAKE) --no-print-directory eco-source
-	env -u LIBS signoff run signoff/rim_top_eco.toml --only lock,design,bench,coverage --out build/ci/signoff_eco -j 8
+	env -u LIBS signoff run signoff/rim_top_eco.toml --only lock,design,bench --out build/ci/signoff_eco -j 8
 	for config in rim_corr_spare rim_top_spare rim_top_trial; do signoff validate signoff/$$config.toml || exit 1; done
 	$(MAKE) --no-print-directory GRADE=1200 grade-source
 	env -u LIBS signoff run signoff/rim_corr_1200.toml --only lock,design --out build/ci/signoff_corr_1200 -j 4
 	env -u LIBS signoff run signoff/rim_top_1200.toml --only lock,design --out build/ci/signoff_top_1200 -j 4
 	$(MAKE) --no-print-directory GRADE=1200lp grade-source
-	env -u LIBS signoff run signoff/rim_corr_1200lp.toml --only lock,design,bench,mutants --out build/ci/signoff_corr_1200lp -j 8
-	env -u LIBS signoff run signoff/rim_top_1200lp.toml --only lock,design,bench,mutants --out build/ci/signoff_top_1200lp -j 8
+	env -u LIBS signoff run signoff/rim_corr_1200lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_corr_1200lp -j 8
+	env -u LIBS signoff run signoff/rim_top_1200lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_1200lp -j 8
 	env -u LIBS CORR_TB_BUILD=build/ci/tb_corr_1200lp CORR_TB_RTL=build/g1200lp/src/rtl tests/run_corr_tb.sh
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 

@@ -144,7 +144,18 @@ proc scan_loads {net} {
   }
   return $found
 }
-set flops [llength [instances_of SDFH*]]
+# An idle spare flop, whose clock pin is on its cluster's tie net, stays out of the chains by design.
+set flops 0
+set spares 0
+foreach inst [instances_of SDFH*] {
+  set clock [[$inst findITerm CLK] getNet]
+  if {[regexp {^spare_c[0-9][0-9]_} [$inst getName]] && $clock ne "NULL" && \
+      [regexp {^spare_c[0-9][0-9]_(lo|hi)$} [$clock getName]]} {
+    incr spares
+    continue
+  }
+  incr flops
+}
 set chained {}
 set longest 0
 set broken {}
@@ -171,7 +182,7 @@ foreach bterm [lsort -command compare_names [$block getBTerms]] {
   set longest [expr {max($longest, $length)}]
 }
 verdict scan [expr {![llength $broken] && [dict size $chained] == $flops && $longest <= 500}] \
-  "[dict size $chained] of $flops scan flops in chains, the longest [set longest] long [lrange $broken 0 4]"
+  "[dict size $chained] of $flops scan flops in chains, the longest [set longest] long, $spares idle spare flops apart [lrange $broken 0 4]"
 
 if {$failures} {
   puts "floorplan check: $failures failed"
