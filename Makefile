@@ -91,7 +91,7 @@ ci-flow:
 
 # Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
 ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault report-probe-check report-probe-check-fault \
-  status-snapshot-check status-snapshot-check-fault
+  status-snapshot-check status-snapshot-check-fault sticky-check sticky-check-fault
 	env -u LIBS tests/run_bench_faults.sh
 	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
@@ -126,6 +126,20 @@ status-snapshot-check-fault:
 	grep -q "the snapshot changed at .* with a request outstanding and not toggled, in a core reset" \
 	  build/status_snapshot_check_fault.log
 	tail -1 build/status_snapshot_check_fault.log; echo "status snapshot check fault: caught"
+
+# CONFLICT and IGNORED stay set in every STATUS read until their own CLEAR, also after an earlier one: a bench of
+# release 2.2's top (tests/sticky), which the sign-off's top mutant 15 of release 2.2 must fail.
+.PHONY: sticky-check sticky-check-fault
+sticky-check:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	tools/sticky_check.sh build/g1200lp/src build/sticky_check
+
+sticky-check-fault:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	if tools/sticky_check.sh build/g1200lp/src build/sticky_check_fault fault > build/sticky_check_fault.log 2>&1; then \
+	  cat build/sticky_check_fault.log; echo "sticky check fault: MISSED"; exit 1; fi
+	grep -q "STICKY: conflict 1: read 0 of STATUS gave" build/sticky_check_fault.log
+	tail -1 build/sticky_check_fault.log; echo "sticky check fault: caught"
 
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
