@@ -1,17 +1,18 @@
-# Releases 2.0 and 2.1, the 1.2 GHz grade: make GRADE=1200 TARGET builds and checks release 2.0
+# Releases 2.0 and 2.2, the 1.2 GHz grade: make GRADE=1200 TARGET builds and checks release 2.0
 # with the same targets as release 1.0, in folders of its own, from the grade's sources and
-# constraints, and make GRADE=1200lp TARGET does the same for release 2.1, the grade with its
-# power recovered. Without GRADE every target is release 1.0's, 1.1's or 1.2's as before.
+# constraints, and make GRADE=1200lp TARGET does the same for release 2.2, the grade with its
+# power recovered (release 2.1) and two faults mended. Without GRADE every target is release
+# 1.0's, 1.1's or 1.2's as before.
 
 GRADE ?=
 ifneq ($(filter 1200 1200lp,$(GRADE)),)
 GRADE_BUILD := build/g$(GRADE)
 # Release 1.1's RTL, bench, model and cases (release 1.0's with eco/rtl.patch and eco/bench.patch),
-# with the grade's own versions of the files in rtl_1200/ laid over them, and for release 2.1
+# with the grade's own versions of the files in rtl_1200/ laid over them, and for release 2.2
 # those in rtl_1200lp/ over these
 GRADE_OVERLAYS := rtl_1200 $(if $(filter 1200lp,$(GRADE)),rtl_1200lp)
-GRADE_RELEASE := $(if $(filter 1200lp,$(GRADE)),2.1,2.0)
-# Release 2.1's functional constraints take the chain ports out by a false path, as the top's do,
+GRADE_RELEASE := $(if $(filter 1200lp,$(GRADE)),2.2,2.0)
+# Release 2.2's functional constraints, those of release 2.1, take the chain ports out by a false path, as the top's do,
 # which leaves the chain outputs and the scan inputs of the chain heads untimed there.
 ifeq ($(GRADE),1200lp)
 export UNTIMED_ENDPOINTS := scan_out* */SI
@@ -77,10 +78,10 @@ HANDOFF_CORR_RUN := g1200-r3
 HANDOFF_TOP_SIGNOFF_RUN := g1200-top-s1
 HANDOFF_CORR_SIGNOFF_RUN := g1200-corr-s1
 else
-HANDOFF_TOP_RUN := g1200lp-r4
-HANDOFF_CORR_RUN := g1200lp-r4
-HANDOFF_TOP_SIGNOFF_RUN := g1200lp-top-s1
-HANDOFF_CORR_SIGNOFF_RUN := g1200lp-corr-s1
+HANDOFF_TOP_RUN := g1200lp-r5
+HANDOFF_CORR_RUN := g1200lp-r5
+HANDOFF_TOP_SIGNOFF_RUN := g1200lp-top-s6
+HANDOFF_CORR_SIGNOFF_RUN := g1200lp-corr-s6
 endif
 
 # The grade's pictures stay beside its builds, so that they never overwrite the release's in doc/images.
