@@ -97,21 +97,21 @@ rim_top_1200lp,bench_report_latency_cycles,32897
 rim_top_1200lp,bench_xbar_latency_max_cycles,8
 rim_top_1200lp,bench_xbar_latency_min_cycles,8
 rim_top_1200lp,bench_xbar_pairs,64
-rim_top_1200lp,cell_area_um2,4580.73
+rim_top_1200lp,cell_area_um2,4501.69
 rim_top_1200lp,core_area_um2,39922.3
 rim_top_1200lp,die_area_um2,153555
 rim_top_1200lp,excepted_endpoints,888
 rim_top_1200lp,exceptions,10
-rim_top_1200lp,hold_slack_ns,0.006953
+rim_top_1200lp,hold_slack_ns,0.005584
 rim_top_1200lp,max_delays_ns,0.833
 rim_top_1200lp,occasion_excess_cycles,87
 rim_top_1200lp,period_ns,0.833
-rim_top_1200lp,power_mw,265.814
+rim_top_1200lp,power_mw,265.772
 rim_top_1200lp,report_excess_cycles,129
-rim_top_1200lp,setup_slack_ns,0.035765
-rim_top_1200lp,synth_cells,19508
+rim_top_1200lp,setup_slack_ns,0.026449
+rim_top_1200lp,synth_cells,19536
 rim_top_1200lp,timed_endpoints,28952
-rim_top_1200lp,wire_length_um,768696
+rim_top_1200lp,wire_length_um,763907
 rim_top_1200lp,xbar_latency_spread_cycles,0
 rim_top_eco,bench_lanes,16
 rim_top_eco,bench_occasion_cycles,32855
