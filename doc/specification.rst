@@ -700,8 +700,9 @@ requester and bank, the requester's own bank included.
      - requester partition port
 
 Arbitration is done between edges 1 and 2. A requester is beaten when a lower requester asks for the same bank in the
-same cycle, and a beaten requester is not routed, so its ``xrd_valid`` stays low at edge 8. Any beaten requester sets
-the sticky conflict flag. The route of each granted read passes four registers (edges 2 to 5) and becomes the one-hot
+same cycle, and a beaten requester is not routed, so its ``xrd_valid`` stays low at edge 8. A valid requester that is
+beaten sets the sticky conflict flag. An idle requester keeps its last bank, and it neither beats nor sets the flag
+(releases before 2.2 let it set the flag, see section Release 2.2). The route of each granted read passes four registers (edges 2 to 5) and becomes the one-hot
 select at edge 6. ``xrd_valid`` is the routed bank's ``xbd_valid``. The four crossings between a partition port and
 the centre have nothing but wire between registers.
 
@@ -956,7 +957,9 @@ eight that the interface allows.
      - two plain flops in each domain that they reset
 
 The status bundle holds ENABLED, BUSY, OVERFLOW, CONFLICT, the occasions done, IGNORED, OCCASION_CYCLES and the
-command acknowledge. The core loads a new snapshot whenever the previous one has been acknowledged, which gives a new
+command acknowledge. The core loads a new snapshot whenever the previous one has been acknowledged, and only at the
+edge that toggles the request, so a snapshot never changes while its request is outstanding, in a core reset as well
+(releases before 2.2 reload it at every edge of a core reset, see section Release 2.2). This gives a new
 copy every three ``pclk`` cycles, at most about seven cycles old when read. A snapshot is taken into the copy only if
 the acknowledge it carries equals the current request, that is, if it was taken after the last command finished. The
 acknowledge of a CONTROL write itself sets ENABLED and BUSY in the copy, and that of a CLEAR clears the chosen bits.
@@ -1568,7 +1571,7 @@ Release 2.1 is the 1.2 GHz grade with its power recovered. It has release 2.0's 
 the same clock, outline, block pins and pin order, and every target of release 2.0, and it must draw less: the
 partition at most 35.159 mW and the block at most 295.608 mW in the workload as the sign-off counts it, the block's
 power other than the SRAMs at most 142.44 mW (90% of release 2.0's 158.27 mW), and between occasions at most half of
-release 2.0's. ``make GRADE=1200lp`` builds it in ``build/g1200lp`` from release 2.0's sources with the files of
+release 2.0's. ``make GRADE=1200lp`` built it in ``build/g1200lp`` (until release 2.2 took its place) from release 2.0's sources with the files of
 ``rtl_1200lp/`` laid over them, and releases 1.0 to 2.0 keep their own sources and rebuild to their released checksums
 (``runs/released.sha256``, ``make check-released-all``).
 
@@ -1857,3 +1860,30 @@ itself (or, at the top, the partitions' ``scan_in`` pins), each ``scan_out`` bit
 or a partition's ``scan_out``, and at the top a partition's ``scan_out`` reaches only the top's ``scan_out`` ports or
 scan inputs. ``make chain-ports-fault`` rewires release 2.1's netlists once for each of these rules, and each must
 fail.
+
+Release 2.2: two faults mended
+------------------------------
+
+Release 2.2 is release 2.1 with two faults mended in its RTL (``rtl_1200lp/``). It keeps release 2.1's ports, cycles,
+clock, outline, pins, constraints and limits, and its top was laid out again (run g1200lp-r5) on release 2.1's
+partition, which is unchanged and rebuilds byte for byte. Releases 1.0 to 2.1 are left as built.
+
+The crossbar's conflict flag took every beaten requester, and ``beaten`` was formed from the bank that each requester
+last asked for, valid or not. A lone probe requester ``r`` therefore set STATUS.CONFLICT whenever a requester above it
+had last read the same bank, although no data went wrong. In release 2.2 the flag takes only the beaten requesters that
+are valid (``lost = in_valid & beaten``), and the grant is unchanged. The locked top-level testbench checks this in its
+probe test: after the 64 pairs, requester 0 alone reads bank 7, which every other requester read last, and CONFLICT must
+stay clear. The crossbar proof (``release_xbar``) holds release 2.2's flag to the interface's rule, set when two or more
+valid requests meet at one bank in one cycle and by nothing else, and its fault run with release 2.1's term must fail.
+
+The status snapshot's clock gate opened at every edge of a core reset, so the snapshot took the cleared status two
+edges after the modules' local reset while the ``pclk`` side, which learns of the reset only through the running
+flag's synchronizer and confirmation register 20 to 33 ns later, could still take it into its copy registers. Those
+registers have no synchronizer, because their data must be held, so a ``pclk`` edge close to that ``clk_core`` edge
+could take a mixture of old and new bits, or go metastable into the refusal of writes. In release 2.2 the gate opens
+only at the edge that toggles the request (``send``). The ``pclk`` copy reads zeros while the core is unconfirmed, so
+nothing needs the snapshot to change in reset. An assertion bound into the status crossing in every run of the top-level
+bench (``make status-snapshot-check``) shows that the snapshot changes only at an edge that toggles its request or while
+no request is outstanding. Four of the ten runs meet a core reset with a request outstanding, and with release 2.1's
+crossing in the same bench three of them fail (``make status-snapshot-check-fault``).
+

@@ -106,9 +106,11 @@ Runs
      - The ring is filled with 2,048 random samples, offered without a break and taken exactly every second cycle,
        because no occasion or probe is running. One probe for each of the 64 requester-bank pairs checks the word
        against the shadow of the ring, the latency field (8) and the response time (``PROBE_LATENCY``). A sample offered
-       behind a probe is taken only after the whole response has left, with the consumer stalling it. Two and eight
-       requesters on one bank: the lowest gets the word, the others get zeros, STATUS.CONFLICT is set and CLEAR clears
-       it. Probes with CONTROL.PROBE clear or the detector enabled are dropped and counted in IGNORED.
+       behind a probe is taken only after the whole response has left, with the consumer stalling it. After the 64
+       pairs, requester 0 alone reads bank 7, which every other requester read last, and STATUS.CONFLICT must stay
+       clear. Two and eight requesters on one bank: the lowest gets the word, the others get zeros, STATUS.CONFLICT is
+       set and CLEAR clears it. Probes with CONTROL.PROBE clear or the detector enabled are dropped and counted in
+       IGNORED.
      - R7, R10
      - ``xbar_latency_min_cycles``, ``xbar_latency_max_cycles``, ``xbar_pairs``
    * - ``ring``
@@ -528,6 +530,63 @@ run each): reset, the workload case's registers and replicas loaded, then 128 sa
 occasion, and checks that none ran. The power by unit and the RTL's gate shares (``make power-units rtl-activity``)
 fail on 18 damaged inputs (``make power-units-fault``), and the measures between occasions on theirs (``make
 idle-power-fault``).
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 mends two faults of release 2.1, each with a test that fails on the RTL before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Test
+     - What it checks
+     - Before the mend
+   * - ``probe`` run of the top-level bench
+     - a lone requester on the bank that every other requester read last leaves STATUS.CONFLICT clear
+     - fails in releases 1.0 to 2.1 with ``read of 00c: 00000010, expected 00000000 under mask 00000010``
+   * - ``release_xbar`` proof
+     - release 2.2's crossbar equals release 2.0's but for the conflict flag, which follows the interface's rule (set
+       when two or more valid requests meet at one bank in one cycle, and by nothing else)
+     - ``fault_release_xbar_idle_conflict``, release 2.2's crossbar with the earlier flag term, gives a counterexample
+       on the flag
+   * - ``make status-snapshot-check``
+     - an assertion bound into the status crossing in all ten runs of the top-level bench: the snapshot changes only at
+       an edge that toggles its request or while no request is outstanding, and at least one run meets a core reset with
+       a request outstanding (the ``registers``, ``resets``, ``reset_sweep`` and ``reset_random`` runs do)
+     - ``make status-snapshot-check-fault`` runs the same bench on the crossing of releases 1.0 to 2.1, and the
+       ``resets``, ``reset_sweep`` and ``reset_random`` runs fail
+
+The sign-off's mutant draw on release 2.2's top (g1200lp-top-s6) catches 26 of 30 and 19 of 20, as on release 2.1,
+and the partition's is release 2.1's. Top 1, 8, 14 and 91 survive with the reasons and proofs given above and under
+Release 2.1. Top 15 survives too: the command crossing takes CONFLICT's clear from the held command whether it was
+executed or not, so after one CLEAR of CONFLICT a later conflict shows for one ``clk_core`` cycle only, and the
+locked bench's single read after the eight-requester conflict happened to take that cycle. The sticky status bench
+kills it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Test
+     - What it checks
+     - Fault run
+   * - ``make sticky-check``
+     - ``tests/sticky/sticky_tb.sv`` on release 2.2's RTL: CONFLICT set twice by a probe of two requesters with a
+       CLEAR between, then by one of eight, and IGNORED twice by a probe while CONTROL.PROBE is clear, each read eight
+       times over four status ages after it is set and after it is cleared (74 STATUS reads)
+     - ``make sticky-check-fault`` applies top mutant 15's edit, and every read after the second conflict fails
+
+A request is outstanding, for the assertion, while the request, its ``pclk`` copy and the acknowledge do not all agree.
+The assertion reads the design's own registers, so it is a simulation check of the rule in the runs that the bench
+makes, not a proof. The crossing check of the sign-off still waives ``u_status.snapshot`` with the reason that the core
+holds it until it is acknowledged, which release 2.2's RTL now keeps in reset as well.
+
+Releases 1.0 to 2.0 are left as built and still rebuild from their own sources. With the locked bench their ``probe``
+run fails, and so do the coverage and mutant checks of their tops, which need every run to pass first. Each such item
+is listed with its reason in ``tb/pending``. Release 2.1 is replaced by release 2.2, whose sources it shared, and no
+longer builds from this tree.
 
 Cases
 -----
