@@ -480,6 +480,27 @@ What integration sees differently:
 At TT in the workload the block draws 265.81 mW as the sign-off counts it (311.43 mW in release 2.0), 211.40 mW with
 each SRAM once (230.27 mW), and between occasions 83.42 mW (170.69 mW), of which 8.31 mW is not the SRAMs' (18.09 mW).
 
+Release 2.2: two faults mended
+------------------------------
+
+Release 2.2 replaces release 2.1 with nothing changed around it. It has release 2.1's ports, registers, ID, cycle at
+every port, clock, outline, LEF, pins, pin order, block port budgets and partition budgets, and the same files in
+``build/g1200lp/handoff/rim_top``. Two things behave differently at the ports (Hinsdale-RIM release 2.2 note): a probe
+that names one requester leaves STATUS.CONFLICT clear, and a STATUS or OCCASION_CYCLES read around a core reset
+returns a state that the core held. The partition is release 2.1's, and the top was laid out again (g1200lp-r5), so
+integration sees these differences from release 2.1:
+
+* The clock reference of the block (g1200lp-top-s6) is ``clk_core`` 423.5, 316.6 and 256.0 ps and ``pclk`` 183.7,
+  135.4 and 108.3 ps at SS, TT and FF (release 2.1: 404.2, 303.5, 247.0 and 198.1, 145.0, 115.5 ps). The farthest
+  ``clk_core`` port register is 13.3 ps from the mean. A partition's port registers see 221.6, 161.7 and 128.3 ps, as
+  in release 2.1.
+* The top's scan chains are stitched anew by the new placement (still 110 block chains and 44,731 flops), so a tester
+  program of release 2.1 must be generated again.
+* The top keeps +26.4 ps of setup, on ``m_axis_tready``, and +5.6 ps of hold at FF, on ``apb_paddr`` (release 2.1:
+  +35.8 and +7.0 ps), both against the block's port budgets.
+* Drop and power are as in release 2.1 within 0.1%: 1.17% VDD and 1.31% VSS at the top, 265.77 mW as the sign-off
+  counts it and 211.36 mW with each SRAM counted once.
+
 Open items
 ----------
 
@@ -506,3 +527,9 @@ Open items
   repairing only what they touched is untried, and a spare cell's own faults are not testable by scan until a fix uses
   it. The trial's sign-off ran the logic and timing groups only, and its goals were compared by hand, because the
   locked limits add goals on the bench's figures that a partial run does not give.
+* Releases 1.0 to 2.1 carry two faults that release 2.2 mends (Hinsdale-RIM release 2.2 note). A probe whose mask
+  names one requester sets STATUS.CONFLICT whenever a higher requester last read the same bank, so on those releases
+  software judges CONFLICT only after probes that name two or more requesters, and clears it before each. The status
+  snapshot reloads at every edge of a core reset while ``pclk`` may still take it, so a STATUS or OCCASION_CYCLES read
+  within about six ``pclk`` cycles after ``rst_core_n`` or ``preset_n`` falls can return a value that the core never
+  held, and a copy register can go metastable into the refusal of writes; software makes no access in that window.

@@ -146,3 +146,7 @@ Open items
   inside the tree builder that was not found.
 * The open items of releases 1.0 to 1.2 stand, except CARRIER's clock-pin slew, which the full build's clock buffer
   removes. ``make signoff-all`` was not run at the release commit.
+* Left as built, with two faults that release 2.2 mends (Hinsdale-RIM release 2.2 note, section Releases left as
+  built). A probe whose mask names one requester sets STATUS.CONFLICT when a higher requester last read the same bank,
+  and the status snapshot reloads at every edge of a core reset while ``pclk`` may still take it. The locked bench's
+  probe run now fails on this release, and its coverage and mutant checks cannot run; ``tb/pending`` lists the three.

@@ -15,7 +15,7 @@ load only when what they hold is read. Every change is proved against release 2.
 shown on random accesses, each with a fault run. The partition's constraints give the tied partition index a hold
 budget and take the chain ports' functional setup out, as the top's constraints do.
 
-``make GRADE=1200lp`` builds the release in ``build/g1200lp``, and ``make signoff`` signs it off from a clean checkout
+``make GRADE=1200lp`` built the release in ``build/g1200lp`` until release 2.2 took its place, and ``make signoff`` signed it off from a clean checkout
 after rebuilding releases 1.0 to 2.0 to their released checksums. Its figures here are those of the recording runs g1200lp-corr-s1 and g1200lp-top-s1 on layout g1200lp-r4
 (``runs/power_recovery_1.rst``). ``make signoff`` on a clean checkout of the release commit ``09b7812`` passed every
 step in one run of 169 minutes. It rebuilt releases 1.0 to 2.0 to their checksums, rebuilt g1200lp-r4 byte for byte
@@ -101,7 +101,7 @@ partition's three views draw 6.80 mW where they drew 10.15 mW.
 Views
 -----
 
-``make GRADE=1200lp CORR_VIEW=routed handoff-grade`` writes the release's views to ``build/g1200lp/handoff/rim_top``
+``make GRADE=1200lp CORR_VIEW=routed handoff-grade`` wrote the release's views to ``build/g1200lp/handoff/rim_top``
 with every view of release 2.0 and the same checks and fault runs. Its ``power/`` folder also holds the power between
 occasions by class (``between_occasions.txt``), the clock-stopped floor (``floor.txt``) and the energy of one slot
 (``slot_energy.txt``). The partition's LEF and pins are unchanged, so the integration notes for release 2.0 hold.
@@ -126,3 +126,7 @@ Open items
   ``make clock-rules`` checks on the RTL (test plan, section Clock and scan rules); their functional equality is not
   proved, and the test plan gives their reasons (section Release 2.1).
 * The open items of release 2.0 stand, but its thin partition setup (now +37.2 ps) and top hold (now +7.0 ps).
+* Replaced by release 2.2, which mends two faults of this release: a probe whose mask names one requester sets
+  STATUS.CONFLICT when a higher requester last read the same bank, and the status snapshot reloads at every edge of a
+  core reset while ``pclk`` may still take it (Hinsdale-RIM release 2.2 note). Release 2.1 shares its sources with
+  release 2.2 and builds only at commits before 2.2, such as ``82b040c``.
