@@ -995,6 +995,42 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - block without SRAMs 18.09 and 8.31 mW
+   * - g1200lp-r5
+     - ``rim_corr``, ``rim_top`` 2.2
+     - routed, GDS, top laid out again with the two faults mended
+     - +26.6 / +21.0
+     - 0
+     - +6.8 / +9.1 (FF)
+     - 0
+     - 0
+     - the release's layouts
+   * - g1200lp-corr-s6
+     - ``rim_corr`` 2.2
+     - release sign-off, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 31.55 mW
+   * - g1200lp-top-s6
+     - ``rim_top`` 2.2
+     - recording sign-off of g1200lp-r5, SIGNOFF PASS
+     - +26.4
+     - 0
+     - +5.6
+     - n/a
+     - 0
+     - 265.77 mW
+   * - g1200lp-f6
+     - both levels 2.2
+     - flat timing of g1200lp-r5
+     - +26.6
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -1013,4 +1049,5 @@ g1200-i1, g1200lp-i1), ``signoff_7.rst`` (release 2.1: g1200lp-corr-s2, g1200lp-
 g1200lp-f3), ``signoff_8.rst`` (every release: corr-s7, top-s6, eco-s3, spare-corr-s3, spare-top-s3,
 g1200-corr-s3, g1200-top-s3, g1200lp-corr-s4, g1200lp-top-s4, flat-10 to flat-12, g1200-f5, g1200lp-f4),
 ``signoff_9.rst`` (every release in one run: corr-s8, top-s7, eco-s4, spare-corr-s4, spare-top-s4, g1200-corr-s4,
-g1200-top-s4, g1200lp-corr-s5, g1200lp-top-s5, flat-13 to flat-15, g1200-f6, g1200lp-f5, and the chain ports).
+g1200-top-s4, g1200lp-corr-s5, g1200lp-top-s5, flat-13 to flat-15, g1200-f6, g1200lp-f5, and the chain ports),
+``signoff_10.rst`` (release 2.2: g1200lp-r5, g1200lp-corr-s6, g1200lp-top-s6, g1200lp-f6).
