@@ -25,7 +25,8 @@ top was laid out again
 from synthesis with the release's flow and constraints (layout g1200lp-r5). Three checks were restored with the mends:
 the port budget split now reads the release's own partition constraints, CI builds, proves and early-signs-off
 release 2.2 in place of release 1.0, and a bench of the sticky STATUS bits kills the top mutant that the new draw let
-survive (Hinsdale-RIM test plan, section Release 2.2).
+survive (Hinsdale-RIM test plan, section Release 2.2). No earlier ECO or metal change is undone or left unused: release
+1.1's ECO and release 1.2's spare stages still build those releases.
 
 Sign-off
 --------

@@ -1866,7 +1866,7 @@ Release 2.2: two faults mended
 
 Release 2.2 is release 2.1 with two faults mended in its RTL (``rtl_1200lp/``). It keeps release 2.1's ports, cycles,
 clock, outline, pins, constraints and limits, and its top was laid out again (run g1200lp-r5) on release 2.1's
-partition, which is unchanged and rebuilds byte for byte. Releases 1.0 to 2.1 are left as built.
+partition, whose sources, constraints and flow are unchanged. Releases 1.0 to 2.0 are left as built.
 
 The crossbar's conflict flag took every beaten requester, and ``beaten`` was formed from the bank that each requester
 last asked for, valid or not. A lone probe requester ``r`` therefore set STATUS.CONFLICT whenever a requester above it
