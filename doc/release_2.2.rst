@@ -43,18 +43,22 @@ Sign-off
      - Static drop, VDD / VSS
    * - ``rim_corr``
      - g1200lp-r5
-     - g1200lp-corr-s6
-     - SIGNOFF PASS, release run
+     - g1200lp-corr-s6, g1200lp-corr-s7
+     - SIGNOFF PASS, release runs
      - +37.2 ps, +6.8 ps
      - 0.28% / 0.28% of 1%
    * - ``rim_top``
      - g1200lp-r5
-     - g1200lp-top-s6
-     - SIGNOFF PASS, recording run
+     - g1200lp-top-s6, g1200lp-top-s7
+     - SIGNOFF PASS, recording run and release run
      - +26.4 ps, +5.6 ps
      - 1.17% / 1.31% of 2%
 
-Release 2.1 had +35.8 / +7.0 ps at the top (g1200lp-top-s1). The top's worst setup path is the ``m_axis_tready``
+``make signoff`` on a clean checkout of ``bd524c2`` passed every step in one run of 190 minutes: it rebuilt releases
+1.0 to 2.0 to their released checksums, rebuilt g1200lp-r5 byte for byte, gave the release runs g1200lp-corr-s7 and
+g1200lp-top-s7 with the same figures, and passed flat timing, the port budget split, the scan shift, the hand-off, the
+own checks and the power steps with their fault runs (``runs/signoff_10.rst``). Release 2.1 had +35.8 / +7.0 ps at
+the top (g1200lp-top-s1). The top's worst setup path is the ``m_axis_tready``
 input into the report's beat counter, timed against its block port budget, and its worst hold path at FF the APB
 address input into the register block's port register (``apb_paddr[11]``), whose hold budget is the interface's. Flat timing of both levels passes with +26.6 ps of setup at SS and +6.0 ps of
 hold at FF (g1200lp-f6; release 2.1 +31.8 / +6.0). The crossing check passes with the snapshot's waiver and its reason

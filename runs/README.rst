@@ -1031,6 +1031,33 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - func and shift at SS and FF
+   * - g1200lp-corr-s7
+     - ``rim_corr`` 2.2
+     - release sign-off, SIGNOFF PASS (make signoff, bd524c2)
+     - +37.2
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - g1200lp-r5 rebuilt byte for byte
+   * - g1200lp-top-s7
+     - ``rim_top`` 2.2
+     - release sign-off, SIGNOFF PASS (make signoff, bd524c2)
+     - +26.4
+     - 0
+     - +5.6
+     - n/a
+     - 0
+     - g1200lp-r5 rebuilt byte for byte
+   * - g1200lp-f7
+     - both levels 2.2
+     - flat timing in make signoff
+     - +26.6
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -1050,4 +1077,5 @@ g1200lp-f3), ``signoff_8.rst`` (every release: corr-s7, top-s6, eco-s3, spare-co
 g1200-corr-s3, g1200-top-s3, g1200lp-corr-s4, g1200lp-top-s4, flat-10 to flat-12, g1200-f5, g1200lp-f4),
 ``signoff_9.rst`` (every release in one run: corr-s8, top-s7, eco-s4, spare-corr-s4, spare-top-s4, g1200-corr-s4,
 g1200-top-s4, g1200lp-corr-s5, g1200lp-top-s5, flat-13 to flat-15, g1200-f6, g1200lp-f5, and the chain ports),
-``signoff_10.rst`` (release 2.2: g1200lp-r5, g1200lp-corr-s6, g1200lp-top-s6, g1200lp-f6).
+``signoff_10.rst`` (release 2.2: g1200lp-r5, g1200lp-corr-s6, g1200lp-top-s6, g1200lp-f6, g1200lp-corr-s7,
+g1200lp-top-s7, g1200lp-f7).

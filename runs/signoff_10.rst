@@ -81,3 +81,34 @@ slot.
 
 The port budget split's own check fails as it must when a scene reads another file: an ``alone_hold`` scene given
 ``rim_corr_func_1200.sdc`` printed that name, and the rule's check for ``rim_corr_func_1200lp.sdc`` failed.
+
+Release sign-off
+----------------
+
+``make signoff`` ran on a clean checkout of commit ``bd524c2`` (a clone with its own empty build folder), beside the
+last steps in the working build and two CI runs, and passed all 21 steps in one run from 00:06:31 to 03:16:12 (190
+minutes), exit status 0, memory up to 20.6 GB of 48. It rebuilt releases 1.0 to 2.0 to their twelve released
+checksums, with the fault run, built both levels of release 2.2 and gave SIGNOFF PASS in release runs compared with the
+recorded figures, g1200lp-corr-s7 and g1200lp-top-s7, with the figures above. Flat timing (g1200lp-f7, the same
+slacks as g1200lp-f6), the port budget split, the scan shift of both levels, the hand-off with the power between
+occasions, the own checks, the power by class and by unit, the clock gates and trees and the RTL's gate shares passed,
+each with its fault runs. Its layouts equal g1200lp-r5 of the working build byte for byte::
+
+    8e6b3797a08925e4eef25c1d386308534d414535c059ed96f4d9319277496a97  build/g1200lp/rim_corr/final.def
+    c009af2647de272b142c81b5f12928b3895be6b58be0821942483981880c8c73  build/g1200lp/rim_corr/final.v
+    8ec8c56b7d67e0ab92b0a98994a2c160a4acc472e9ba052940fcfb0d2fe2b28d  build/g1200lp/route_top/final.def
+    9d62d301047cb1b6c11d9acaa50e5ebff1dece1467a838e6f32f73a3f9b4b03b  build/g1200lp/route_top/final.v
+    ad1adb4517d4fabcdac844337781580158ef413f5231eeea0771df64a691db04  build/g1200lp/route_top/final.gds
+
+::
+
+    check-released-all: a changed copy fails as it must
+    SIGNOFF PASS rim_corr_1200lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rim_top_1200lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat timing PASSED: 2 modes x 2 corners
+    SCAN SHIFT PASS: 110 chains, 44731 flops, 564 edges
+    same views: 4 views equal release 1.0's (rim_corr.lef, rim_corr_pins.csv, rim_top.lef, rim_top_pins.csv) PASS
+
+The commits after ``bd524c2`` change documents, records and the notes of two scripts only. ``make ci`` passed on
+clean clones of ``bd524c2`` (2,362 s) and ``ba1a53e`` (2,245 s), each beside a sign-off run. ``make signoff-all`` was
+not run: the release runs of releases 1.0 to 2.0 now fail on the locked bench's probe items that ``tb/pending`` lists.
