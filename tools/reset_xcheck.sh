@@ -1,9 +1,10 @@
 #!/bin/bash
-# Four-state reset check of rim_top in poppy (arguments: RTL folder, output folder)
+# Four-state reset check of rim_top in poppy (arguments: RTL folder, output folder, the release's ID in hex)
 set -u
 cd "$(dirname "$0")/.."
 rtl=${1:-rtl}
 out=${2:-build/xcheck}
+id=${3:-52494d01}
 mkdir -p "$out"
 log=$out/reset_xcheck.log
 
@@ -19,7 +20,7 @@ log=$out/reset_xcheck.log
 unset LIBS
 
 timeout 120 poppy sim -f "$out/files.f" --top reset_xcheck_tb --seed 1 --threads 4 --build-threads 4 \
-  > "$log" 2>&1
+  +expected_id="$id" > "$log" 2>&1
 status=$?
 
 grep -E '^(xcheck:|XCHECK)' "$log"

@@ -1,11 +1,15 @@
 #!/bin/bash
 # The reset check must fail on a copy of the RTL whose has_beats register in rim_report has lost its reset
+# (arguments: RTL folder, rtl/ without one, and the release's ID in hex)
 set -u
 cd "$(dirname "$0")/.."
+rtl=${1:-rtl}
+id=${2:-52494d01}
 fault=build/xcheck/fault
+[ -s "$rtl/rim_report.sv" ] || { echo "reset xcheck fault: no rim_report.sv in $rtl"; exit 1; }
 rm -rf "$fault"
 mkdir -p "$fault/rtl"
-cp rtl/*.sv "$fault/rtl/"
+cp "$rtl"/*.sv "$fault/rtl/"
 
 # deliberate test fault, in the copy only
 sed -i "s|^\( *\)has_beats <= 1'b0;|\1// deliberate test fault: reset of has_beats removed|" "$fault/rtl/rim_report.sv"
@@ -14,7 +18,7 @@ if [ "$(grep -c 'deliberate test fault' "$fault/rtl/rim_report.sv")" != 1 ]; the
   exit 1
 fi
 
-if tools/reset_xcheck.sh "$fault/rtl" "$fault"; then
+if tools/reset_xcheck.sh "$fault/rtl" "$fault" "$id"; then
   echo "reset xcheck fault: the check passed a copy without the reset of has_beats"
   exit 1
 fi
