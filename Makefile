@@ -91,7 +91,8 @@ ci-flow:
 
 # Proofs of surviving mutants with their fault runs, and the fault runs of the benches' reset checks
 ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault report-probe-check report-probe-check-fault \
-  status-snapshot-check status-snapshot-check-fault sticky-check sticky-check-fault
+  status-snapshot-check status-snapshot-check-fault sticky-check sticky-check-fault \
+  status-reset-check status-reset-check-fault
 	env -u LIBS tests/run_bench_faults.sh
 	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
@@ -140,6 +141,23 @@ sticky-check-fault:
 	  cat build/sticky_check_fault.log; echo "sticky check fault: MISSED"; exit 1; fi
 	grep -q "STICKY: conflict 1: read 0 of STATUS gave" build/sticky_check_fault.log
 	tail -1 build/sticky_check_fault.log; echo "sticky check fault: caught"
+
+# While the core is in reset STATUS reads CORE_RESET alone and OCCASION_CYCLES 0, also at the pclk edge where the
+# reset arrives: a bench of release 2.3's top with resets at random phases (tests/status_reset). The fault run puts
+# back the read of releases 1.0 to 2.2, which takes the copy's fields unmasked, and must fail.
+.PHONY: status-reset-check status-reset-check-fault
+status-reset-check:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	tools/status_reset_check.sh build/g1200lp/src build/status_reset_check
+
+status-reset-check-fault:
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	if tools/status_reset_check.sh build/g1200lp/src build/status_reset_check_fault fault \
+	    > build/status_reset_check_fault.log 2>&1; then \
+	  cat build/status_reset_check_fault.log; echo "status reset check fault: MISSED"; exit 1; fi
+	grep -q "STATUS read 00030005 with CORE_RESET set at the first edge in reset, expected 00000004" \
+	  build/status_reset_check_fault.log
+	tail -1 build/status_reset_check_fault.log; echo "status reset check fault: caught"
 
 # Four-state reset check of the top, and its fault run that must fail
 xcheck:
