@@ -413,6 +413,7 @@ include flow/power_units.mk
 include flow/idle_power.mk
 include flow/rim_top/trial.mk
 include flow/grade.mk
+include flow/grade_1062.mk
 
 # ---------------------------------------------------------------------------------------------
 # Sign-off from a clean checkout. Not part of ci. Each sign-off is a release run, which runs

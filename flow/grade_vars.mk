@@ -1,18 +1,18 @@
-# Releases 2.0 and 2.2, the 1.2 GHz grade: make GRADE=1200 TARGET builds and checks release 2.0
-# with the same targets as release 1.0, in folders of its own, from the grade's sources and
-# constraints, and make GRADE=1200lp TARGET does the same for release 2.2, the grade with its
-# power recovered (release 2.1) and two faults mended. Without GRADE every target is release
-# 1.0's, 1.1's or 1.2's as before.
+# The 1.2 GHz grade: make GRADE=1200lp TARGET builds and checks release 2.3, the grade with its
+# power recovered (release 2.1) and three faults of the top mended, with the same targets as
+# release 1.0, in folders of its own, from the grade's sources and constraints. make GRADE=1200
+# does the same for the withdrawn release 2.0, and without GRADE every target is one of the
+# withdrawn releases 1.0 to 1.2. Release 2.3 serves the 1.0625 GHz grade as well (flow/grade_1062.mk).
 
 GRADE ?=
 ifneq ($(filter 1200 1200lp,$(GRADE)),)
 GRADE_BUILD := build/g$(GRADE)
 # Release 1.1's RTL, bench, model and cases (release 1.0's with eco/rtl.patch and eco/bench.patch),
-# with the grade's own versions of the files in rtl_1200/ laid over them, and for release 2.2
+# with the grade's own versions of the files in rtl_1200/ laid over them, and for release 2.3
 # those in rtl_1200lp/ over these
 GRADE_OVERLAYS := rtl_1200 $(if $(filter 1200lp,$(GRADE)),rtl_1200lp)
-GRADE_RELEASE := $(if $(filter 1200lp,$(GRADE)),2.2,2.0)
-# Release 2.2's functional constraints, those of release 2.1, take the chain ports out by a false path, as the top's do,
+GRADE_RELEASE := $(if $(filter 1200lp,$(GRADE)),2.3,2.0)
+# Release 2.3's functional constraints, those of release 2.1, take the chain ports out by a false path, as the top's do,
 # which leaves the chain outputs and the scan inputs of the chain heads untimed there.
 ifeq ($(GRADE),1200lp)
 export UNTIMED_ENDPOINTS := scan_out* */SI
@@ -68,8 +68,13 @@ UNITS_CORR_LIMITS := $(POWER_CORR_LIMITS)
 UNITS_TOP_LIMITS := $(POWER_TOP_LIMITS)
 UNITS_SOURCE := $(GRADE_SRC)
 
-# Hand-off views of the grade, from the grade's sources
+# Hand-off views of the grade, from the grade's sources. Release 2.3 also serves the 1.0625 GHz
+# grade, so its hand-off adds the functional SDC at 941 ps (flow/grade_1062.mk).
 HANDOFF := $(GRADE_BUILD)/handoff/rim_top
+ifeq ($(GRADE),1200lp)
+HANDOFF_EXTRA_VIEWS := $(HANDOFF)/rim_top_1062.sdc
+HANDOFF_README_ARGUMENTS := --sdc-1062 rim_top_1062.sdc
+endif
 HANDOFF_RTL := $(GRADE_SRC)/rtl/rim_pkg.sv $(addprefix $(GRADE_SRC)/rtl/,$(filter-out rim_pkg.sv,$(filter rim_%.sv,$(GRADE_RTL_NAMES)))) \
   $(sort $(wildcard models/*.sv))
 ifeq ($(GRADE),1200)
@@ -78,9 +83,9 @@ HANDOFF_CORR_RUN := g1200-r3
 HANDOFF_TOP_SIGNOFF_RUN := g1200-top-s1
 HANDOFF_CORR_SIGNOFF_RUN := g1200-corr-s1
 else
-HANDOFF_TOP_RUN := g1200lp-r5
-HANDOFF_CORR_RUN := g1200lp-r5
-HANDOFF_TOP_SIGNOFF_RUN := g1200lp-top-s6
+HANDOFF_TOP_RUN := g1200lp-r6
+HANDOFF_CORR_RUN := g1200lp-r6
+HANDOFF_TOP_SIGNOFF_RUN := g1200lp-top-s8
 HANDOFF_CORR_SIGNOFF_RUN := g1200lp-corr-s6
 endif
 

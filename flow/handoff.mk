@@ -40,7 +40,7 @@ HANDOFF_VIEWS := $(HANDOFF)/rim_top.gds $(HANDOFF)/rim_corr.gds $(HANDOFF)/rim_t
   $(HANDOFF)/rim_top.spef $(HANDOFF)/rim_corr.spef $(HANDOFF_TIMING)/summary.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rim_top_$(corner).lib) \
   $(HANDOFF)/rim_top.sdc $(HANDOFF)/rim_top_shift.sdc $(HANDOFF)/rim_corr_budgets.csv \
-  $(HANDOFF)/rim_top_pins.csv $(HANDOFF)/rim_corr_pins.csv
+  $(HANDOFF)/rim_top_pins.csv $(HANDOFF)/rim_corr_pins.csv $(HANDOFF_EXTRA_VIEWS)
 
 handoff: $(HANDOFF)/README.rst
 	@cat $(HANDOFF_WORK)/*.summary
@@ -211,4 +211,5 @@ handoff-fault: $(HANDOFF_TIMING)/summary.csv $(HANDOFF)/rim_corr.gds
 $(HANDOFF)/README.rst: $(HANDOFF_VIEWS) flow/handoff/readme.py
 	@python3 flow/handoff/readme.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --corners "$(HANDOFF_CORNERS)" \
 	  --modes "$(HANDOFF_MODES)" --top-run "$(HANDOFF_TOP_RUN)" --partition-run "$(HANDOFF_CORR_RUN)" \
-	  --top-signoff-run "$(HANDOFF_TOP_SIGNOFF_RUN)" --partition-signoff-run "$(HANDOFF_CORR_SIGNOFF_RUN)" --output $@
+	  --top-signoff-run "$(HANDOFF_TOP_SIGNOFF_RUN)" --partition-signoff-run "$(HANDOFF_CORR_SIGNOFF_RUN)" \
+	  $(HANDOFF_README_ARGUMENTS) --output $@

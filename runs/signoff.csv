@@ -11,6 +11,18 @@ rim_corr,setup_slack_ns,0.004927
 rim_corr,synth_cells,22163
 rim_corr,timed_endpoints,22216
 rim_corr,wire_length_um,137322
+rim_corr_1062lp,cell_area_um2,3976.56
+rim_corr_1062lp,core_area_um2,12453.3
+rim_corr_1062lp,die_area_um2,12944.2
+rim_corr_1062lp,excepted_endpoints,24
+rim_corr_1062lp,exceptions,4
+rim_corr_1062lp,hold_slack_ns,0.006767
+rim_corr_1062lp,period_ns,0.941
+rim_corr_1062lp,power_mw,29.0141
+rim_corr_1062lp,setup_slack_ns,0.055802
+rim_corr_1062lp,synth_cells,21707
+rim_corr_1062lp,timed_endpoints,20284
+rim_corr_1062lp,wire_length_um,136477
 rim_corr_1200,cell_area_um2,4278.02
 rim_corr_1200,core_area_um2,12453.3
 rim_corr_1200,die_area_um2,12944.2
@@ -69,6 +81,28 @@ rim_top,synth_cells,19197
 rim_top,timed_endpoints,28882
 rim_top,wire_length_um,748700
 rim_top,xbar_latency_spread_cycles,0
+rim_top_1062lp,bench_lanes,16
+rim_top_1062lp,bench_occasion_cycles,32855
+rim_top_1062lp,bench_report_latency_cycles,32897
+rim_top_1062lp,bench_xbar_latency_max_cycles,8
+rim_top_1062lp,bench_xbar_latency_min_cycles,8
+rim_top_1062lp,bench_xbar_pairs,64
+rim_top_1062lp,cell_area_um2,4523.85
+rim_top_1062lp,core_area_um2,39922.3
+rim_top_1062lp,die_area_um2,153555
+rim_top_1062lp,excepted_endpoints,888
+rim_top_1062lp,exceptions,10
+rim_top_1062lp,hold_slack_ns,0.00762
+rim_top_1062lp,max_delays_ns,0.941
+rim_top_1062lp,occasion_excess_cycles,87
+rim_top_1062lp,period_ns,0.941
+rim_top_1062lp,power_mw,244.237
+rim_top_1062lp,report_excess_cycles,129
+rim_top_1062lp,setup_slack_ns,0.147696
+rim_top_1062lp,synth_cells,19456
+rim_top_1062lp,timed_endpoints,28952
+rim_top_1062lp,wire_length_um,769848
+rim_top_1062lp,xbar_latency_spread_cycles,0
 rim_top_1200,bench_lanes,16
 rim_top_1200,bench_occasion_cycles,32855
 rim_top_1200,bench_report_latency_cycles,32897
@@ -97,21 +131,21 @@ rim_top_1200lp,bench_report_latency_cycles,32897
 rim_top_1200lp,bench_xbar_latency_max_cycles,8
 rim_top_1200lp,bench_xbar_latency_min_cycles,8
 rim_top_1200lp,bench_xbar_pairs,64
-rim_top_1200lp,cell_area_um2,4501.69
+rim_top_1200lp,cell_area_um2,4523.85
 rim_top_1200lp,core_area_um2,39922.3
 rim_top_1200lp,die_area_um2,153555
 rim_top_1200lp,excepted_endpoints,888
 rim_top_1200lp,exceptions,10
-rim_top_1200lp,hold_slack_ns,0.005584
+rim_top_1200lp,hold_slack_ns,0.00762
 rim_top_1200lp,max_delays_ns,0.833
 rim_top_1200lp,occasion_excess_cycles,87
 rim_top_1200lp,period_ns,0.833
-rim_top_1200lp,power_mw,265.772
+rim_top_1200lp,power_mw,265.701
 rim_top_1200lp,report_excess_cycles,129
-rim_top_1200lp,setup_slack_ns,0.026449
-rim_top_1200lp,synth_cells,19536
+rim_top_1200lp,setup_slack_ns,0.039696
+rim_top_1200lp,synth_cells,19456
 rim_top_1200lp,timed_endpoints,28952
-rim_top_1200lp,wire_length_um,763907
+rim_top_1200lp,wire_length_um,769848
 rim_top_1200lp,xbar_latency_spread_cycles,0
 rim_top_eco,bench_lanes,16
 rim_top_eco,bench_occasion_cycles,32855

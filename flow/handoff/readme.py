@@ -78,6 +78,7 @@ parser.add_argument("--partition-run", required=True)
 parser.add_argument("--top-signoff-run", required=True)
 parser.add_argument("--partition-signoff-run", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--sdc-1062", help="file name of the functional SDC at clk_core 941 ps, for a release that serves both grades")
 arguments = parser.parse_args()
 folder = arguments.handoff
 work = arguments.work
@@ -157,6 +158,9 @@ files += [
     ("rim_top_pins.csv", "Pin order of the block from its routed DEF.", "pins_top"),
     ("rim_corr_pins.csv", "Pin order of the partition from its routed DEF.", "pins_partition"),
 ]
+if arguments.sdc_1062:
+    files.append((arguments.sdc_1062, "Functional constraints of the 1.0625 GHz grade (``clk_core`` at 941 ps), as at "
+                  "that grade's sign-off, in one file.", "sdc_func_1062"))
 for mode in modes:
     for corner in corners:
         files.append((f"timing/timing_{mode}_{corner}.rpt", f"Flat timing report, {mode} mode at {corner}.",
@@ -242,7 +246,10 @@ lines += paragraph(
     "so it is later than in the models' sessions. The files set no clock latency, so the clocks must be propagated, "
     "as at sign-off.")
 rows = []
-for mode, name in (("func", "rim_top.sdc"), ("shift", "rim_top_shift.sdc")):
+sdc_files = [("func", "rim_top.sdc"), ("shift", "rim_top_shift.sdc")]
+if arguments.sdc_1062:
+    sdc_files.append(("func_1062", arguments.sdc_1062))
+for mode, name in sdc_files:
     clocks, slack = record(os.path.join(work, f"check_{mode}_SS.txt"))
     rows.append([f"``{name}``", clocks.get("clk_core", "n/a"), clocks.get("pclk", "n/a"), slack[0], slack[1]])
 lines += table(["File", "``clk_core`` arrival (ps)", "``pclk`` arrival (ps)", "Setup WNS (ps)", "Hold WNS (ps)"], rows)
@@ -267,6 +274,9 @@ steps += [("sdc_func_signoff", "``rim_top.sdc``, sign-off session"), ("sdc_func"
           ("sdc_shift", "``rim_top_shift.sdc``, written and checked"),
           ("budgets", "``rim_corr_budgets.csv``"), ("pins_top", "``rim_top_pins.csv``"),
           ("pins_partition", "``rim_corr_pins.csv``")]
+if arguments.sdc_1062:
+    steps += [("sdc_func_1062_signoff", f"``{arguments.sdc_1062}``, sign-off session"),
+              ("sdc_func_1062", f"``{arguments.sdc_1062}``, written and checked")]
 steps += [(f"timing_{mode}_{corner}", f"``timing/timing_{mode}_{corner}.rpt``") for mode in modes for corner in corners]
 steps += [("timing_summary", "``timing/summary.csv``, ``signoff.csv`` and ``summary.rst``")]
 lines += ["Build", "-----", ""]
