@@ -159,29 +159,22 @@ status-reset-check-fault:
 	  build/status_reset_check_fault.log
 	tail -1 build/status_reset_check_fault.log; echo "status reset check fault: caught"
 
-# Four-state reset check of the top, and its fault run that must fail
+# Four-state reset check of release 2.3's top, and its fault run that must fail
 xcheck:
-	tools/reset_xcheck.sh && tools/reset_xcheck_fault.sh
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	tools/reset_xcheck.sh build/g1200lp/src/rtl build/xcheck 52494d02 && tools/reset_xcheck_fault.sh build/g1200lp/src/rtl 52494d02
 
-# Model, partition unit bench at 4, 8 and 16 lanes, the sign-off's lock, design and bench checks of release 1.0 and
-# of release 1.1's top on the patched copy, whose one bench miss is listed in tb/pending; release 1.2's configurations
-# are read but not run, release 2.0's are held to their locked limits and sources (its RTL and benches are release
-# 1.1's), and release 2.2's also to its benches, coverage and mutant draw, with the partition bench on its RTL
+# Model, the sign-off's lock, design, bench, coverage and mutant checks of release 2.3 at 833 ps, its configurations
+# at the 1.0625 GHz grade held to their locked limits and descriptions, and the partition unit bench at 4, 8 and 16
+# lanes on release 2.3's partition RTL. The withdrawn releases' sign-off checks are not run.
 # The simulator's generated makefiles read LIBS, which the layout flow exports, so these run without it.
 ci-function:
 	python3 model/test_model.py
-	env -u LIBS tests/run_corr_tb.sh
-	env -u LIBS signoff run signoff/rim_corr.toml --only lock,design,bench --out build/ci/signoff_corr -j 4
-	env -u LIBS signoff run signoff/rim_top.toml --only lock,design,bench --out build/ci/signoff_top -j 8
-	$(MAKE) --no-print-directory eco-source
-	env -u LIBS signoff run signoff/rim_top_eco.toml --only lock,design,bench --out build/ci/signoff_eco -j 8
-	for config in rim_corr_spare rim_top_spare rim_top_trial; do signoff validate signoff/$$config.toml || exit 1; done
-	$(MAKE) --no-print-directory GRADE=1200 grade-source
-	env -u LIBS signoff run signoff/rim_corr_1200.toml --only lock,design --out build/ci/signoff_corr_1200 -j 4
-	env -u LIBS signoff run signoff/rim_top_1200.toml --only lock,design --out build/ci/signoff_top_1200 -j 4
-	$(MAKE) --no-print-directory GRADE=1200lp grade-source
+	$(MAKE) --no-print-directory GRADE=1200lp grade-source descriptions-1062
 	env -u LIBS signoff run signoff/rim_corr_1200lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_corr_1200lp -j 8
 	env -u LIBS signoff run signoff/rim_top_1200lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_1200lp -j 8
+	env -u LIBS signoff run signoff/rim_corr_1062lp.toml --only lock,design --out build/ci/signoff_corr_1062lp -j 4
+	env -u LIBS signoff run signoff/rim_top_1062lp.toml --only lock,design --out build/ci/signoff_top_1062lp -j 4
 	env -u LIBS CORR_TB_BUILD=build/ci/tb_corr_1200lp CORR_TB_RTL=build/g1200lp/src/rtl tests/run_corr_tb.sh
 ci-corr: place-corr check-floorplan-corr check-floorplan-fault-corr equiv-corr
 
@@ -419,64 +412,30 @@ include flow/grade_1062.mk
 # Sign-off from a clean checkout. Not part of ci. Each sign-off is a release run, which runs
 # every check and passes only with nothing on the pending list.
 #
-# make signoff signs off the newest release, 2.1, the 1.2 GHz grade with its power recovered. It
-# first rebuilds releases 1.0 to 2.0 to their released checksums, then builds both levels of 2.1 to
-# GDS in build/g1200lp and signs off both, with flat timing, the port budget split, the scan shift
-# of both levels, the hand-off views (with the power between occasions and the slot energy), the
-# own checks (spare reach and the views that must equal release 1.0's among them), the power by
-# class and by unit, each with its fault run.
-#
-# make signoff-all signs off every release: release 1.0's two levels to GDS with flat timing, the
-# port budget split, the own checks, the scan shift and the hand-off views; release 1.1's ECO on
-# that top with the same checks; release 1.2, which rebuilds release 1.0's partition and release
-# 1.1's top to their released checksums and adds the spare cells at both levels, with its sign-offs,
-# flat timing, own checks, scan shift, hand-off views and power by class; release 2.0, the 1.2 GHz
-# grade, with the same steps as 2.1; and release 2.1 as above. Every step of every release runs
-# once, with the release bars, as make signoff runs it. The steps run side by side, SIGNOFF_JOBS
-# at once, in this order (make -k: a failed job stops the jobs after it, and the others go on):
-#   1. release 2.1's first steps, which build releases 1.0 to 2.0 and check them against their
-#      released checksums;
-#   2. each release's sign-off runs, in two chains, so that no more than two whole sign-off runs go
-#      at once: 1.0, then 1.1 (which reads 1.0's partition run), then 1.2; and 2.0, then 2.1;
-#   3. each release's other steps once its sign-off runs have passed; those of releases 1.1 and 1.2
-#      after release 1.0's, since their hand-offs are compared with 1.0's.
-# Each step runs alone in its own make (-j1), as make signoff runs it, and each job's output is
-# printed whole once it ends. Concurrent steps share no output folder; stamps are written through a
-# file of each process's own.
+# make signoff signs off release 2.3 at both grades. It builds both levels to GDS in build/g1200lp,
+# then runs three chains of steps side by side. Every step runs, and the run fails if any step fails:
+#   1. the sign-off runs at 833 ps against the 1.2 GHz grade's limits, then the steps that read them:
+#      the hand-off views (with the power between occasions and the slot energy), the own checks
+#      (spare reach and the views that must equal release 1.0's among them) and the power by class
+#      and by unit, each with its fault run;
+#   2. flat timing, the port budget split, the scan shift of the block and the chain ports' wiring,
+#      which read only the layouts;
+#   3. the sign-off runs at 941 ps against the specification's limits, with flat timing and the port
+#      budget split at that period.
+# Each step runs alone in its own make (-j1), and each chain's output is printed whole once it ends.
+# Concurrent steps share no output folder.
 
-.PHONY: signoff signoff-all
-RELEASE_1_0_SIGNOFF := signoff-corr "CORR_VIEW=routed signoff-top"
-RELEASE_1_0_REST := flat-timing flat-timing-fault port-budgets \
-  "CORR_VIEW=routed own-checks" "CORR_VIEW=routed own-checks-fault" "CORR_VIEW=routed scan-shift-top" \
-  "CORR_VIEW=routed scan-shift-fault-top" "CORR_VIEW=routed handoff" "CORR_VIEW=routed handoff-fault"
-RELEASE_1_1_SIGNOFF := "CORR_VIEW=routed signoff-eco"
-RELEASE_1_1_REST := "CORR_VIEW=routed flat-timing-eco" "CORR_VIEW=routed flat-timing-fault-eco" \
-  "CORR_VIEW=routed own-checks-eco" "CORR_VIEW=routed own-checks-fault-eco" "CORR_VIEW=routed scan-shift-eco" \
-  "CORR_VIEW=routed scan-shift-fault-eco" "CORR_VIEW=routed handoff-eco" "CORR_VIEW=routed handoff-fault-eco"
-RELEASE_1_2_SIGNOFF := "CORR_VIEW=routed check-released" "CORR_VIEW=routed check-released-fault" \
-  "CORR_VIEW=routed signoff-corr-spare" "CORR_VIEW=routed scan-shift-corr-spare" \
-  "CORR_VIEW=routed scan-shift-fault-corr-spare" "CORR_VIEW=routed signoff-top-spare"
-RELEASE_1_2_REST := "CORR_VIEW=routed flat-timing-spare" "CORR_VIEW=routed flat-timing-fault-spare" \
-  "CORR_VIEW=routed own-checks-spare" "CORR_VIEW=routed own-checks-fault-spare" "CORR_VIEW=routed scan-shift-spare" \
-  "CORR_VIEW=routed scan-shift-fault-spare" "CORR_VIEW=routed handoff-spare" "CORR_VIEW=routed handoff-fault-spare" \
-  "CORR_VIEW=routed power-classes-spare" "CORR_VIEW=routed power-classes-fault-spare"
-G := GRADE=1200 CORR_VIEW=routed
-RELEASE_2_0_SIGNOFF := "GRADE=1200 signoff-corr" "$(G) signoff-top"
-RELEASE_2_0_REST := "$(G) flat-timing" "$(G) flat-timing-fault" \
-  "$(G) port-budgets" "$(G) scan-shift-top" "$(G) scan-shift-fault-top" "$(G) handoff-grade" "$(G) handoff-fault-grade" \
-  "$(G) own-checks-grade" "$(G) own-checks-fault-grade" "$(G) power-classes" "$(G) power-classes-fault"
-G21 := GRADE=1200lp CORR_VIEW=routed
-RELEASE_2_1_CHECK := "$(G21) check-released-all" "$(G21) check-released-all-fault"
-RELEASE_2_1_SIGNOFF := "GRADE=1200lp signoff-corr" "$(G21) signoff-top"
-RELEASE_2_1_REST := "$(G21) flat-timing" "$(G21) flat-timing-fault" "$(G21) port-budgets" "$(G21) scan-shift-top" \
-  "$(G21) scan-shift-fault-top" "$(G21) handoff-grade" "$(G21) handoff-fault-grade" "$(G21) own-checks-grade" \
-  "$(G21) own-checks-fault-grade" "$(G21) power-classes" "$(G21) power-classes-fault" "$(G21) idle-power-fault-grade" \
-  "$(G21) power-units" "$(G21) clock-gates" "$(G21) clock-trees" "$(G21) rtl-activity" "$(G21) power-units-fault"
-RELEASE_1_0_STEPS := $(RELEASE_1_0_SIGNOFF) $(RELEASE_1_0_REST)
-RELEASE_1_1_STEPS := $(RELEASE_1_1_SIGNOFF) $(RELEASE_1_1_REST)
-RELEASE_1_2_STEPS := $(RELEASE_1_2_SIGNOFF) $(RELEASE_1_2_REST)
-RELEASE_2_0_STEPS := $(RELEASE_2_0_SIGNOFF) $(RELEASE_2_0_REST)
-RELEASE_2_1_STEPS := $(RELEASE_2_1_CHECK) $(RELEASE_2_1_SIGNOFF) $(RELEASE_2_1_REST)
+.PHONY: signoff signoff-layouts signoff-chain-runs signoff-chain-layout signoff-chain-1062
+G23 := GRADE=1200lp CORR_VIEW=routed
+RELEASE_LAYOUTS := "GRADE=1200lp final-corr" "$(G23) final-top"
+RELEASE_RUNS := "GRADE=1200lp signoff-corr" "$(G23) signoff-top" "$(G23) handoff-grade" "$(G23) handoff-fault-grade" \
+  "$(G23) own-checks-grade" "$(G23) own-checks-fault-grade" "$(G23) power-classes" "$(G23) power-classes-fault" \
+  "$(G23) idle-power-fault-grade" "$(G23) power-units" "$(G23) clock-gates" "$(G23) clock-trees" "$(G23) rtl-activity" \
+  "$(G23) power-units-fault"
+RELEASE_LAYOUT_CHECKS := "$(G23) flat-timing" "$(G23) flat-timing-fault" "$(G23) port-budgets" "$(G23) scan-shift-top" \
+  "$(G23) scan-shift-fault-top" "$(G23) chain-ports-2.3" "$(G23) chain-ports-fault"
+RELEASE_1062 := "$(G23) signoff-corr-1062" "$(G23) signoff-top-1062" "$(G23) flat-timing-1062" \
+  "$(G23) flat-timing-fault-1062" "$(G23) port-budgets-1062"
 
 define run_steps
 	@status=0; \
@@ -488,37 +447,16 @@ define run_steps
 	exit $$status
 endef
 
-signoff:
-	$(call run_steps,$(RELEASE_2_1_STEPS))
-
 SIGNOFF_JOBS ?= 3
-signoff-all:
-	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-all-rest-1.0 signoff-all-rest-1.1 signoff-all-rest-1.2 \
-	  signoff-all-rest-2.0 signoff-all-rest-2.1 \
-	  && echo "==== make signoff-all: every step passed" || { echo "==== make signoff-all FAILED"; exit 1; }
+signoff:
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-chain-runs signoff-chain-layout \
+	  signoff-chain-1062 && echo "==== make signoff: every step passed" || { echo "==== make signoff FAILED"; exit 1; }
 
-.PHONY: signoff-all-check signoff-all-runs-1.0 signoff-all-runs-1.1 signoff-all-runs-1.2 signoff-all-runs-2.0 \
-  signoff-all-runs-2.1 signoff-all-rest-1.0 signoff-all-rest-1.1 signoff-all-rest-1.2 signoff-all-rest-2.0 \
-  signoff-all-rest-2.1
-signoff-all-check:
-	$(call run_steps,$(RELEASE_2_1_CHECK))
-signoff-all-runs-1.0: signoff-all-check
-	$(call run_steps,$(RELEASE_1_0_SIGNOFF))
-signoff-all-runs-1.1: signoff-all-runs-1.0
-	$(call run_steps,$(RELEASE_1_1_SIGNOFF))
-signoff-all-runs-1.2: signoff-all-runs-1.1
-	$(call run_steps,$(RELEASE_1_2_SIGNOFF))
-signoff-all-runs-2.0: signoff-all-check
-	$(call run_steps,$(RELEASE_2_0_SIGNOFF))
-signoff-all-runs-2.1: signoff-all-runs-2.0
-	$(call run_steps,$(RELEASE_2_1_SIGNOFF))
-signoff-all-rest-1.0: signoff-all-runs-1.0
-	$(call run_steps,$(RELEASE_1_0_REST))
-signoff-all-rest-1.1: signoff-all-runs-1.1 signoff-all-rest-1.0
-	$(call run_steps,$(RELEASE_1_1_REST))
-signoff-all-rest-1.2: signoff-all-runs-1.2 signoff-all-rest-1.0
-	$(call run_steps,$(RELEASE_1_2_REST))
-signoff-all-rest-2.0: signoff-all-runs-2.0
-	$(call run_steps,$(RELEASE_2_0_REST))
-signoff-all-rest-2.1: signoff-all-runs-2.1
-	$(call run_steps,$(RELEASE_2_1_REST))
+signoff-layouts:
+	$(call run_steps,$(RELEASE_LAYOUTS))
+signoff-chain-runs: signoff-layouts
+	$(call run_steps,$(RELEASE_RUNS))
+signoff-chain-layout: signoff-layouts
+	$(call run_steps,$(RELEASE_LAYOUT_CHECKS))
+signoff-chain-1062: signoff-layouts
+	$(call run_steps,$(RELEASE_1062))

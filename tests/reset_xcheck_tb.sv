@@ -19,7 +19,10 @@ module reset_xcheck_tb;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
-  localparam logic [31:0] EXPECTED_ID = 32'h5249_4D01;
+
+  // Release 1.0's ID unless +expected_id gives the release's own
+  logic [31:0] expected_id = 32'h5249_4D01;
+  initial void'($value$plusargs("expected_id=%h", expected_id));
 
   // ports
   logic                    clk_core = 1'b0;
@@ -204,8 +207,8 @@ module reset_xcheck_tb;
     repeat (IDLE_PCLK_CYCLES / 2) @(posedge pclk);
 
     apb_read("ID", ADDRESS_ID, id);
-    if (id !== EXPECTED_ID) begin
-      fail($sformatf("ID reads %h, expected %h", id, EXPECTED_ID));
+    if (id !== expected_id) begin
+      fail($sformatf("ID reads %h, expected %h", id, expected_id));
     end
     apb_read("STATUS", ADDRESS_STATUS, status);
 

@@ -1,13 +1,13 @@
 # Clock and scan rules of each release's RTL (tests/clock_rules/check_clock_rules.py), with fault runs
-# (tests/clock_rules/faults.toml). Releases 1.1 and 1.2 share one RTL; 2.0 and 2.2 read their assembled sources.
+# (tests/clock_rules/faults.toml). Releases 1.1 and 1.2 share one RTL; 2.0 and 2.3 read their assembled sources.
 
 CLOCK_RULES_BUILD ?= build/clock_rules
 CLOCK_RULES_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SRAM_LIBS)
 CLOCK_RULES_SOURCE_1.0 := rtl
 CLOCK_RULES_SOURCE_1.1 := build/eco/src/rtl
 CLOCK_RULES_SOURCE_2.0 := build/g1200/src/rtl
-CLOCK_RULES_SOURCE_2.2 := build/g1200lp/src/rtl
-CLOCK_RULES_RELEASES := 1.0 1.1 2.0 2.2
+CLOCK_RULES_SOURCE_2.3 := build/g1200lp/src/rtl
+CLOCK_RULES_RELEASES := 1.0 1.1 2.0 2.3
 CLOCK_RULES_FAULTS := $(shell sed -n 's/^\[\(.*\)\]$$/\1/p' tests/clock_rules/faults.toml)
 # A fault's key: $(call clock_rules_fault,NAME,KEY)
 clock_rules_fault = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))[sys.argv[2]][sys.argv[3]])' \
