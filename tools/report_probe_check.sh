@@ -1,7 +1,7 @@
 #!/bin/bash
-# Release 2.2's top-level bench in poppy with tests/assertions/report_probe_check.sv bound into the report, over
+# Release 2.3's top-level bench in poppy with tests/assertions/report_probe_check.sv bound into the report, over
 # every run that the design description lists: report_probe_check.sh SOURCE BUILD [fault]
-# SOURCE is release 2.2's assembled source folder (make GRADE=1200lp grade-source). Passes only if every run ends
+# SOURCE is release 2.3's assembled source folder (make GRADE=1200lp grade-source). Passes only if every run ends
 # in BENCH PASS with the check's line and no miss, and one run shows both probe frames and results. With "fault",
 # the check watches the probe frame inverted and must fail.
 set -u

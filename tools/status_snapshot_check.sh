@@ -1,7 +1,7 @@
 #!/bin/bash
-# Release 2.2's top-level bench in poppy with tests/assertions/status_snapshot_check.sv bound into the status
+# Release 2.3's top-level bench in poppy with tests/assertions/status_snapshot_check.sv bound into the status
 # crossing, over every run that the design description lists: status_snapshot_check.sh SOURCE BUILD [fault]
-# SOURCE is release 2.2's assembled source folder (make GRADE=1200lp grade-source). Passes only if every run ends
+# SOURCE is release 2.3's assembled source folder (make GRADE=1200lp grade-source). Passes only if every run ends
 # in BENCH PASS with the check's line and no miss, and one run meets a core reset with a request outstanding. With
 # "fault", the bench runs on the status crossing of releases 1.0 to 2.1 (rtl/rim_handshake_status.sv), whose
 # snapshot reloads in a core reset, and must fail.
@@ -50,7 +50,7 @@ while read -r file; do
 done < "$build/files.f"
 if [ "$mode" = fault ]; then
   cmp -s "$root/rtl/rim_handshake_status.sv" "$source/rtl/rim_handshake_status.sv" \
-    && fail "the fault run's crossing equals release 2.2's"
+    && fail "the fault run's crossing equals release 2.3's"
 fi
 period=$(cat "$build/period.txt")
 top=$(cat "$build/top.txt")

@@ -1,8 +1,8 @@
 #!/bin/bash
-# tests/sticky/sticky_tb.sv in poppy on release 2.2's RTL: sticky_check.sh SOURCE BUILD [fault]
-# SOURCE is release 2.2's assembled source folder (make GRADE=1200lp grade-source). Passes only on STICKY PASS with
+# tests/sticky/sticky_tb.sv in poppy on release 2.3's RTL: sticky_check.sh SOURCE BUILD [fault]
+# SOURCE is release 2.3's assembled source folder (make GRADE=1200lp grade-source). Passes only on STICKY PASS with
 # exit 0. With "fault", the command crossing clears CONFLICT whenever the held command's bit 4 is set, executed or
-# not (the sign-off's top mutant 15 of release 2.2), and the run must fail.
+# not (the sign-off's top mutant 15 of releases 2.2 and 2.3), and the run must fail.
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
