@@ -97,7 +97,7 @@ ci-proofs: mutant-proofs mutant-proofs-fault clock-rules clock-rules-fault repor
 	env -u LIBS tests/equiv/sram_gate.sh && env -u LIBS tests/equiv/sram_gate.sh fault
 
 # What release_report's proof assumes of the merge's words, checked by an assertion bound into the report in every
-# run of release 2.2's top-level bench; the fault run watches the probe frame inverted and must fail.
+# run of release 2.3's top-level bench; the fault run watches the probe frame inverted and must fail.
 .PHONY: report-probe-check report-probe-check-fault
 report-probe-check:
 	$(MAKE) --no-print-directory GRADE=1200lp grade-source
@@ -111,8 +111,8 @@ report-probe-check-fault:
 	grep -q "a result arrives in a probe frame" build/report_probe_check_fault.log
 	tail -1 build/report_probe_check_fault.log; echo "report probe check fault: caught"
 
-# The status snapshot of release 2.2 is held while its request is outstanding, in a core reset as well: an assertion
-# bound into the status crossing in every run of release 2.2's top-level bench. The fault run puts the crossing of
+# The status snapshot of release 2.3 is held while its request is outstanding, in a core reset as well: an assertion
+# bound into the status crossing in every run of release 2.3's top-level bench. The fault run puts the crossing of
 # releases 1.0 to 2.1, whose snapshot reloads in a core reset, into the same bench and must fail.
 .PHONY: status-snapshot-check status-snapshot-check-fault
 status-snapshot-check:
@@ -129,7 +129,7 @@ status-snapshot-check-fault:
 	tail -1 build/status_snapshot_check_fault.log; echo "status snapshot check fault: caught"
 
 # CONFLICT and IGNORED stay set in every STATUS read until their own CLEAR, also after an earlier one: a bench of
-# release 2.2's top (tests/sticky), which the sign-off's top mutant 15 of release 2.2 must fail.
+# release 2.3's top (tests/sticky), which the sign-off's top mutant 15 of releases 2.2 and 2.3 must fail.
 .PHONY: sticky-check sticky-check-fault
 sticky-check:
 	$(MAKE) --no-print-directory GRADE=1200lp grade-source

@@ -1,4 +1,4 @@
-# Releases 2.0 and 2.2, the 1.2 GHz grade: sources (the variables are in flow/grade_vars.mk)
+# Releases 2.0 and 2.3, the 1.2 GHz grade: sources (the variables are in flow/grade_vars.mk)
 
 ifneq ($(filter 1200 1200lp,$(GRADE)),)
 .PHONY: grade-source
