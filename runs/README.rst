@@ -1058,6 +1058,87 @@ router's, DRC is the router's count once routed. Each run's record is beside thi
      - n/a
      - n/a
      - func and shift at SS and FF
+   * - g1200lp-r6
+     - ``rim_corr``, ``rim_top`` 2.3
+     - routed, GDS, top laid out again with the STATUS read mended; partition g1200lp-r5's
+     - +26.6 / +41.6
+     - 0
+     - +6.8 / +9.1 (FF)
+     - 57 congested gcells at global route
+     - 0
+     - the release's layouts
+   * - g1200lp-top-s8
+     - ``rim_top`` 2.3, 833 ps
+     - recording sign-off of g1200lp-r6, SIGNOFF PASS
+     - +39.7
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 265.70 mW
+   * - g1200lp-f8
+     - both levels 2.3, 833 ps
+     - flat timing of g1200lp-r6
+     - +31.8
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
+   * - g1062lp-corr-s1
+     - ``rim_corr`` 2.3, 941 ps
+     - recording sign-off against the specification's limits, SIGNOFF PASS
+     - +55.8
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 29.01 mW
+   * - g1062lp-top-s1
+     - ``rim_top`` 2.3, 941 ps
+     - recording sign-off against the specification's limits, SIGNOFF PASS
+     - +147.7
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 244.24 mW
+   * - g1062lp-f1
+     - both levels 2.3, 941 ps
+     - flat timing of g1200lp-r6 with release 1.0's top constraints
+     - +139.8
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
+   * - g1200lp-corr-s8, g1200lp-top-s9
+     - both levels 2.3, 833 ps
+     - release sign-offs, SIGNOFF PASS (make signoff, 022ce17)
+     - +37.2 / +39.7
+     - 0
+     - +6.8 / +7.6
+     - n/a
+     - 0
+     - g1200lp-r6 rebuilt byte for byte
+   * - g1062lp-corr-s2, g1062lp-top-s2
+     - both levels 2.3, 941 ps
+     - release sign-offs, SIGNOFF PASS (make signoff, 022ce17)
+     - +55.8 / +147.7
+     - 0
+     - +6.8 / +7.6
+     - n/a
+     - 0
+     - 29.01 / 244.24 mW
+   * - g1200lp-f9, g1062lp-f2
+     - both levels 2.3
+     - flat timing in make signoff, 833 and 941 ps
+     - +31.8 / +139.8
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - func and shift at SS and FF
 
 Records: ``corr_trial_synthesis.rst`` (trial synthesis and corr-p1, corr-p2), ``corr_route_1.rst`` (corr-r1), ``corr_signoff_1.rst``
 (corr-s1), ``top_placement.rst`` (top-p1 to top-p3), ``top_route_1.rst`` (top-r1), ``flat_timing_1.rst`` (flat-1), ``top_signoff_1.rst`` (top-s1),
@@ -1078,4 +1159,6 @@ g1200-corr-s3, g1200-top-s3, g1200lp-corr-s4, g1200lp-top-s4, flat-10 to flat-12
 ``signoff_9.rst`` (every release in one run: corr-s8, top-s7, eco-s4, spare-corr-s4, spare-top-s4, g1200-corr-s4,
 g1200-top-s4, g1200lp-corr-s5, g1200lp-top-s5, flat-13 to flat-15, g1200-f6, g1200lp-f5, and the chain ports),
 ``signoff_10.rst`` (release 2.2: g1200lp-r5, g1200lp-corr-s6, g1200lp-top-s6, g1200lp-f6, g1200lp-corr-s7,
-g1200lp-top-s7, g1200lp-f7).
+g1200lp-top-s7, g1200lp-f7), ``signoff_11.rst`` (release 2.3: g1200lp-r6,
+g1200lp-top-s8, g1200lp-f8, g1062lp-corr-s1, g1062lp-top-s1, g1062lp-f1, g1200lp-corr-s8, g1200lp-top-s9, g1062lp-corr-s2,
+g1062lp-top-s2, g1200lp-f9, g1062lp-f2).
