@@ -6,6 +6,19 @@ layout. The SoC carries two copies, one per carrier. Ports, registers and progra
 interface document, and this note adds what the SoC must provide around the block and what it can rely on. The figures
 come from the layouts of runs corr-r4 (partition) and top-r6 (top) and from their sign-off runs corr-s5 and top-s4.
 
+Releases
+--------
+
+Release 2.3 is the one release to integrate, for both grades. A SoC that runs ``clk_core`` at 1.2 GHz (833 ps) and
+one that runs it at 1.0625 GHz (941 ps) take the same views, which ``make GRADE=1200lp CORR_VIEW=routed
+handoff-grade`` writes to ``build/g1200lp/handoff/rim_top``. The block is signed off at both periods, and the hand-off
+holds the functional constraints of each (section Release 2.3). Releases 1.0 to 2.2 are withdrawn and must not be
+integrated. Each of them can return STATUS.CORE_RESET together with the fields from before a core reset, and releases
+1.0 to 2.1 also set STATUS.CONFLICT on a probe of one requester and let the status snapshot change in a core reset.
+
+The sections below describe release 1.0's block and then what each later release changed. Release 2.3 carries every
+change up to it, so where a section and a later one differ, the later one holds.
+
 Outline and pins
 ----------------
 
@@ -46,7 +59,8 @@ pins edge by edge (west, south, east, north), each edge from its low end.
 Clocks
 ------
 
-``clk_core`` runs at 1.0625 GHz (941 ps) and ``pclk`` at 100 MHz, and the two are asynchronous. The APB ports belong to
+``clk_core`` runs at 1.0625 GHz (941 ps) or, in the faster grade, at 1.2 GHz (833 ps), and ``pclk`` at 100 MHz. The
+two are asynchronous. The APB ports belong to
 ``pclk`` and every other data port to ``clk_core``. The block's port budgets count from the mean clock arrival at its
 port registers, not from its clock pins:
 
@@ -501,6 +515,53 @@ integration sees these differences from release 2.1:
 * Drop and power are as in release 2.1 within 0.1%: 1.17% VDD and 1.31% VSS at the top, 265.77 mW as the sign-off
   counts it and 211.36 mW with each SRAM counted once.
 
+Release 2.3: one release for both grades
+----------------------------------------
+
+Release 2.3 replaces every earlier release with nothing changed around it. It has release 2.2's ports, registers, ID,
+cycle at every port, outline, LEF, pins, pin order, block port budgets and partition budgets, and the same files in
+``build/g1200lp/handoff/rim_top`` with one more, ``rim_top_1062.sdc``. At the ports, a STATUS read that shows
+CORE_RESET reads 0 in every other field, and OCCASION_CYCLES reads 0 while the core is in reset (Hinsdale-RIM release
+2.3 note). The partition is release 2.2's, and the top was laid out again (g1200lp-r6), so integration sees these
+differences from release 2.2:
+
+* The clock reference of the block (g1200lp-top-s8) is ``clk_core`` 425.2, 320.4 and 261.1 ps and ``pclk`` 190.3,
+  140.3 and 112.8 ps at SS, TT and FF. The farthest ``clk_core`` port register is 6.0 ps from the mean. A partition's
+  port registers see 221.6, 161.7 and 128.3 ps, as before. The reference does not depend on the period.
+* The top's scan chains are stitched anew by the new placement (still 110 block chains and 44,731 flops), so a tester
+  program of an earlier release must be generated again.
+* The top keeps +39.7 ps of setup and +7.6 ps of hold at 833 ps, and +147.7 ps and +7.6 ps at 941 ps, with the
+  block's port budgets of 400, 500 and 4,000 ps outside at both periods.
+
+A SoC at 1.0625 GHz times the block with ``rim_top_1062.sdc`` in place of ``rim_top.sdc``. It differs only in
+``clk_core``'s period and the bound on resets and crossings, both 941 ps, and it is written from the constraints of the
+941 ps sign-off run g1062lp-top-s1 and checked the same way. The shift constraints, the partition's views and the
+pins are the same for both grades, and so are the timing models: written once more with the 941 ps constraints, they
+equalled the hand-off's byte for byte at SS and within 0.0002 ps at TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 833 ps
+     - 941 ps
+   * - Power at TT in the workload, as the sign-off counts it
+     - 265.70 mW (g1200lp-top-s8)
+     - 244.24 mW (g1062lp-top-s1)
+   * - Static drop at the top, VDD / VSS
+     - 1.17% / 1.31%
+     - 1.08% / 1.20%
+   * - Static drop in a partition, VDD / VSS
+     - 0.28% / 0.28%
+     - 0.25% / 0.25%
+   * - Power at TT in the workload, each SRAM once
+     - 211.29 mW, of which 139.29 mW is not the SRAMs'
+     - not measured
+   * - Between occasions, besides the SRAMs
+     - 8.40 mW
+     - not measured
+
 Open items
 ----------
 
@@ -527,9 +588,3 @@ Open items
   repairing only what they touched is untried, and a spare cell's own faults are not testable by scan until a fix uses
   it. The trial's sign-off ran the logic and timing groups only, and its goals were compared by hand, because the
   locked limits add goals on the bench's figures that a partial run does not give.
-* Releases 1.0 to 2.1 carry two faults that release 2.2 mends (Hinsdale-RIM release 2.2 note). A probe whose mask
-  names one requester sets STATUS.CONFLICT whenever a higher requester last read the same bank, so on those releases
-  software judges CONFLICT only after probes that name two or more requesters, and clears it before each. The status
-  snapshot reloads at every edge of a core reset while ``pclk`` may still take it, so a STATUS or OCCASION_CYCLES read
-  within about six ``pclk`` cycles after ``rst_core_n`` or ``preset_n`` falls can return a value that the core never
-  held, and a copy register can go metastable into the refusal of writes; software makes no access in that window.

@@ -21,7 +21,7 @@ All ports of ``rim_top`` except the APB ports and ``pclk`` belong to ``clk_core`
    * - ``clk_core``
      - in
      - 1
-     - core clock, 941 ps (833 ps in the 1.2 GHz grade, release 2.0)
+     - core clock, 941 ps, or 833 ps in the 1.2 GHz grade
    * - ``pclk``
      - in
      - 1

@@ -1,6 +1,9 @@
 Hinsdale-RIM 1.0
 ================
 
+Withdrawn: release 1.0 must not be integrated. Release 2.3 replaces it (Hinsdale-RIM release 2.3 note, section Withdrawn
+releases).
+
 Hinsdale-RIM 1.0 is the remote-interference reference-signal detector of the TDD base-station SoC, delivered as the
 hardened ASAP7 block ``rim_top``. A shared top and eight correlator partitions (``rim_corr``) run at 1.0625 GHz and
 search four antennas for up to eight Gold candidates at 512 delays. The SoC carries two copies, one per carrier. Its

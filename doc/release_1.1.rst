@@ -1,6 +1,9 @@
 Hinsdale-RIM 1.1
 ================
 
+Withdrawn: release 1.1 must not be integrated. Release 2.3 replaces it (Hinsdale-RIM release 2.3 note, section Withdrawn
+releases).
+
 Hinsdale-RIM 1.1 is release 1.0 with a carrier tag. The SoC carries two copies of the block, one per carrier, and both
 send their reports to one L1 controller. Software now gives each copy a TAG of its own in the CARRIER register (0x028),
 the TAG is committed with the other settings when ENABLE goes from 0 to 1, and every report carries it in bits 23:16

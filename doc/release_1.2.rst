@@ -1,6 +1,9 @@
 Hinsdale-RIM 1.2
 ================
 
+Withdrawn: release 1.2 must not be integrated. Release 2.3 replaces it (Hinsdale-RIM release 2.3 note, section Withdrawn
+releases).
+
 Hinsdale-RIM 1.2 is release 1.1 with spare cells at both levels, so that a logic fix found after the masks are made can
 be made by changing metal and vias only. Function, ports, outline, pins, ID (0x5249_4D02) and every released cell stay
 as in release 1.1. The partition holds 10 clusters of 25 spare cells and the top 19, each cluster with four scan flops,

@@ -1,6 +1,9 @@
 Hinsdale-RIM 2.0
 ================
 
+Withdrawn: release 2.0 must not be integrated. Release 2.3 replaces it (Hinsdale-RIM release 2.3 note, section Withdrawn
+releases).
+
 Hinsdale-RIM 2.0 is the 1.2 GHz grade of the block, for SoCs that run ``clk_core`` at 833 ps. Its function, registers,
 ID (0x5249_4D02), ports and the cycle at every port are release 1.2's: the crossbar read takes 8 cycles for all 64
 requester-bank pairs, the probe echo 28, and a report 4,100 cycles a candidate plus 97 (32,897 for eight). Its outline,

@@ -1,6 +1,9 @@
 Hinsdale-RIM 2.1
 ================
 
+Withdrawn: release 2.1 must not be integrated. Release 2.3 replaces it (Hinsdale-RIM release 2.3 note, section Withdrawn
+releases).
+
 Hinsdale-RIM 2.1 is the 1.2 GHz grade of the block with its power recovered. Its function, registers, ID
 (0x5249_4D02), ports and the cycle at every port are release 2.0's: the crossbar read takes 8 cycles for all 64
 requester-bank pairs, the probe echo 28, and a report 4,100 cycles a candidate plus 97. Its clock (``clk_core`` at

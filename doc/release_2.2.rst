@@ -1,6 +1,9 @@
 Hinsdale-RIM 2.2
 ================
 
+Withdrawn: release 2.2 must not be integrated. Release 2.3 replaces it (Hinsdale-RIM release 2.3 note, section Withdrawn
+releases).
+
 Hinsdale-RIM 2.2 is release 2.1, the 1.2 GHz grade with its power recovered, with two faults mended. Its ports,
 registers, ID (0x5249_4D02), the cycle at every port, the clock (``clk_core`` at 833 ps), outline, LEF, pins and pin
 order at both levels are release 2.1's, and so release 1.0's. It replaces release 2.1 in the SoC without any change
@@ -80,8 +83,7 @@ check-released-all``). Both faults are in each of them. The locked top-level ben
 probe run, so on those releases the probe run fails on the RTL and on both netlists, and the coverage and mutant
 checks of their tops cannot run. ``tb/pending`` lists these items with their reason, so a sign-off run of those
 releases ends OPEN, not PASS. Release 2.1 shared its sources with release 2.2 and builds only at commits before
-release 2.2, such as ``82b040c``. The integration notes (section Open items) say what software does on the older
-releases.
+release 2.2, such as ``82b040c``. All of these are now withdrawn, with release 2.2 itself.
 
 Views
 -----

@@ -976,7 +976,8 @@ core running flag are one more edge behind. ``s_axis_tready`` and ``m_axis_tvali
 ``preset_n`` falls until at least three cycles after it rises.
 
 The ``pclk`` side watches the core running flag through a synchronizer and confirms the core only after it has seen
-it high for three cycles. Until then STATUS reads CORE_RESET and zeros, CONTROL is cleared, a waiting command is
+it high for three cycles. Until then STATUS reads CORE_RESET and zeros (releases before 2.3 could return the old
+fields once, see section Release 2.3), CONTROL is cleared, a waiting command is
 answered with ``pslverr``, and CONTROL, CLEAR and REPLICA_HI are refused. The confirmation lands at least 52 ns after
 the reset rises, so an access that starts within two ``pclk`` cycles after either reset rises is always refused.
 
@@ -1866,7 +1867,8 @@ Release 2.2: two faults mended
 
 Release 2.2 is release 2.1 with two faults mended in its RTL (``rtl_1200lp/``). It keeps release 2.1's ports, cycles,
 clock, outline, pins, constraints and limits, and its top was laid out again (run g1200lp-r5) on release 2.1's
-partition, whose sources, constraints and flow are unchanged. Releases 1.0 to 2.0 are left as built.
+partition, whose sources, constraints and flow are unchanged. Releases 1.0 to 2.0 were left as built, and are
+withdrawn since release 2.3.
 
 The crossbar's conflict flag took every beaten requester, and ``beaten`` was formed from the bank that each requester
 last asked for, valid or not. A lone probe requester ``r`` therefore set STATUS.CONFLICT whenever a requester above it
@@ -1887,3 +1889,28 @@ bench (``make status-snapshot-check``) shows that the snapshot changes only at a
 no request is outstanding. Four of the ten runs meet a core reset with a request outstanding, and with release 2.1's
 crossing in the same bench three of them fail (``make status-snapshot-check-fault``).
 
+Release 2.3: STATUS in a core reset, and one release for both grades
+--------------------------------------------------------------------
+
+Release 2.3 is release 2.2 with one more fault of the top's RTL mended, in ``rtl_1200lp/rim_regs.sv``. It keeps
+release 2.2's ports, cycles, clock, outline, pins, constraints and limits, and its top was laid out again (run
+g1200lp-r6) on the same partition. It is the one release of the block, for both grades: it is signed off at 833 ps
+against the 1.2 GHz grade's limits and at 941 ps against the specification's own. Releases 1.0 to 2.2 are withdrawn.
+
+The register block's STATUS read took CORE_RESET straight from ``core_ready``, while the copy registers behind the
+other fields clear at the first ``pclk`` edge that sees ``core_ready`` low. A read that takes its data at that edge
+therefore returned CORE_RESET together with the fields from before the reset. For example, with the detector enabled
+and three probe beats ignored, STATUS reads 0x0003_0001, and the read that takes its data at the edge after
+``core_ready`` falls returned 0x0003_0005 instead of 0x0000_0004. OCCASION_CYCLES had the same fault. Releases before
+2.2 showed it less often, because their snapshot reloaded in the reset and the copy often held zeros already. In release 2.3
+both reads are masked while ``core_ready`` is low, so STATUS reads exactly 0x0000_0004 and OCCASION_CYCLES reads 0
+whenever the core is in reset or unconfirmed. A testbench of the top (``make status-reset-check``) reads STATUS and
+OCCASION_CYCLES back to back across 96 resets of either or both kinds at random phases, with ENABLED set and IGNORED
+non-zero before each (in every fourth also OCCASIONS_DONE and OCCASION_CYCLES), and checks every read against the rule. About 35 of its reads
+fall on the edge where the reset arrives. With release 2.2's read mux it fails 41 reads, all at that edge.
+
+At 1.0625 GHz the same layouts are timed with release 1.0's top constraints and with partition constraints that keep
+each port group's time inside at the 1.2 GHz grade's value, so the 108 ps that the longer period adds all go to the
+top's wires. A partition port group with ``outside`` at 833 ps therefore has ``outside + 108`` at 941 ps (``rst_n``
+637 ps, ``xrq`` 636, ``xrd`` 633, ``xbq`` 642, ``xbd`` 623, ``ld`` 653, ``seq`` 652, ``pk`` 589, others 771), and the
+hold budgets are unchanged. The block's port budgets are the interface's and do not depend on the period.

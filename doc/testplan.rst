@@ -588,6 +588,41 @@ run fails, and so do the coverage and mutant checks of their tops, which need ev
 is listed with its reason in ``tb/pending``. Release 2.1 is replaced by release 2.2, whose sources it shared, and no
 longer builds from this tree.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 mends one fault of release 2.2, with a test that fails on the RTL before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Test
+     - What it checks
+     - Before the mend
+   * - ``make status-reset-check``
+     - ``tests/status_reset/status_reset_tb.sv`` on release 2.3's RTL: 96 resets (about two thirds of ``rst_core_n``,
+       the rest of ``preset_n`` or both) at random phases of both clocks and lengths from 48 to 600 ns, with STATUS
+       read back to back across each. Before each reset the detector is enabled and one to four probe beats are
+       ignored, and every fourth round also completes an occasion, so that OCCASIONS_DONE and OCCASION_CYCLES are
+       non-zero. Every STATUS read with CORE_RESET set must read exactly 0x0000_0004, every OCCASION_CYCLES read taken
+       while the core is in reset must read 0, and the first STATUS read after the reset must read 0. The run fails
+       unless at least 50 reads show CORE_RESET, 5 fall on the ``pclk`` edge where the reset arrives, 3 occasions are
+       read before a reset and 5 OCCASION_CYCLES reads fall in a reset.
+     - ``make status-reset-check-fault`` puts back release 2.2's read of both registers, and 41 reads fail, all at the
+       edge where the reset arrives (STATUS 0x0003_0005, 0x0002_0107 and the like; OCCASION_CYCLES 0x0000_103b)
+
+The bench reads the ``pclk`` side's ``core_ready`` inside the block, to tell which edge took each read's data and
+whether the core was then in reset. The ports cannot show this, and the check that CORE_RESET equals that signal at
+the edge keeps the bench's model of the edge honest. It is a simulation of the RTL at one seed, not a proof, and it
+runs on the RTL only. No reset is shorter than the interface's 48 ns, and none falls while a CONTROL write waits for
+its handshake. The sign-off's mutant draws on release 2.3 are release 2.2's: the top's catches 26 of 30 and 19 of 20
+(g1200lp-top-s8), with the same survivors (1, 8, 14, 15 and 91, each with its proof, test or reason above), and the
+partition's 26 of 30 and 17 of 20 (g1200lp-corr-s6, g1062lp-corr-s1).
+
+Releases 1.0 to 2.2 are withdrawn. The four-state reset check (``make xcheck``) now runs on release 2.3's RTL, and
+CI no longer runs the sign-off checks of the withdrawn releases.
+
 Cases
 -----
 
